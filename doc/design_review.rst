@@ -1,0 +1,129 @@
+Nassau-ULC design review
+========================
+
+Before design work started, the plan was reviewed by working concrete cases through it and recomputing its budgets. Findings R1 to R13 come from that review. C1 to C6 were found later by a second reading of the plan, and their fixes changed the architecture as well. Every fix below is the one that the specification and the interface specification now carry. A layout run that has not been made yet is marked as not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 32 7 30 12
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Radio units out of step at a symbol boundary
+     - Streams 0 and 1 of one cell share a slice, and stream 1 runs a few sections behind. Stream 0's first descriptor of symbol n+1 swapped the one list, so stream 1's last sections of symbol n were matched against list n+1. Holding the swap instead blocked the slice's only input.
+     - High
+     - Two banks, each with its own window and symbol tag. A descriptor is matched only against the bank whose tag equals its identity, and a bank is freed only by the release rules (see C2 and C3).
+     - ``+test=boundary``
+   * - R2
+     - Lists without a symbol identity
+     - A core reset in the middle of a list left half a list, which was taken as the next symbol's. From then on symbol k was matched against list k+1. A symbol with no sections for one slice shifted the lists in the same way.
+     - High
+     - Every list carries frame, subframe, slot and symbol from its header, and a descriptor must match all four. After a core reset the loader drops requests until the next header. Stale descriptors are dropped and counted in ``DROP_STALE``.
+     - ``+test=core_reset``, and ``+test=boundary`` with a symbol that has no sections for one slice
+   * - R3
+     - A silent slice stopped the block
+     - A slice whose radio units sent nothing kept both banks. Its next list then held ``cp_ready`` low, and no other slice received a list.
+     - High
+     - A held bank is also released by its timer (``RELEASE_TIMEOUT``). C3 changed when the timer starts.
+     - ``+test=silent``
+   * - R4
+     - A long interval forced rewinds
+     - A full-band interval on another beam stood at the head of the window and was pushed out by a forced advance. Its end PRB then made every later section re-read the list, about 20 times slower than required.
+     - High
+     - Only entries that end below the low-water mark leave the window, wherever they stand. After C5 a live entry never leaves.
+     - ``+test=overlaps``
+   * - R5
+     - Two streams far apart
+     - Stream 0 ran 32 intervals ahead of stream 1, which drove alternate advances and rewinds to entry 0. The slice fell below 0.06 descriptors per cycle.
+     - Medium
+     - A head that needs entries beyond a window of live entries reads them through the side register. A stream that needs departed entries walks from its own behind pointer, never from entry 0. The specification gives the cost of each case in cycles.
+     - ``+test=far_streams``, with its cycle counts checked against the cost table
+   * - R6
+     - First descriptor of a symbol missed the latency
+     - After a swap the window refilled at one entry per cycle. A section overlapping entry 15 took 26 cycles against the 12 allowed.
+     - High
+     - While a list loads, its first ``WINDOW_DEPTH`` entries are also written into the bank's window and the next two into its prefetch queue.
+     - The bench's latency assertion on every descriptor that fits the window, in every run
+   * - R7
+     - The command did not fit 64 bits
+     - Both section IDs, first PRB, count, offset, beam and stream needed 67 to 69 bits.
+     - High
+     - The beam is left out because the C-plane section ID identifies the request. With the symbol the command holds 58 bits.
+     - The command field table of the interface specification and the bench's command check
+   * - R8
+     - Head-of-line blocking at the crossbar
+     - With one queue per ingress port and evenly mixed steering, a six-port crossbar saturates near 63% of the port rate, about 3.8 descriptors per cycle instead of 6.0.
+     - Medium
+     - One virtual output queue per port and slice, 36 in all, with the depth set from the model.
+     - ``+test=mixed``, which reports its rate
+   * - R9
+     - SRAM address inside the window loop
+     - The next read address depended on this cycle's window advance, so the SRAM's 50 ps address setup came at the end of the compare and select path. The estimate left 68 ps of slack at depth 16, and negative slack with an early SRAM clock.
+     - Medium
+     - A two-entry prefetch queue, so the SRAM address always comes from a register. The SRAM clock pins hang on the register tree.
+     - Placed timing of the slice with its worst paths, in the slice placement run (not recorded yet)
+   * - R10
+     - Spine sized from a short count
+     - A recount of the signals between slice columns 0 and 1 gave 808 to 1,032 instead of 620, which needed a spine of 47 to 60 um.
+     - Medium
+     - The steering table is copied into the ingress unit, one load bus serves all slices with a valid per slice, slice registers use a narrow port, and C-plane and AXI enter over the middle slice. The spine is 46 um. The count with the final ports is in the physical design chapter, section "Spine".
+     - The top global route overflow and congestion map (not run yet)
+   * - R11
+     - Core-domain signal on an AXI output
+     - The core-reset status gated an ``s_axil_`` ready signal. It was launched on a core edge one core period (943 ps) before the capturing AXI edge and then met 943 ps of output delay, which left about -240 ps of slack.
+     - Medium
+     - No ``s_axil_`` port has a combinational path to or from a ``core_clk`` register. The status is registered on ``axi_clk`` before it gates a ready.
+     - ``func`` timing of the ``s_axil_`` ports at SS (not run yet at sign-off level)
+   * - R12
+     - IR split left the top without margin
+     - At an estimated 2.2 W/mm2 in a slice, the top's grid would use all of a 1.8% share and exceed it in the hot band near the SRAMs, while a slice would use about 0.3% of its 0.6%.
+     - Medium (estimate)
+     - 2.0% for the top and 0.4% inside a slice, at the virus load. The split is checked against the first placed power maps, and each slice's hot band gets denser M8 and M9 straps.
+     - The IR maps of both levels under the virus load (not run yet)
+   * - R13
+     - Memory BIST under live traffic
+     - The ports stayed open during a BIST run, so the loader marked lists complete that never reached the SRAMs. After the run, sections were matched against March patterns.
+     - Medium
+     - A start lowers ``ing_ready`` and ``cp_ready``, waits until the slices and the top's queues are idle and holds the functional logic in reset for the run. The banks come out free, and the loader drops requests until the next header.
+     - ``+test=mbist``
+   * - C1
+     - A late stream missed departed intervals
+     - A list holds 40 intervals of 5 PRBs for one beam. Stream 0 has reached PRB 100, so intervals 0 to 19 have left the window. Stream 1's first section, on PRBs 0 to 4, found nothing in the window and got no command.
+     - High
+     - A head that starts at or below the departed end takes a behind walk from its stream's behind pointer. In the example the walk reads entry 0, issues one command and stops at entry 1.
+     - ``+test=late_stream``
+   * - C2
+     - A bank freed before a late radio unit used it
+     - The release counted only streams already seen in the symbol, so a stream that had not yet sent anything in symbol n found list n gone when the others moved to n+1. A loaded list older than the head descriptor was also discarded, though a late stream still needed it.
+     - High
+     - A bank is released only when every stream enabled for the slice (``STREAM_ENABLE``) has moved on, or when its timer expires. The discard rule is removed.
+     - ``+test=boundary``
+   * - C3
+     - One idle stream delayed every slice's list
+     - The old timer let a slice whose streams were idle hold its old bank, and with it the C-plane path, for a full symbol period (about 9,400 cycles at 120 kHz spacing). The other slices' next lists arrived late, and their sections were dropped.
+     - High
+     - The timer starts once the bank is ready and a newer symbol has been seen anywhere in the block, which the top broadcasts on ``newest_symbol``. The default of 4,096 cycles lets a full list reach six slices (6 x 257 cycles) before the next-but-one symbol starts.
+     - ``+test=silent``
+   * - C4
+     - Scan capture was never timed
+     - With ``test_mode`` 1 and ``scan_en`` 0 no mode timed the capture paths. The path from an SRAM bypass register through the read-data multiplexer into a prefetch flop, for example, could fail hold unseen.
+     - Medium
+     - A fourth mode, ``capture``, at both levels.
+     - ``capture`` timing of both levels (not run yet, pending until a placed run in that mode is recorded)
+   * - C5
+     - Evicting a live entry made every section re-read the list
+     - With ``WINDOW_DEPTH`` 16, 17 intervals on PRBs 0 to 272, each on its own beam, fill the window with live entries. Fetching entry 16 evicted one of them, so every later section re-read the list and took 17 cycles instead of 2.
+     - High
+     - A live entry never leaves. Entries beyond a full window pass through the side register, and the re-read is removed.
+     - ``+test=overlaps``, with the 17-interval example
+   * - C6
+     - A core reset alone could hang or drop an AXI access
+     - An accepted read could be left without a response, which hangs the master. A write could be lost because ``s_axil_wready`` was still high at the first AXI edge after the reset began.
+     - High
+     - The reset request is synchronized and lowers the AXI ready signals first. The core logic enters reset four core cycles later, and an access already accepted completes with SLVERR.
+     - ``+test=core_reset``
