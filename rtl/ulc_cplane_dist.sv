@@ -1,0 +1,85 @@
+// C-plane port register and cell lookup.
+// The request is taken into an edge register with a one-entry skid, so cp_ready is a register.
+// A header's cell is looked up in the cell table, and the word goes to the list loader with the
+// slice mask of its cell. The loader holds the word while a header waits for free banks, which
+// closes cp_ready one word later.
+module ulc_cplane_dist (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        hold,
+  input  logic        core_open,
+  input  logic        close_ports,
+
+  input  logic        cp_valid,
+  input  logic [63:0] cp_req,
+  output logic        cp_ready,
+
+  input  logic [95:0] cell_table,
+
+  output logic        word_valid,
+  output logic [63:0] word,
+  output logic [5:0]  word_mask,
+  input  logic        word_take
+);
+
+  // A BIST run flushes the words held here with the lists
+  logic unit_rst_n;
+  logic open;
+
+  assign unit_rst_n = rst_n & ~hold;
+  assign open = core_open & ~close_ports;
+
+  // Edge register and skid
+  logic        skid_valid;
+  logic [63:0] skid_word;
+  logic        in_fire;
+  logic        main_free;
+  logic        skid_next;
+
+  assign in_fire = cp_valid & cp_ready;
+  assign main_free = ~word_valid | word_take;
+
+  always_comb begin
+    skid_next = skid_valid;
+    if (main_free) begin
+      skid_next = 1'b0;
+    end else if (in_fire) begin
+      skid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      word_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      cp_ready <= 1'b0;
+    end else begin
+      if (main_free) begin
+        word_valid <= skid_valid | in_fire;
+      end
+      skid_valid <= skid_next;
+      cp_ready <= open & ~skid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      word <= '0;
+      skid_word <= '0;
+    end else begin
+      if (main_free && (skid_valid || in_fire)) begin
+        word <= skid_valid ? skid_word : cp_req;
+      end
+      if (in_fire && !main_free) begin
+        skid_word <= cp_req;
+      end
+    end
+  end
+
+  // Cell lookup
+  logic [3:0] cell_index;
+
+  assign cell_index = word[40:37];
+  assign word_mask = cell_table[6*cell_index +: 6];
+
+endmodule
