@@ -25,13 +25,21 @@ package ulc_model_pkg;
   localparam int FLAG_NO_TARGET = 4;
   localparam int FLAG_TRUNCATED = 5;
 
-  int error_count = 0;
-  int error_limit = 20;
+  // Error log, kept in a class so that callers stay small
+  class ulc_log;
+    static int error_count = 0;
+    static int error_limit = 20;
+    static bit trace = 0;
+
+    static function void error(string text);
+      error_count++;
+      if (error_count <= error_limit)
+        $display("ERROR: %s", text);
+    endfunction
+  endclass
 
   function automatic void model_error(string text);
-    error_count++;
-    if (error_count <= error_limit)
-      $display("ERROR: %s", text);
+    ulc_log::error(text);
   endfunction
 
   typedef struct {
@@ -255,7 +263,8 @@ package ulc_model_pkg;
 
     // free mode: descriptors kept per port, the order between ports taken from the commands
     bit free_mode;
-    desc_t by_port[PORTS][$];
+    // sized to a power of two for Verilator, as the bench's ingress queues
+    desc_t by_port[8][$];
     ulc_command current[$];
 
     // head state
@@ -430,23 +439,44 @@ package ulc_model_pkg;
     // Commands of one head in list order
     function void build_commands(int b);
       ulc_command command;
+      bit [63:0] word;
       head_commands.delete();
       served.delete();
       foreach (bank[b].list[i])
         if (overlaps(bank[b].list[i], head)) begin
-          command = new(command_word(bank[b].list[i], head), index, head.serial, i, head.accept);
+          // The word is built first, because Verilator 5.046 passes 0 for a function call
+          // given straight to new().
+          word = command_word(bank[b].list[i], head);
+          command = new(word, index, head.serial, i, head.accept);
           head_commands[i] = command;
         end
     endfunction
 
-    function void queue_commands();
+    // Issue order: behind walk, then window, then entries beyond the window
+    function void queue_commands(int b);
+      int order[$];
+      bit taken[int];
       bit first;
+      if (behind_pending)
+        foreach (head_commands[i])
+          if (i >= bank[b].behind[head.stream] && i < bank[b].frontier && !bank[b].in_window(i)) begin
+            order.push_back(i);
+            taken[i] = 1;
+          end
+      foreach (head_commands[i])
+        if (!taken.exists(i) && bank[b].in_window(i)) begin
+          order.push_back(i);
+          taken[i] = 1;
+        end
+      foreach (head_commands[i])
+        if (!taken.exists(i))
+          order.push_back(i);
       first = 1;
-      foreach (head_commands[i]) begin
-        head_commands[i].first = first;
+      foreach (order[position]) begin
+        head_commands[order[position]].first = first;
         if (timed_head)
-          head_commands[i].low = span_start + COMPARE_TO_PORT;
-        expected.push_back(head_commands[i]);
+          head_commands[order[position]].low = span_start + COMPARE_TO_PORT;
+        expected.push_back(head_commands[order[position]]);
         first = 0;
       end
     endfunction
@@ -531,7 +561,7 @@ package ulc_model_pkg;
           all_in = 0;
       fits[head.serial] = all_in && !bank[b].needs_beyond(head) && !behind_pending;
       walked[head.serial] = 0;
-      exact_head = !behind_pending;
+      exact_head = 1;
 
       if (timed_head && fits[head.serial] && head_commands.num() > 0 &&
           cycle == head.accept + ACCEPT_TO_COMPARE)
@@ -540,7 +570,7 @@ package ulc_model_pkg;
           break;
         end
 
-      queue_commands();
+      queue_commands(b);
       phase = PHASE_SERVE;
     endfunction
 
@@ -550,13 +580,8 @@ package ulc_model_pkg;
       int remaining;
       bit beyond;
       b = head_bank;
-      remaining = unserved_in_window(b, first_index);
-      if (remaining > 0) begin
-        issue(first_index, cycle);
-        remaining--;
-      end
-      beyond = bank[b].needs_beyond(head);
 
+      // Behind walk first: two cycles to start, then one entry per cycle
       if (behind_pending) begin
         int i;
         int count;
@@ -570,16 +595,29 @@ package ulc_model_pkg;
             bank[b].behind[head.stream] = i + 1;
           else
             front = 0;
-          if (!bank[b].in_window(i) && overlaps(bank[b].list[i], head))
+          if (!bank[b].in_window(i) && overlaps(bank[b].list[i], head)) begin
             served[i] = 1;
+            if (timed_head && head_commands.exists(i))
+              head_commands[i].due = cycle + 2 + count + COMPARE_TO_PORT;
+          end
           count++;
           i++;
         end
         walk_entries += count;
         walked[head.serial] += count;
-        walk_left = 2 + count;
+        walk_left = 1 + count;
         phase = PHASE_BEHIND;
-      end else if (remaining == 0 && !beyond) begin
+        return;
+      end
+
+      remaining = unserved_in_window(b, first_index);
+      if (remaining > 0) begin
+        issue(first_index, cycle);
+        remaining--;
+      end
+      beyond = bank[b].needs_beyond(head);
+
+      if (remaining == 0 && !beyond) begin
         retire(cycle);
       end else if (remaining == 0) begin
         if (bank[b].window.size() < WINDOW_DEPTH || bank[b].departable() >= 0) begin
@@ -643,15 +681,15 @@ package ulc_model_pkg;
 
       if (phase == PHASE_SERVE) begin
         serve(cycle);
+        if (phase == PHASE_BEHIND)
+          walking = head_bank;
         return;
       end
 
       walking = head_bank;
       walk_left--;
       if (walk_left == 0) begin
-        int first_index;
-        if (phase == PHASE_SIDE ||
-            (unserved_in_window(head_bank, first_index) == 0 && !bank[head_bank].needs_beyond(head)))
+        if (phase == PHASE_SIDE)
           retire(cycle);
         else
           phase = PHASE_SERVE;
@@ -754,7 +792,8 @@ package ulc_model_pkg;
 
   // Top level: steering, loader, registers and the six slices
   class ulc_model;
-    ulc_slice_model slice[SLICES];
+    // sized to a power of two for Verilator, as the bench's ingress queues
+    ulc_slice_model slice[8];
 
     bit [8:0] steer[32];
     bit [5:0] cell_mask[16];
@@ -768,7 +807,6 @@ package ulc_model_pkg;
     // loader
     bit [63:0] load_queue[$];
     bit loader_frozen;
-    int frozen_words;
     bit list_open;
     bit list_dropped;
     bit discard;
@@ -782,7 +820,7 @@ package ulc_model_pkg;
     bit newest_valid;
 
     function new();
-      for (int s = 0; s < SLICES; s++)
+      for (int s = 0; s < 8; s++)
         slice[s] = new(s);
       reset_all();
       discard = 0;
@@ -800,7 +838,6 @@ package ulc_model_pkg;
       load_status = '0;
       load_queue.delete();
       loader_frozen = 0;
-      frozen_words = 0;
       list_open = 0;
       list_dropped = 0;
       discard = 1;
@@ -815,16 +852,17 @@ package ulc_model_pkg;
     endfunction
 
     // BIST: the loader stops, and the words it held are lost with the lists
-    function void bist_begin();
+    // BIST: an open list is closed at once, so heads waiting for it can drain.
+    // Every request the loader still holds is lost with the lists.
+    function void bist_begin(int cycle);
+      if (list_open)
+        close_list(cycle);
       loader_frozen = 1;
-      frozen_words = load_queue.size();
     endfunction
 
     function void bist_reset();
-      repeat (frozen_words)
-        void'(load_queue.pop_front());
+      load_queue.delete();
       loader_frozen = 0;
-      frozen_words = 0;
       list_open = 0;
       list_dropped = 0;
       discard = 1;
@@ -886,6 +924,10 @@ package ulc_model_pkg;
       end
       item.slice = entry[6:4];
       item.stream = entry[2:0];
+      if (ulc_log::trace)
+        $display("%0d: accept port %0d serial %0d slice %0d stream %0d %s sec %0d prb %0d-%0d beam %0h",
+                 cycle, port, item.serial, item.slice, item.stream, ident_text(item.ident), item.section,
+                 item.start_prb, item.end_prb, item.beam);
       slice[item.slice].arrive(item);
     endfunction
 

@@ -1,0 +1,1870 @@
+// Self-checking top-level testbench of nassau_ulc
+module nassau_ulc_tb;
+  import ulc_model_pkg::*;
+
+  localparam bit [31:0] ID_VALUE = 32'h554C4301;
+  localparam int WATCHDOG_CYCLES = 90000;
+
+  // Register map
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_CONTROL = 12'h004;
+  localparam bit [11:0] ADDR_STATUS = 12'h008;
+  localparam bit [11:0] ADDR_STEER_SHIFT = 12'h00C;
+  localparam bit [11:0] ADDR_BIST_FAIL = 12'h010;
+  localparam bit [11:0] ADDR_LOAD_STATUS = 12'h014;
+  localparam bit [11:0] ADDR_ING_DROP_STEER = 12'h018;
+  localparam bit [11:0] ADDR_ING_DROP_FORMAT = 12'h01C;
+  localparam bit [11:0] ADDR_CP_DROP = 12'h020;
+  localparam bit [11:0] ADDR_STEER = 12'h080;
+  localparam bit [11:0] ADDR_CELL = 12'h100;
+  localparam bit [11:0] ADDR_SLICE = 12'h200;
+
+  localparam bit [11:0] SLICE_STREAM_ENABLE = 12'h00;
+  localparam bit [11:0] SLICE_RELEASE_TIMEOUT = 12'h04;
+  localparam bit [11:0] SLICE_DESC_COUNT = 12'h08;
+  localparam bit [11:0] SLICE_CMD_COUNT = 12'h0C;
+  localparam bit [11:0] SLICE_DROP_STALE = 12'h10;
+  localparam bit [11:0] SLICE_DROP_NO_LIST = 12'h14;
+  localparam bit [11:0] SLICE_ORDER_ERRORS = 12'h18;
+  localparam bit [11:0] SLICE_WALK_ENTRIES = 12'h1C;
+  localparam bit [11:0] SLICE_TIMEOUT_RELEASES = 12'h20;
+  localparam bit [11:0] SLICE_BANK_STATUS = 12'h24;
+
+  localparam bit [1:0] OKAY = 2'b00;
+  localparam bit [1:0] SLVERR = 2'b10;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  real period_ns = 0.943;
+  int core_high_ps;
+  int core_low_ps;
+
+  // DUT ports
+  logic [5:0] ing_valid = '0;
+  logic [575:0] ing_desc = '0;
+  logic [5:0] ing_ready;
+  logic cp_valid = 1'b0;
+  logic [63:0] cp_req = '0;
+  logic cp_ready;
+  logic s_axil_awvalid = 1'b0;
+  logic [11:0] s_axil_awaddr = '0;
+  logic [2:0] s_axil_awprot = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_bready = 1'b0;
+  logic s_axil_arvalid = 1'b0;
+  logic [11:0] s_axil_araddr = '0;
+  logic [2:0] s_axil_arprot = '0;
+  logic s_axil_rready = 1'b0;
+  logic s_axil_awready;
+  logic s_axil_wready;
+  logic s_axil_bvalid;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arready;
+  logic s_axil_rvalid;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic [5:0] cmd_valid;
+  logic [383:0] cmd_data;
+  logic [5:0] cmd_ready = '1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic mbist_mode = 1'b0;
+  logic mbist_start = 1'b0;
+  logic [27:0] scan_in = '0;
+  logic [27:0] scan_out;
+  logic mbist_done;
+  logic mbist_fail;
+
+  nassau_ulc dut (
+    .core_clk(core_clk),
+    .axi_clk(axi_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .axi_rst_n(axi_rst_n),
+    .ing_valid(ing_valid),
+    .ing_desc(ing_desc),
+    .ing_ready(ing_ready),
+    .cp_valid(cp_valid),
+    .cp_req(cp_req),
+    .cp_ready(cp_ready),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awprot(s_axil_awprot),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arprot(s_axil_arprot),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rready(s_axil_rready),
+    .cmd_valid(cmd_valid),
+    .cmd_data(cmd_data),
+    .cmd_ready(cmd_ready),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .mbist_mode(mbist_mode),
+    .mbist_start(mbist_start),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  ulc_model model = new();
+  string test_name;
+  int seed;
+  int cycle = 0;
+  bit checking = 0;
+  bit finished = 0;
+  bit started = 0;
+  bit bist_closed = 0;
+  bit run_done = 0;
+  int bench_errors = 0;
+
+  // Traffic sources
+  typedef struct {
+    bit [95:0] data;
+    int gap;
+  } ingress_item_t;
+
+  // Arrays of queues are sized to a power of two. Verilator 5.046 works on a copy
+  // of an element picked by a variable index that its bound check cannot prove, so
+  // push_back() and pop_front() on it were lost.
+  ingress_item_t ingress_queue[8][$];
+  bit ingress_enable[6];
+  logic [95:0] ingress_word[6];
+  bit ingress_present[6];
+  int ingress_accepted[6];
+  int ingress_waited[6];
+
+  bit [63:0] cplane_queue[$];
+  bit cplane_enable = 1;
+  bit cplane_present = 0;
+  bit [63:0] cplane_word;
+  int cplane_accepted = 0;
+
+  // Command sinks
+  int ready_percent[6];
+  bit ready_hold[6];
+  int commands_seen[6];
+  int commands_total = 0;
+  bit reset_window = 0;
+
+  // Latency and throughput bookkeeping
+  int latency_checked = 0;
+  int latency_max = 0;
+  int window_start = -1;
+  int window_end = -1;
+  int window_commands = 0;
+
+  // $finish lets the running process go on to its next wait, so later code checks failed
+  bit failed = 0;
+
+  task automatic fail(string reason);
+    if (!failed)
+      $display("BENCH FAIL %s", reason);
+    failed = 1;
+    $finish;
+  endtask
+
+  function automatic void bench_error(string text);
+    model_error(text);
+  endfunction
+
+  // Clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    core_high_ps = $rtoi(period_ns * 500.0);
+    core_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - core_high_ps;
+    // Both clocks come from one process so that every other core edge is an
+    // AXI edge in the same time step. The first edge comes after the low phase,
+    // so no process sees an edge at time zero.
+    forever begin
+      #(core_low_ps * 1ps);
+      core_clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(core_high_ps * 1ps);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #5ns;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // Descriptor and list words. The builders are kept out of line with a Verilator
+  // pragma, because inlined at every call they made the generated C++ so large that
+  // the bench took half an hour to compile.
+  function automatic bit [21:0] ident_of(int number);
+    /*verilator no_inline_task*/
+    int total;
+    bit [21:0] ident;
+    total = 286714 + number;
+    ident[3:0] = 4'(total % 14);
+    ident[9:4] = 6'((total / 14) % 8);
+    ident[13:10] = 4'((total / 112) % 10);
+    ident[21:14] = 8'((total / 1120) % 256);
+    return ident;
+  endfunction
+
+  function automatic bit [95:0] make_desc(int number, int eaxc, int section, int start_prb,
+                                          int num_prb, int beam, int filler = 0);
+    /*verilator no_inline_task*/
+    bit [95:0] word;
+    word = '0;
+    word[95:74] = ident_of(number);
+    word[73:58] = 16'(eaxc);
+    word[57:46] = 12'(section);
+    word[45:37] = 9'(start_prb);
+    word[36:28] = 9'(num_prb);
+    word[27:13] = 15'(beam);
+    word[12:0] = 13'(filler);
+    return word;
+  endfunction
+
+  function automatic bit [63:0] make_header(int number, int cell_index, bit empty = 0);
+    /*verilator no_inline_task*/
+    bit [63:0] word;
+    word = '0;
+    word[63] = 1'b1;
+    word[62:41] = ident_of(number);
+    word[40:37] = 4'(cell_index);
+    word[36] = empty;
+    return word;
+  endfunction
+
+  function automatic bit [63:0] make_entry(bit last, int start_prb, int end_prb, int beam,
+                                           int section, int mask);
+    /*verilator no_inline_task*/
+    bit [63:0] word;
+    word = '0;
+    word[62] = last;
+    word[61:53] = 9'(start_prb);
+    word[52:44] = 9'(end_prb);
+    word[43:29] = 15'(beam);
+    word[28:17] = 12'(section);
+    word[16:3] = 14'(mask);
+    return word;
+  endfunction
+
+  function automatic void send_desc(int port, bit [95:0] word, int gap = 0);
+    ingress_item_t item;
+    item.data = word;
+    item.gap = gap;
+    ingress_queue[port].push_back(item);
+  endfunction
+
+  function automatic void send_words(bit [63:0] words[$]);
+    foreach (words[i])
+      cplane_queue.push_back(words[i]);
+  endfunction
+
+  // Per-cycle sources, sinks and model
+  always @(posedge core_clk) begin
+    bit [5:0] valid_next;
+    bit [5:0] ready_next;
+    logic [575:0] desc_next;
+    ingress_item_t next_item;
+
+    cycle++;
+    if (cycle > WATCHDOG_CYCLES && !finished)
+      fail($sformatf("watchdog at cycle %0d", cycle));
+
+    // Transfers of this edge
+    if (bist_closed && ((ing_valid & ing_ready) != 0 || (cp_valid && cp_ready)))
+      bench_error($sformatf("cycle %0d: a port took a transfer during memory BIST", cycle));
+    for (int p = 0; p < 6; p++)
+      if (ing_valid[p] && ing_ready[p]) begin
+        model.ingress(p, ing_desc[96*p +: 96], cycle);
+        ingress_present[p] = 0;
+        ingress_accepted[p]++;
+      end
+    if (cp_valid && cp_ready) begin
+      model.cplane(cp_req);
+      cplane_present = 0;
+      cplane_accepted++;
+    end
+
+    model.step(cycle);
+
+    for (int s = 0; s < 6; s++) begin
+      if (cmd_valid[s] && cmd_ready[s])
+        check_command(s, cmd_data[64*s +: 64]);
+      if (!cmd_ready[s])
+        stall_slice(s);
+    end
+
+    // Next words
+    for (int p = 0; p < 6; p++)
+      if (!ingress_present[p] && ingress_enable[p] && ingress_queue[p].size() > 0) begin
+        next_item = ingress_queue[p][0];
+        if (ingress_waited[p] < next_item.gap) begin
+          ingress_waited[p]++;
+        end else begin
+          ingress_queue[p].delete(0);
+          ingress_waited[p] = 0;
+          ingress_word[p] = next_item.data;
+          ingress_present[p] = 1;
+        end
+      end
+    if (!cplane_present && cplane_enable && cplane_queue.size() > 0) begin
+      cplane_word = cplane_queue[0];
+      cplane_queue.delete(0);
+      cplane_present = 1;
+    end
+
+    for (int p = 0; p < 6; p++) begin
+      valid_next[p] = ingress_present[p];
+      desc_next[96*p +: 96] = ingress_word[p];
+    end
+    ing_desc <= desc_next;
+    ing_valid <= valid_next;
+    cp_valid <= cplane_present;
+    cp_req <= cplane_word;
+
+    for (int s = 0; s < 6; s++)
+      ready_next[s] = !ready_hold[s] && (ready_percent[s] >= 100 || int'($urandom % 100) < ready_percent[s]);
+    cmd_ready <= ready_next;
+  end
+
+  function automatic void stall_slice(int s);
+    ulc_slice_model slice;
+    slice = model.slice[s];
+    slice.stall_seen = 1;
+    if (slice.timing_ok || slice.head_valid) begin
+      slice.timing_ok = 0;
+      slice.timed_head = 0;
+      foreach (slice.expected[i]) begin
+        slice.expected[i].low = -1;
+        slice.expected[i].high = -1;
+        slice.expected[i].due = -1;
+        slice.expected[i].latency_check = 0;
+      end
+    end
+  endfunction
+
+  function automatic void untime_all();
+    for (int s = 0; s < 6; s++)
+      stall_slice(s);
+  endfunction
+
+  // No port takes a transfer while the logic behind it is in reset. The request
+  // takes a few cycles through the synchronizer, so the first cycles are allowed.
+  int core_reset_cycles = 0;
+  int axi_reset_cycles = 0;
+
+  always @(posedge core_clk) begin
+    core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
+    if (core_reset_cycles > 6 && (ing_ready !== 6'h00 || cp_ready !== 1'b0))
+      bench_error($sformatf("cycle %0d: ing_ready 0x%0h cp_ready %0b during a core reset", cycle, ing_ready, cp_ready));
+  end
+
+  always @(posedge axi_clk) begin
+    axi_reset_cycles = axi_rst_n ? 0 : axi_reset_cycles + 1;
+    if ((axi_reset_cycles > 3 || core_reset_cycles > 8) &&
+        (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+      bench_error($sformatf("cycle %0d: AXI ready high during a reset", cycle));
+  end
+
+  // Command checker
+  function automatic void check_command(int s, bit [63:0] data);
+    ulc_slice_model slice;
+    ulc_command command;
+    slice = model.slice[s];
+    commands_seen[s]++;
+    commands_total++;
+    if (ulc_log::trace)
+      $display("%0d: slice %0d command %s", cycle, s, command_text(data));
+    if (window_start >= 0 && cycle >= window_start && cycle < window_end)
+      window_commands++;
+    if (!checking)
+      return;
+
+    if (slice.free_mode) begin
+      if (slice.current.size() == 0) begin
+        model.load_flush(cycle);
+        if (!slice.take_head(data, cycle)) begin
+          bench_error($sformatf("cycle %0d slice %0d: command %s matches no waiting descriptor",
+                                cycle, s, command_text(data)));
+          return;
+        end
+      end
+      command = slice.current.pop_front();
+    end else begin
+      if (slice.expected.size() == 0) begin
+        bench_error($sformatf("cycle %0d slice %0d: unexpected command %s", cycle, s, command_text(data)));
+        return;
+      end
+      command = slice.expected.pop_front();
+    end
+
+    command.seen = cycle;
+    if (command.data != data) begin
+      bench_error($sformatf("cycle %0d slice %0d descriptor %0d: command %s, expected %s",
+                            cycle, s, command.serial, command_text(data), command_text(command.data)));
+      return;
+    end
+    if (reset_window)
+      return;
+    if (command.due >= 0 && cycle != command.due)
+      bench_error($sformatf("cycle %0d slice %0d descriptor %0d: command due at cycle %0d",
+                            cycle, s, command.serial, command.due));
+    if (command.low >= 0 && cycle < command.low)
+      bench_error($sformatf("cycle %0d slice %0d descriptor %0d: command before its span starts at %0d",
+                            cycle, s, command.serial, command.low));
+    if (command.high >= 0 && cycle > command.high)
+      bench_error($sformatf("cycle %0d slice %0d descriptor %0d: command after its span ended at %0d",
+                            cycle, s, command.serial, command.high));
+    if (command.latency_check) begin
+      int latency;
+      latency = cycle - command.accept;
+      latency_checked++;
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency != 10)
+        bench_error($sformatf("cycle %0d slice %0d descriptor %0d: latency %0d cycles, specified 10",
+                              cycle, s, command.serial, latency));
+    end
+  endfunction
+
+  // AXI4-Lite master, sampling and driving on the falling edge of axi_clk.
+  // A handshake seen there completes at the next rising edge. One process owns
+  // the handshakes and the tasks queue requests to it, which keeps every call
+  // site small for Verilator, since it inlines every task.
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+  } axi_request_t;
+
+  axi_request_t axi_requests[$];
+  int axi_issued = 0;
+  int axi_completed = 0;
+  bit [31:0] axi_result_data[int];
+  bit [1:0] axi_result_response[int];
+
+  initial begin : axi_master
+    axi_request_t request;
+    bit address_now;
+    bit data_now;
+    bit response_now;
+    int wait_cycles;
+    forever begin
+      @(negedge axi_clk);
+      if (axi_requests.size() > 0) begin
+        request = axi_requests.pop_front();
+        wait_cycles = 0;
+        if (request.write) begin
+          s_axil_awvalid = 1'b1;
+          s_axil_awaddr = request.address;
+          s_axil_awprot = 3'(request.address[4:2]);
+          s_axil_wvalid = 1'b1;
+          s_axil_wdata = request.data;
+          s_axil_wstrb = request.strobe;
+          s_axil_bready = 1'b1;
+          while (s_axil_awvalid || s_axil_wvalid) begin
+            address_now = s_axil_awvalid && s_axil_awready;
+            data_now = s_axil_wvalid && s_axil_wready;
+            @(negedge axi_clk);
+            if (address_now)
+              s_axil_awvalid = 1'b0;
+            if (data_now)
+              s_axil_wvalid = 1'b0;
+            if (++wait_cycles > 20000)
+              fail($sformatf("AXI write to 0x%03h not accepted", request.address));
+          end
+          do begin
+            response_now = s_axil_bvalid;
+            axi_result_response[axi_completed] = s_axil_bresp;
+            axi_result_data[axi_completed] = '0;
+            @(negedge axi_clk);
+            if (++wait_cycles > 20000)
+              fail($sformatf("AXI write to 0x%03h has no response", request.address));
+          end while (!response_now);
+          s_axil_bready = 1'b0;
+        end else begin
+          s_axil_arvalid = 1'b1;
+          s_axil_araddr = request.address;
+          s_axil_arprot = 3'(request.address[5:3]);
+          s_axil_rready = 1'b1;
+          do begin
+            address_now = s_axil_arready;
+            @(negedge axi_clk);
+            if (++wait_cycles > 20000)
+              fail($sformatf("AXI read of 0x%03h not accepted", request.address));
+          end while (!address_now);
+          s_axil_arvalid = 1'b0;
+          do begin
+            data_now = s_axil_rvalid;
+            axi_result_data[axi_completed] = s_axil_rdata;
+            axi_result_response[axi_completed] = s_axil_rresp;
+            @(negedge axi_clk);
+            if (++wait_cycles > 20000)
+              fail($sformatf("AXI read of 0x%03h has no response", request.address));
+          end while (!data_now);
+          s_axil_rready = 1'b0;
+        end
+        axi_completed++;
+      end
+    end
+  end
+
+  task automatic axi_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                            input bit [3:0] strobe, output bit [31:0] read_data, output bit [1:0] response);
+    int ticket;
+    axi_request_t request;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    ticket = axi_issued++;
+    axi_requests.push_back(request);
+    wait (axi_completed > ticket);
+    read_data = axi_result_data[ticket];
+    response = axi_result_response[ticket];
+    axi_result_data.delete(ticket);
+    axi_result_response.delete(ticket);
+  endtask
+
+  task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                           output bit [1:0] response);
+    bit [31:0] unused;
+    axi_access(1, address, data, strobe, unused, response);
+  endtask
+
+  task automatic axi_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] response);
+    axi_access(0, address, 32'h0, 4'h0, data, response);
+  endtask
+
+  task automatic write_reg(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe = 4'hF);
+    bit [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response != OKAY)
+      bench_error($sformatf("write of 0x%03h: response %0d", address, response));
+    model_write(address, data, strobe);
+  endtask
+
+  task automatic read_reg(input bit [11:0] address, output bit [31:0] data);
+    bit [1:0] response;
+    axi_read(address, data, response);
+    if (response != OKAY)
+      bench_error($sformatf("read of 0x%03h: response %0d", address, response));
+  endtask
+
+  task automatic expect_reg(input bit [11:0] address, input bit [31:0] value, input string name);
+    bit [31:0] data;
+    read_reg(address, data);
+    if (data !== value)
+      bench_error($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, data, value));
+  endtask
+
+  // The model sees a write once its response has come back
+  function automatic void model_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+    bit [31:0] mask;
+    bit [31:0] old;
+    int s;
+    int offset;
+    for (int b = 0; b < 4; b++)
+      mask[8*b +: 8] = strobe[b] ? 8'hFF : 8'h00;
+    address[1:0] = 2'b00;
+    if (address == ADDR_STEER_SHIFT) begin
+      old = model.steer_shift;
+      model.steer_shift = ((old & ~mask) | (data & mask)) & 32'hF;
+    end else if (address == ADDR_CONTROL) begin
+      if (data[1] && strobe[0])
+        model.clear_counters();
+    end else if (address == ADDR_LOAD_STATUS) begin
+      model.load_status &= ~(data[5:0] & mask[5:0]);
+    end else if (address >= ADDR_STEER && address < ADDR_STEER + 12'h80) begin
+      old = model.steer[(address - ADDR_STEER) >> 2];
+      model.steer[(address - ADDR_STEER) >> 2] = 9'(((old & ~mask) | (data & mask)) & 32'h177);
+    end else if (address >= ADDR_CELL && address < ADDR_CELL + 12'h40) begin
+      old = model.cell_mask[(address - ADDR_CELL) >> 2];
+      model.cell_mask[(address - ADDR_CELL) >> 2] = 6'(((old & ~mask) | (data & mask)) & 32'h3F);
+    end else if (address >= ADDR_SLICE && address < ADDR_SLICE + 12'h180) begin
+      s = (address - ADDR_SLICE) >> 6;
+      offset = (address - ADDR_SLICE) & 12'h3F;
+      if (offset == SLICE_STREAM_ENABLE) begin
+        old = model.slice[s].stream_enable;
+        model.slice[s].stream_enable = ((old & ~mask) | (data & mask)) & 32'hFF;
+      end else if (offset == SLICE_RELEASE_TIMEOUT) begin
+        old = model.slice[s].release_timeout;
+        model.slice[s].release_timeout = ((old & ~mask) | (data & mask)) & 32'hFFFF;
+      end
+    end
+  endfunction
+
+  function automatic bit [11:0] slice_reg(int s, bit [11:0] offset);
+    /*verilator no_inline_task*/
+    return ADDR_SLICE + 12'(s * 64) + offset;
+  endfunction
+
+  // Steering helpers: key k carries eAxC k when STEER_SHIFT is 0
+  task automatic steer(int key, int s, int stream);
+    write_reg(ADDR_STEER + 12'(4 * key), 32'h100 | (s << 4) | stream);
+  endtask
+
+  // Waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic bit sources_empty();
+    for (int p = 0; p < 6; p++)
+      if (ingress_queue[p].size() > 0 || ingress_present[p])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_idle(int limit = 20000, string where = "");
+    int waited;
+    waited = 0;
+    while (!(sources_empty() && model.pending() == 0)) begin
+      @(posedge core_clk);
+      if (++waited > limit) begin
+        for (int s = 0; s < 6; s++)
+          $display("slice %0d: %0d descriptors and %0d commands owed", s,
+                   model.slice[s].pending_descriptors(),
+                   model.slice[s].expected.size() + model.slice[s].current.size());
+        fail($sformatf("hang %s: traffic did not drain in %0d cycles", where, limit));
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_cplane(int limit = 20000, string where = "");
+    int waited;
+    waited = 0;
+    while (cplane_queue.size() > 0 || cplane_present) begin
+      @(posedge core_clk);
+      if (++waited > limit)
+        fail($sformatf("hang %s: C-plane requests not taken in %0d cycles", where, limit));
+    end
+  endtask
+
+  task automatic wait_accepted(int count, int limit, string where);
+    int waited;
+    waited = 0;
+    while (cplane_accepted < count) begin
+      @(posedge core_clk);
+      if (++waited > limit)
+        fail($sformatf("hang %s: %0d of %0d C-plane requests taken in %0d cycles", where,
+                       cplane_accepted, count, limit));
+    end
+  endtask
+
+  // Start of every run
+  task automatic start_block();
+    for (int p = 0; p < 6; p++) begin
+      ingress_enable[p] = 1;
+      ingress_present[p] = 0;
+      ingress_accepted[p] = 0;
+      ingress_waited[p] = 0;
+      ready_percent[p] = 100;
+      ready_hold[p] = 0;
+      commands_seen[p] = 0;
+    end
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(20);
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    while (ing_ready !== 6'h3F || cp_ready !== 1'b1)
+      @(posedge core_clk);
+    model.core_reset();
+    checking = 1;
+    commands_total = 0;
+    for (int s = 0; s < 6; s++)
+      commands_seen[s] = 0;
+    wait_cycles(4);
+  endtask
+
+  // Counters of the block against the model
+  task automatic check_counters(bit skip_walks = 0);
+    expect_reg(ADDR_ING_DROP_STEER, 32'(model.ing_drop_steer), "ING_DROP_STEER");
+    expect_reg(ADDR_ING_DROP_FORMAT, 32'(model.ing_drop_format), "ING_DROP_FORMAT");
+    expect_reg(ADDR_CP_DROP, 32'(model.cp_drop), "CP_DROP");
+    expect_reg(ADDR_LOAD_STATUS, 32'(model.load_status), "LOAD_STATUS");
+    for (int s = 0; s < 6; s++) begin
+      ulc_slice_model slice;
+      bit [31:0] data;
+      slice = model.slice[s];
+      expect_reg(slice_reg(s, SLICE_DESC_COUNT), 32'(slice.desc_count), $sformatf("slice %0d DESC_COUNT", s));
+      expect_reg(slice_reg(s, SLICE_CMD_COUNT), 32'(slice.cmd_count), $sformatf("slice %0d CMD_COUNT", s));
+      expect_reg(slice_reg(s, SLICE_DROP_STALE), 32'(slice.drop_stale), $sformatf("slice %0d DROP_STALE", s));
+      expect_reg(slice_reg(s, SLICE_DROP_NO_LIST), 32'(slice.drop_no_list), $sformatf("slice %0d DROP_NO_LIST", s));
+      expect_reg(slice_reg(s, SLICE_ORDER_ERRORS), 32'(slice.order_errors), $sformatf("slice %0d ORDER_ERRORS", s));
+      if (!skip_walks && !slice.free_mode)
+        expect_reg(slice_reg(s, SLICE_WALK_ENTRIES), 32'(slice.walk_entries), $sformatf("slice %0d WALK_ENTRIES", s));
+      expect_reg(slice_reg(s, SLICE_TIMEOUT_RELEASES), 32'(slice.timeout_releases),
+                 $sformatf("slice %0d TIMEOUT_RELEASES", s));
+      read_reg(slice_reg(s, SLICE_BANK_STATUS), data);
+      if (!same_banks(data, slice.bank_status()))
+        bench_error($sformatf("slice %0d BANK_STATUS reads 0x%0h, expected banks 0x%0h in either order",
+                              s, data, slice.bank_status()));
+    end
+  endtask
+
+  // Which bank takes a list is not specified, so the two states are compared as a pair
+  function automatic bit same_banks(bit [31:0] seen, int expected);
+    /*verilator no_inline_task*/
+    bit [1:0] a;
+    bit [1:0] b;
+    a = expected[1:0];
+    b = expected[3:2];
+    if (seen[31:4] != 0)
+      return 0;
+    return (seen[1:0] == a && seen[3:2] == b) || (seen[1:0] == b && seen[3:2] == a);
+  endfunction
+
+  // Costs that the specification states outright, checked against the model
+  function automatic void expect_cost(int s, int section, int cycles, string what);
+    int found;
+    found = -2;
+    foreach (model.slice[s].cost_of_section[key])
+      if (key == section)
+        found = model.slice[s].cost_of_section[key];
+    if (found != cycles)
+      bench_error($sformatf("%s: model gives %0d cycles, the specification %0d", what, found, cycles));
+  endfunction
+
+  function automatic int interval_of(int j);
+    /*verilator no_inline_task*/
+    return j - j / 8;
+  endfunction
+
+  // Workload traffic: each section overlaps exactly one single-PRB interval
+  localparam int WORK_DESC = 256;
+  localparam int WORK_LIST = 225;
+
+  function automatic int work_beam(int interval);
+    /*verilator no_inline_task*/
+    return interval % 2 == 1 ? 15'h5555 : 15'h2AAA;
+  endfunction
+
+  function automatic void work_list(int number, int cell_index, int entries);
+    bit [63:0] words[$];
+    int symbol;
+    symbol = ident_of(number)[3:0];
+    words.push_back(make_header(number, cell_index));
+    for (int i = 0; i < entries; i++)
+      words.push_back(make_entry(i == entries - 1, i, i, work_beam(i),
+                                 i % 2 == 1 ? 12'hAAA ^ (i >> 1) : 12'h555 ^ (i >> 1),
+                                 (i % 2 == 1 ? 14'h2AAA : 14'h1555) | (1 << symbol)));
+    send_words(words);
+  endfunction
+
+  function automatic void work_traffic(int port, int number, int key_a, int key_b, int count);
+    for (int j = 0; j < count; j++) begin
+      int key;
+      int eaxc;
+      key = j % 2 == 1 ? key_b : key_a;
+      eaxc = key | (j % 2 == 1 ? 16'hAAA0 : 16'h5540);
+      send_desc(port, make_desc(number, eaxc, j % 2 == 1 ? 12'hAAA ^ (j >> 1) : 12'h555 ^ (j >> 1),
+                                interval_of(j), 1, work_beam(interval_of(j)),
+                                j % 2 == 1 ? 13'h0AAA : 13'h1555));
+    end
+  endfunction
+
+  // Slice s takes keys 2s and 2s+1 as streams 2s and 2s+1 (modulo 8)
+  task automatic work_setup(bit [5:0] slices);
+    for (int s = 0; s < 6; s++)
+      if (slices[s]) begin
+        steer(2 * s, s, (2 * s) % 8);
+        steer(2 * s + 1, s, (2 * s + 1) % 8);
+        write_reg(slice_reg(s, SLICE_STREAM_ENABLE), (32'h3 << ((2 * s) % 8)));
+      end
+    write_reg(ADDR_CELL, 32'(slices));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // workload
+  task automatic run_workload();
+    int symbols;
+    int first_cycle;
+    symbols = 12;
+    work_setup(6'h3F);
+    for (int n = 0; n < symbols; n++)
+      work_list(n, 0, WORK_LIST);
+    while (cplane_accepted < 2 * (WORK_LIST + 1))
+      @(posedge core_clk);
+    wait_cycles(40);
+
+    for (int n = 0; n < symbols; n++)
+      for (int s = 0; s < 6; s++)
+        work_traffic(s, n, 2 * s, 2 * s + 1, WORK_DESC);
+
+    while (commands_total == 0)
+      @(posedge core_clk);
+    first_cycle = cycle;
+    window_start = first_cycle + 512;
+    window_end = window_start + 2048;
+    wait_idle(40000, "in the workload");
+    check_counters();
+    $display("FIGURE descriptors_per_cycle %0.3f", real'(window_commands) / real'(window_end - window_start));
+    $display("FIGURE cycles %0d", cycle);
+    if (window_commands != 6 * (window_end - window_start))
+      bench_error($sformatf("workload retired %0d descriptors in %0d cycles, the specification gives 6 per cycle",
+                            window_commands, window_end - window_start));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // overlaps: slice 1 on port 1, stream 0
+  task automatic run_overlaps();
+    bit [63:0] words[$];
+    int x;
+    int y;
+    x = 15'h1234;
+    y = 15'h6ACD;
+    steer(4, 1, 0);
+    write_reg(slice_reg(1, SLICE_STREAM_ENABLE), 32'h1);
+    write_reg(ADDR_CELL + 4, 32'h02);
+
+    // Symbol 0: overlapping intervals, every fifth PRB, ten wide
+    words.push_back(make_header(0, 1));
+    for (int i = 0; i < 30; i++)
+      words.push_back(make_entry(i == 29, 5 * i, 5 * i + 9, x, 100 + i, 14'h3FFF));
+    send_words(words);
+    words.delete();
+
+    // Symbol 1: a full-band interval ahead of narrow ones
+    words.push_back(make_header(1, 1));
+    words.push_back(make_entry(0, 0, 272, y, 500, 14'h3FFF));
+    for (int i = 0; i < 60; i++)
+      words.push_back(make_entry(i == 59, 4 * i, 4 * i + 3, x, 600 + i, 14'h3FFF));
+    send_words(words);
+    words.delete();
+
+    // Symbol 2: seventeen full-band intervals, each with its own beam
+    words.push_back(make_header(2, 1));
+    for (int i = 0; i < 17; i++)
+      words.push_back(make_entry(i == 16, 0, 272, 15'h100 + i, 900 + i, 14'h3FFF));
+    send_words(words);
+
+    while (cplane_accepted < 2 + 30 + 61)
+      @(posedge core_clk);
+    wait_cycles(40);
+
+    // Sections of symbol 0 with one, two and three overlaps
+    send_desc(1, make_desc(0, 4, 1, 0, 3, x));
+    send_desc(1, make_desc(0, 4, 2, 6, 2, x));
+    send_desc(1, make_desc(0, 4, 3, 8, 5, x));
+    send_desc(1, make_desc(0, 4, 4, 12, 1, y));
+    send_desc(1, make_desc(0, 4, 5, 20, 1, x));
+    send_desc(1, make_desc(0, 4, 6, 22, 10, x));
+    send_desc(1, make_desc(0, 4, 7, 40, 20, x));
+    send_desc(1, make_desc(0, 4, 8, 100, 1, x));
+    send_desc(1, make_desc(0, 4, 9, 103, 1, x));
+    wait_idle(4000, "in symbol 0");
+    expect_cost(1, 1, 1, "one overlap");
+    expect_cost(1, 3, 3, "three overlaps");
+    expect_cost(1, 4, 1, "no overlap");
+
+    // Symbol 1: narrow sections pass the full-band entry at one per cycle
+    for (int i = 0; i < 50; i++)
+      send_desc(1, make_desc(1, 4, 20 + i, 4 * i + 1, 2, x));
+    send_desc(1, make_desc(1, 4, 91, 200, 20, x));
+    send_desc(1, make_desc(1, 4, 90, 240, 20, y));
+    wait_idle(4000, "in symbol 1");
+    for (int i = 0; i < 50; i++)
+      expect_cost(1, 20 + i, 1, "narrow section beside a full-band interval");
+    expect_cost(1, 90, 1, "section on the full-band interval");
+    expect_cost(1, 91, 5, "section over five narrow intervals");
+
+    // Symbol 2: the worked example, two cycles per section
+    wait_cplane(4000, "before symbol 2");
+    wait_cycles(40);
+    send_desc(1, make_desc(2, 4, 200, 0, 10, 15'h103));
+    send_desc(1, make_desc(2, 4, 201, 10, 10, 15'h103));
+    send_desc(1, make_desc(2, 4, 202, 20, 10, 15'h110));
+    send_desc(1, make_desc(2, 4, 203, 30, 10, 15'h100));
+    send_desc(1, make_desc(2, 4, 204, 272, 1, 15'h10F));
+    send_desc(1, make_desc(2, 4, 205, 272, 1, 15'h10F));
+    wait_idle(4000, "in symbol 2");
+    expect_cost(1, 200, 2, "worked example, first section");
+    expect_cost(1, 201, 2, "worked example, next section");
+    expect_cost(1, 202, 2, "worked example, section on the beam of entry 16");
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // far_streams: slice 2 on port 2, streams 0 and 1 far apart
+  task automatic run_far_streams();
+    bit [63:0] words[$];
+    int x;
+    x = 15'h0F0F;
+    steer(8, 2, 0);
+    steer(9, 2, 1);
+    write_reg(slice_reg(2, SLICE_STREAM_ENABLE), 32'h3);
+    write_reg(ADDR_CELL + 8, 32'h04);
+    words.push_back(make_header(3, 2));
+    for (int i = 0; i < 64; i++)
+      words.push_back(make_entry(i == 63, 4 * i, 4 * i + 3, x, 50 + i, 14'h3FFF));
+    send_words(words);
+    wait_cplane(4000, "before the streams");
+    wait_cycles(40);
+
+    // Stream 1 waits at PRB 0 while stream 0 runs 40 intervals ahead
+    send_desc(2, make_desc(3, 9, 1, 0, 4, x));
+    send_desc(2, make_desc(3, 8, 2, 160, 4, x));
+    send_desc(2, make_desc(3, 9, 3, 0, 2, x));
+    send_desc(2, make_desc(3, 8, 4, 164, 4, x));
+    send_desc(2, make_desc(3, 9, 5, 2, 2, x));
+    send_desc(2, make_desc(3, 8, 6, 168, 4, x));
+    // Then both move on
+    for (int i = 0; i < 10; i++) begin
+      send_desc(2, make_desc(3, 9, 10 + 2 * i, 4 * (i + 1), 4, x));
+      send_desc(2, make_desc(3, 8, 11 + 2 * i, 172 + 4 * i, 4, x));
+    end
+    send_desc(2, make_desc(3, 9, 40, 44, 1, x));
+    wait_idle(6000, "with far streams");
+    expect_cost(2, 1, 1, "near stream");
+    expect_cost(2, 2, 26, "far stream, side walk over 25 entries");
+    expect_cost(2, 4, 27, "far stream, side walk over 26 entries");
+    expect_cost(2, 6, 28, "far stream, side walk over 27 entries");
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // late_stream: the second worked example on slice 3
+  task automatic run_late_stream();
+    bit [63:0] words[$];
+    int x;
+    x = 15'h3C3C;
+    steer(12, 3, 0);
+    steer(13, 3, 1);
+    write_reg(slice_reg(3, SLICE_STREAM_ENABLE), 32'h3);
+    write_reg(ADDR_CELL + 12, 32'h08);
+    words.push_back(make_header(4, 3));
+    for (int i = 0; i < 40; i++)
+      words.push_back(make_entry(i == 39, 5 * i, 5 * i + 4, x, 300 + i, 14'h3FFF));
+    send_words(words);
+    wait_cplane(4000, "before the streams");
+    wait_cycles(40);
+
+    for (int i = 0; i <= 20; i++)
+      send_desc(3, make_desc(4, 12, i, 5 * i, 5, x));
+    wait_idle(2000, "with stream 0");
+    send_desc(3, make_desc(4, 13, 100, 0, 5, x));
+    send_desc(3, make_desc(4, 12, 101, 105, 5, x));
+    send_desc(3, make_desc(4, 13, 102, 5, 5, x));
+    send_desc(3, make_desc(4, 12, 103, 110, 5, x));
+    send_desc(3, make_desc(4, 13, 104, 10, 3, x));
+    send_desc(3, make_desc(4, 12, 105, 115, 5, x));
+    wait_idle(2000, "with the late stream");
+    expect_cost(3, 100, 4, "late stream, first section");
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // boundary: streams of one cell cross symbols out of step
+  task automatic run_boundary();
+    int x;
+    x = 15'h2D2D;
+    // Slice 4 on port 4: streams 0, 1 and 2
+    steer(16, 4, 0);
+    steer(17, 4, 1);
+    steer(18, 4, 2);
+    write_reg(slice_reg(4, SLICE_STREAM_ENABLE), 32'h7);
+    // Slice 5 from ports 0 and 5: streams 3 and 4, order between ports free
+    steer(20, 5, 3);
+    steer(21, 5, 4);
+    write_reg(slice_reg(5, SLICE_STREAM_ENABLE), 32'h18);
+    model.slice[5].free_mode = 1;
+    write_reg(ADDR_CELL + 16, 32'h30);
+
+    for (int n = 10; n < 14; n++) begin
+      bit [63:0] words[$];
+      words.push_back(make_header(n, 4));
+      for (int i = 0; i < 20; i++)
+        words.push_back(make_entry(i == 19, 10 * i, 10 * i + 9, x, 16 * n + i, 14'h3FFF));
+      send_words(words);
+    end
+    while (cplane_accepted < 42)
+      @(posedge core_clk);
+    wait_cycles(40);
+
+    // Stream 0 moves to symbol 11 before stream 2 has sent any of symbol 10
+    send_desc(4, make_desc(10, 16, 1, 0, 5, x));
+    send_desc(4, make_desc(10, 17, 2, 0, 10, x));
+    send_desc(4, make_desc(10, 16, 3, 10, 5, x));
+    send_desc(4, make_desc(11, 16, 4, 0, 10, x));
+    send_desc(4, make_desc(10, 17, 5, 10, 20, x));
+    send_desc(4, make_desc(11, 16, 6, 10, 10, x));
+    send_desc(4, make_desc(10, 18, 7, 0, 30, x));
+    send_desc(4, make_desc(11, 16, 8, 20, 10, x));
+    send_desc(4, make_desc(10, 18, 9, 30, 10, x));
+    send_desc(4, make_desc(11, 17, 10, 0, 10, x));
+    send_desc(4, make_desc(10, 18, 11, 40, 10, x));
+    send_desc(4, make_desc(11, 17, 12, 10, 10, x));
+    send_desc(4, make_desc(11, 18, 13, 0, 15, x));
+
+    // Slice 5: port 0 runs ahead by a symbol
+    for (int i = 0; i < 8; i++)
+      send_desc(0, make_desc(10, 20, 40 + i, 10 * i, 10, x));
+    for (int i = 0; i < 8; i++)
+      send_desc(0, make_desc(11, 20, 60 + i, 10 * i, 10, x));
+    for (int i = 0; i < 8; i++)
+      send_desc(5, make_desc(10, 21, 80 + i, 10 * i + 5, 10, x), i == 0 ? 20 : 0);
+    for (int i = 0; i < 8; i++)
+      send_desc(5, make_desc(11, 21, 100 + i, 10 * i + 5, 10, x));
+    wait_idle(4000, "at the first boundary");
+
+    // List 12 goes in once symbol 10 is released everywhere, and list 13 only
+    // after symbol 11 is released by the traffic below.
+    wait_accepted(63, 4000, "for symbol 12");
+    wait_cycles(40);
+    send_desc(4, make_desc(11, 18, 14, 20, 10, x));
+    send_desc(4, make_desc(12, 16, 15, 0, 10, x));
+    send_desc(4, make_desc(12, 17, 16, 0, 10, x));
+    send_desc(4, make_desc(11, 18, 17, 40, 10, x));
+    send_desc(4, make_desc(12, 18, 18, 5, 10, x));
+    send_desc(4, make_desc(12, 16, 19, 150, 10, x));
+    for (int i = 0; i < 6; i++) begin
+      send_desc(0, make_desc(12, 20, 120 + i, 20 * i, 10, x));
+      send_desc(5, make_desc(12, 21, 140 + i, 20 * i + 3, 10, x));
+    end
+    wait_idle(4000, "at the second boundary");
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // silent: slice 5 silent, one stream idle, one slice held by cmd_ready
+  function automatic void short_list(int number, int cell_index, int entries);
+    bit [63:0] words[$];
+    words.push_back(make_header(number, cell_index));
+    for (int i = 0; i < entries; i++)
+      words.push_back(make_entry(i == entries - 1, 2 * i, 2 * i + 1, 15'h777, 700 + i, 14'h3FFF));
+    send_words(words);
+  endfunction
+
+  function automatic void short_traffic(int s, int number, int count, bit both = 1);
+    for (int j = 0; j < count; j++) begin
+      if (both || j % 2 == 0)
+        send_desc(s, make_desc(number, j % 2 == 1 ? 2 * s + 1 : 2 * s, j, 2 * (j / 2), 2, 15'h777));
+    end
+  endfunction
+
+  task automatic run_silent();
+    int during;
+    int held;
+    work_setup(6'h3F);
+    for (int s = 0; s < 6; s++)
+      write_reg(slice_reg(s, SLICE_RELEASE_TIMEOUT), 32'd200);
+    for (int n = 0; n < 7; n++)
+      short_list(n, 0, 60);
+
+    for (int n = 0; n < 4; n++) begin
+      while (cplane_accepted < (n + 1) * 61)
+        @(posedge core_clk);
+      wait_cycles(40);
+      for (int s = 0; s < 5; s++)
+        short_traffic(s, n, 100, !(s == 1 && n == 1));
+      wait_idle(4000, $sformatf("in symbol %0d", n));
+    end
+
+    // Slice 4 held by cmd_ready, its own timer long enough to keep its list
+    write_reg(slice_reg(4, SLICE_RELEASE_TIMEOUT), 32'd4096);
+    while (cplane_accepted < 5 * 61)
+      @(posedge core_clk);
+    wait_cycles(40);
+    ready_hold[4] = 1;
+    wait_cycles(2);
+    held = commands_seen[4];
+    for (int s = 0; s < 5; s++)
+      short_traffic(s, 4, 100);
+    wait_cycles(200);
+    while (cplane_accepted < 6 * 61)
+      @(posedge core_clk);
+    wait_cycles(40);
+    during = commands_seen[0];
+    for (int s = 0; s < 4; s++)
+      short_traffic(s, 5, 100);
+    wait_cycles(400);
+    if (commands_seen[4] != held)
+      bench_error("slice 4 issued a command while cmd_ready was low");
+    if (commands_seen[0] - during != 100)
+      bench_error($sformatf("slice 0 issued %0d commands while slice 4 was held, expected 100",
+                            commands_seen[0] - during));
+    ready_hold[4] = 0;
+    short_traffic(4, 5, 100);
+    wait_idle(4000, "after cmd_ready returned");
+    wait_cplane(4000, "for symbol 6");
+    wait_cycles(40);
+    for (int s = 0; s < 5; s++)
+      short_traffic(s, 6, 40);
+    wait_idle(4000, "in symbol 6");
+    wait_cycles(600);
+    check_counters();
+    if (model.slice[5].timeout_releases == 0 || model.slice[1].timeout_releases != 1)
+      bench_error("model: the timer releases did not happen as planned");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // mixed: every port steers to five slices, every slice hears five ports
+  task automatic run_mixed();
+    int count[6][6];
+    int shift[240];
+    int symbols;
+    int per_port;
+    int first_cycle;
+    symbols = 4;
+    per_port = 240;
+    for (int p = 0; p < 6; p++)
+      for (int j = 0; j < 5; j++)
+        steer(5 * p + j, (p + j) % 6, p);
+    for (int s = 0; s < 6; s++) begin
+      write_reg(slice_reg(s, SLICE_STREAM_ENABLE), 32'h3F & ~(32'h1 << ((s + 1) % 6)));
+      model.slice[s].free_mode = 1;
+    end
+    write_reg(ADDR_CELL, 32'h3F);
+    for (int n = 0; n < symbols; n++) begin
+      bit [63:0] words[$];
+      words.push_back(make_header(n, 0));
+      for (int i = 0; i < 34; i++)
+        words.push_back(make_entry(i == 33, 8 * i, 8 * i + 7, 15'h4000 + (i % 2) * 15'h3FFF, 40 * n + i,
+                                   (i % 2 == 1 ? 14'h2AAA : 14'h1555) | (1 << ident_of(n)[3:0])));
+      send_words(words);
+    end
+    while (cplane_accepted < 70)
+      @(posedge core_clk);
+    wait_cycles(40);
+
+    for (int n = 0; n < symbols; n++) begin
+      foreach (count[p, s])
+        count[p][s] = 0;
+      // Every step sends one descriptor to each slice, from ports shifted by a random
+      // amount, so the offered load can be carried in full.
+      for (int j = 0; j < per_port; j++)
+        shift[j] = $urandom % 5;
+      for (int p = 0; p < 6; p++)
+        for (int j = 0; j < per_port; j++) begin
+          int choice;
+          int s;
+          int prb;
+          choice = shift[j];
+          s = (p + choice) % 6;
+          prb = count[p][s]++;
+          send_desc(p, make_desc(n, 5 * p + choice, (p << 9) | (j & 511), prb, 1,
+                                 15'h4000 + ((prb / 8) % 2) * 15'h3FFF));
+        end
+    end
+    while (commands_total == 0)
+      @(posedge core_clk);
+    first_cycle = cycle;
+    window_start = first_cycle + 200;
+    window_end = window_start + 600;
+    wait_idle(20000, "with mixed steering");
+    $display("FIGURE mixed_descriptors_per_cycle %0.3f", real'(window_commands) / real'(window_end - window_start));
+    check_counters(1);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // core_reset: core reset alone in mid-list and mid-traffic
+  task automatic run_core_reset();
+    bit [31:0] data;
+    bit [1:0] response;
+    bit [63:0] rest[$];
+    work_setup(6'h3F);
+    for (int n = 0; n < 4; n++)
+      work_list(n, 0, WORK_LIST);
+    while (cplane_accepted < 2 * (WORK_LIST + 1))
+      @(posedge core_clk);
+    wait_cycles(40);
+    for (int n = 0; n < 4; n++)
+      for (int s = 0; s < 6; s++)
+        work_traffic(s, n, 2 * s, 2 * s + 1, WORK_DESC);
+
+    // In the middle of list 2 and of symbol 1
+    while (cplane_accepted < 2 * (WORK_LIST + 1) + 100)
+      @(posedge core_clk);
+    fork
+      axi_read(slice_reg(2, SLICE_CMD_COUNT), data, response);
+      begin
+        @(negedge axi_clk);
+        while (!(s_axil_arvalid && s_axil_arready))
+          @(negedge axi_clk);
+        @(posedge axi_clk);
+        #1ps;
+        core_rst_n = 1'b0;
+        reset_window = 1;
+        untime_all();
+        for (int p = 0; p < 6; p++)
+          ingress_enable[p] = 0;
+        cplane_enable = 0;
+      end
+    join
+    if (response != SLVERR)
+      bench_error($sformatf("AXI read outstanding at the core reset ended with response %0d, expected SLVERR", response));
+    wait_cycles(30);
+
+    // Traffic that had not gone in is dropped, the rest of the cut list is kept for the loader to discard
+    for (int p = 0; p < 6; p++)
+      ingress_queue[p].delete();
+    rest = cplane_queue;
+    cplane_queue.delete();
+    for (int i = 0; i < rest.size() && !rest[i][63]; i++)
+      cplane_queue.push_back(rest[i]);
+
+    // Descriptors and the rest of the cut list wait at the ports, so they go in
+    // at the first cycle after the reset. The tables are back at reset, so the
+    // descriptors are dropped for their steering key and the list is discarded.
+    for (int p = 0; p < 6; p++)
+      send_desc(p, make_desc(5, 2 * p, 900 + p, 0, 1, work_beam(0)));
+
+    @(posedge axi_clk);
+    #1ps;
+    core_rst_n = 1'b1;
+    model.core_reset();
+    for (int s = 0; s < 6; s++) begin
+      model.slice[s].expected.delete();
+      model.slice[s].head_valid = 0;
+    end
+    reset_window = 0;
+    for (int p = 0; p < 6; p++)
+      ingress_enable[p] = 1;
+    cplane_enable = 1;
+
+    // A write and a read in the first AXI cycles after the reset
+    axi_write(ADDR_STEER_SHIFT, 32'h3, 4'hF, response);
+    if (response != OKAY)
+      bench_error($sformatf("first write after the core reset: response %0d", response));
+    axi_read(ADDR_STEER_SHIFT, data, response);
+    if (response != OKAY || data != 32'h3)
+      bench_error($sformatf("STEER_SHIFT after the first write: 0x%08h response %0d", data, response));
+    write_reg(ADDR_STEER_SHIFT, 32'h0);
+    axi_read(ADDR_ID, data, response);
+    if (response != OKAY || data != ID_VALUE)
+      bench_error($sformatf("read of ID after the core reset: 0x%08h response %0d", data, response));
+    expect_reg(slice_reg(2, SLICE_CMD_COUNT), 0, "slice 2 CMD_COUNT after the core reset");
+    expect_reg(slice_reg(2, SLICE_STREAM_ENABLE), 32'hFF, "slice 2 STREAM_ENABLE after the core reset");
+    expect_reg(ADDR_CELL, 0, "CELL[0] after the core reset");
+
+    // Software sets the block up again and traffic resumes at the next header
+    work_setup(6'h3F);
+    for (int p = 0; p < 6; p++)
+      ingress_enable[p] = 1;
+    cplane_enable = 1;
+    wait_cplane(2000, "with the cut list");
+    for (int n = 6; n < 9; n++)
+      work_list(n, 0, WORK_LIST);
+    while (cplane_queue.size() > WORK_LIST + 1)
+      @(posedge core_clk);
+    wait_cycles(40);
+    for (int n = 6; n < 9; n++)
+      for (int s = 0; s < 6; s++)
+        work_traffic(s, n, 2 * s, 2 * s + 1, 64);
+    wait_idle(8000, "after the core reset");
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // axi_reset: AXI reset alone in mid-traffic
+  task automatic run_axi_reset();
+    bit [31:0] data;
+    bit [1:0] response;
+    bit [31:0] timeout;
+    work_setup(6'h3F);
+    for (int n = 0; n < 4; n++)
+      work_list(n, 0, WORK_LIST);
+    while (cplane_accepted < 2 * (WORK_LIST + 1))
+      @(posedge core_clk);
+    wait_cycles(40);
+    for (int n = 0; n < 4; n++)
+      for (int s = 0; s < 6; s++)
+        work_traffic(s, n, 2 * s, 2 * s + 1, 128);
+    wait_cycles(200);
+
+    // A write in flight when the reset arrives either lands or not
+    fork
+      begin
+        @(negedge axi_clk);
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr = slice_reg(3, SLICE_RELEASE_TIMEOUT);
+        s_axil_wvalid = 1'b1;
+        s_axil_wdata = 32'd1234;
+        s_axil_wstrb = 4'hF;
+        s_axil_bready = 1'b0;
+        @(negedge axi_clk);
+        @(negedge axi_clk);
+        axi_rst_n = 1'b0;
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+      end
+    join
+    repeat (12)
+      @(negedge axi_clk);
+
+    // A read stands at the port from the first cycle after the reset
+    axi_rst_n = 1'b1;
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = ADDR_ID;
+    s_axil_rready = 1'b1;
+    begin
+      bit address_now;
+      bit data_now;
+      int waited;
+      waited = 0;
+      do begin
+        address_now = s_axil_arready;
+        @(negedge axi_clk);
+        if (++waited > 1000)
+          fail("read after the AXI reset not accepted");
+      end while (!address_now);
+      s_axil_arvalid = 1'b0;
+      do begin
+        data_now = s_axil_rvalid;
+        data = s_axil_rdata;
+        response = s_axil_rresp;
+        @(negedge axi_clk);
+        if (++waited > 1000)
+          fail("read after the AXI reset has no response");
+      end while (!data_now);
+      s_axil_rready = 1'b0;
+    end
+    if (response != OKAY || data != ID_VALUE)
+      bench_error($sformatf("first read after the AXI reset: 0x%08h response %0d", data, response));
+    read_reg(slice_reg(3, SLICE_RELEASE_TIMEOUT), timeout);
+    if (timeout != 32'd4096 && timeout != 32'd1234)
+      bench_error($sformatf("RELEASE_TIMEOUT reads %0d after an abandoned write", timeout));
+    model.slice[3].release_timeout = timeout;
+    write_reg(ADDR_STEER_SHIFT, 32'h0);
+    expect_reg(ADDR_STEER_SHIFT, 32'h0, "STEER_SHIFT after the AXI reset");
+    wait_idle(8000, "after the AXI reset");
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // registers: map, strobes, errors, counters and loader flags
+  task automatic expect_error(bit [11:0] address);
+    bit [31:0] data;
+    bit [1:0] response;
+    axi_read(address, data, response);
+    if (response != SLVERR || data != 0)
+      bench_error($sformatf("read of unmapped 0x%03h: 0x%08h response %0d", address, data, response));
+    axi_write(address, 32'hFFFFFFFF, 4'hF, response);
+    if (response != SLVERR)
+      bench_error($sformatf("write of unmapped 0x%03h: response %0d", address, response));
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] data;
+    bit [1:0] response;
+    bit [31:0] value;
+    bit [31:0] steer_value[32];
+    bit [63:0] words[$];
+
+    // Reset values
+    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    expect_reg(ADDR_STATUS, 0, "STATUS");
+    expect_reg(ADDR_STEER_SHIFT, 0, "STEER_SHIFT");
+    expect_reg(ADDR_BIST_FAIL, 0, "BIST_FAIL");
+    expect_reg(ADDR_LOAD_STATUS, 0, "LOAD_STATUS");
+    expect_reg(ADDR_ING_DROP_STEER, 0, "ING_DROP_STEER");
+    expect_reg(ADDR_ING_DROP_FORMAT, 0, "ING_DROP_FORMAT");
+    expect_reg(ADDR_CP_DROP, 0, "CP_DROP");
+    axi_read(ADDR_CONTROL, data, response);
+    if (response != OKAY)
+      bench_error($sformatf("read of CONTROL: response %0d", response));
+    for (int k = 0; k < 32; k++)
+      expect_reg(ADDR_STEER + 12'(4 * k), 0, $sformatf("STEER[%0d]", k));
+    for (int c = 0; c < 16; c++)
+      expect_reg(ADDR_CELL + 12'(4 * c), 0, $sformatf("CELL[%0d]", c));
+    for (int s = 0; s < 6; s++) begin
+      expect_reg(slice_reg(s, SLICE_STREAM_ENABLE), 32'hFF, $sformatf("slice %0d STREAM_ENABLE", s));
+      expect_reg(slice_reg(s, SLICE_RELEASE_TIMEOUT), 4096, $sformatf("slice %0d RELEASE_TIMEOUT", s));
+      for (int offset = 8; offset <= 12'h24; offset += 4)
+        expect_reg(slice_reg(s, 12'(offset)), 0, $sformatf("slice %0d register 0x%02h", s, offset));
+    end
+
+    // Read-write registers with all strobes, unused bits read as zero
+    for (int k = 0; k < 32; k++) begin
+      steer_value[k] = $urandom;
+      write_reg(ADDR_STEER + 12'(4 * k), steer_value[k]);
+    end
+    for (int k = 0; k < 32; k++)
+      expect_reg(ADDR_STEER + 12'(4 * k), steer_value[k] & 32'h177, $sformatf("STEER[%0d]", k));
+    for (int c = 0; c < 16; c++)
+      write_reg(ADDR_CELL + 12'(4 * c), 32'hFFFFFFC0 | c * 3);
+    for (int c = 0; c < 16; c++)
+      expect_reg(ADDR_CELL + 12'(4 * c), (c * 3) & 32'h3F, $sformatf("CELL[%0d]", c));
+    write_reg(ADDR_STEER_SHIFT, 32'hFFFFFFF5);
+    expect_reg(ADDR_STEER_SHIFT, 32'h5, "STEER_SHIFT");
+    for (int s = 0; s < 6; s++) begin
+      write_reg(slice_reg(s, SLICE_STREAM_ENABLE), 32'hFFFFFF00 | (8'h5A ^ s));
+      write_reg(slice_reg(s, SLICE_RELEASE_TIMEOUT), 32'hFFFF0000 | (16'hA5C3 ^ s));
+    end
+    for (int s = 0; s < 6; s++) begin
+      expect_reg(slice_reg(s, SLICE_STREAM_ENABLE), 8'h5A ^ s, $sformatf("slice %0d STREAM_ENABLE", s));
+      expect_reg(slice_reg(s, SLICE_RELEASE_TIMEOUT), 16'hA5C3 ^ s, $sformatf("slice %0d RELEASE_TIMEOUT", s));
+    end
+
+    // Byte strobes
+    write_reg(ADDR_STEER + 12'h10, 32'h0, 4'hF);
+    write_reg(ADDR_STEER + 12'h10, 32'hFFFFFFFF, 4'h2);
+    expect_reg(ADDR_STEER + 12'h10, 32'h100, "STEER[4] after a strobe on byte 1");
+    write_reg(ADDR_STEER + 12'h10, 32'hFFFFFF55, 4'h1);
+    expect_reg(ADDR_STEER + 12'h10, 32'h155, "STEER[4] after a strobe on byte 0");
+    write_reg(ADDR_STEER + 12'h10, 32'h0, 4'h0);
+    expect_reg(ADDR_STEER + 12'h10, 32'h155, "STEER[4] after a write without strobes");
+    write_reg(slice_reg(2, SLICE_RELEASE_TIMEOUT), 32'h00001200, 4'h2);
+    expect_reg(slice_reg(2, SLICE_RELEASE_TIMEOUT), 32'h12C1, "slice 2 RELEASE_TIMEOUT after a strobe on byte 1");
+    write_reg(ADDR_STEER_SHIFT, 32'h3, 4'hE);
+    expect_reg(ADDR_STEER_SHIFT, 32'h5, "STEER_SHIFT after a write without byte 0");
+
+    // Read-only registers ignore writes
+    write_reg(ADDR_ID, 32'h0);
+    expect_reg(ADDR_ID, ID_VALUE, "ID after a write");
+    write_reg(ADDR_STATUS, 32'hFFFFFFFF);
+    expect_reg(ADDR_STATUS, 0, "STATUS after a write");
+    write_reg(ADDR_CP_DROP, 32'hFFFFFFFF);
+    write_reg(slice_reg(1, SLICE_CMD_COUNT), 32'hFFFFFFFF);
+    write_reg(slice_reg(1, SLICE_BANK_STATUS), 32'hFFFFFFFF);
+    expect_reg(ADDR_CP_DROP, 0, "CP_DROP after a write");
+    expect_reg(slice_reg(1, SLICE_CMD_COUNT), 0, "slice 1 CMD_COUNT after a write");
+    expect_reg(slice_reg(1, SLICE_BANK_STATUS), 0, "slice 1 BANK_STATUS after a write");
+
+    // Addresses outside the map
+    expect_error(12'h024);
+    expect_error(12'h07C);
+    expect_error(12'h140);
+    expect_error(12'h1FC);
+    expect_error(12'h228);
+    expect_error(12'h27C);
+    expect_error(12'h380);
+    expect_error(12'hFFC);
+    expect_reg(ADDR_STEER + 12'h7C, steer_value[31] & 32'h177, "STEER[31] after unmapped writes");
+    expect_reg(ADDR_CELL + 12'h3C, 45 & 32'h3F, "CELL[15] after unmapped writes");
+
+    // Write and read in the same cycle: the write goes first
+    begin
+      bit write_seen;
+      bit read_seen;
+      bit [4:0] now;
+      int waited;
+      @(negedge axi_clk);
+      s_axil_awvalid = 1'b1;
+      s_axil_awaddr = ADDR_STEER_SHIFT;
+      s_axil_wvalid = 1'b1;
+      s_axil_wdata = 32'h9;
+      s_axil_wstrb = 4'hF;
+      s_axil_bready = 1'b1;
+      s_axil_arvalid = 1'b1;
+      s_axil_araddr = ADDR_STEER_SHIFT;
+      s_axil_rready = 1'b1;
+      write_seen = 0;
+      read_seen = 0;
+      waited = 0;
+      while (!(write_seen && read_seen)) begin
+        now = {s_axil_awvalid && s_axil_awready, s_axil_wvalid && s_axil_wready,
+               s_axil_arvalid && s_axil_arready, s_axil_bvalid && s_axil_bready,
+               s_axil_rvalid && s_axil_rready};
+        if (now[1] && s_axil_bresp != OKAY)
+          bench_error("write beside a read: response not OKAY");
+        if (now[0] && s_axil_rdata != 32'h9)
+          bench_error($sformatf("read beside a write of STEER_SHIFT returned 0x%0h, expected the written 0x9",
+                                s_axil_rdata));
+        @(negedge axi_clk);
+        if (now[4])
+          s_axil_awvalid = 1'b0;
+        if (now[3])
+          s_axil_wvalid = 1'b0;
+        if (now[2])
+          s_axil_arvalid = 1'b0;
+        if (now[1]) begin
+          s_axil_bready = 1'b0;
+          write_seen = 1;
+        end
+        if (now[0]) begin
+          s_axil_rready = 1'b0;
+          read_seen = 1;
+        end
+        if (++waited > 1000)
+          fail("write beside a read did not finish");
+      end
+    end
+    model.steer_shift = 9;
+
+    // Back to a working setup
+    write_reg(ADDR_STEER_SHIFT, 32'h4);
+    for (int k = 0; k < 32; k++)
+      write_reg(ADDR_STEER + 12'(4 * k), 0);
+    for (int c = 0; c < 16; c++)
+      write_reg(ADDR_CELL + 12'(4 * c), 0);
+    for (int s = 0; s < 6; s++) begin
+      write_reg(slice_reg(s, SLICE_STREAM_ENABLE), 32'h1);
+      write_reg(slice_reg(s, SLICE_RELEASE_TIMEOUT), 32'd60);
+    end
+    steer(1, 0, 0);
+    steer(2, 6, 0);
+    write_reg(ADDR_CELL + 4, 32'h01);
+
+    // Ingress drops: bad count, bad symbol, unused key, slice 6
+    send_desc(0, make_desc(0, 16'h0010, 1, 0, 0, 15'h1));
+    send_desc(0, {make_desc(0, 16'h0010, 2, 0, 1, 15'h1)} | (96'hE << 74));
+    send_desc(0, make_desc(0, 16'h0030, 3, 0, 1, 15'h1));
+    send_desc(0, make_desc(0, 16'h0020, 4, 0, 1, 15'h1));
+    wait_idle(200, "with dropped descriptors");
+
+    // Loader faults, one at a time
+    words = '{make_header(20, 1), make_entry(0, 10, 5, 1, 1, 14'h3FFF), make_entry(0, 10, 20, 1, 2, 14'h3FFF),
+              make_entry(0, 8, 20, 1, 3, 14'h3FFF), make_entry(1, 30, 40, 1, 4, 14'h3FFF),
+              make_entry(0, 50, 60, 1, 5, 14'h3FFF)};
+    send_words(words);
+    wait_cplane(400, "for a list with faults");
+    wait_cycles(10);
+    expect_reg(ADDR_LOAD_STATUS, 32'h07, "LOAD_STATUS after format, order and no_header faults");
+    write_reg(ADDR_LOAD_STATUS, 32'h02);
+    expect_reg(ADDR_LOAD_STATUS, 32'h05, "LOAD_STATUS after clearing format");
+    write_reg(ADDR_LOAD_STATUS, 32'hFFFFFFFF);
+    expect_reg(ADDR_LOAD_STATUS, 32'h00, "LOAD_STATUS after clearing every flag");
+
+    words = '{make_header(21, 5, 1)};
+    send_words(words);
+    wait_cplane(400, "for a header with no target");
+    wait_cycles(10);
+    expect_reg(ADDR_LOAD_STATUS, 32'h10, "LOAD_STATUS after a header with no target");
+    write_reg(ADDR_LOAD_STATUS, 32'h10);
+
+    // Descriptors for symbol 20: one match, one older than the list, one that reaches the head in reverse order
+    send_desc(0, make_desc(20, 16'h0010, 10, 12, 4, 1));
+    send_desc(0, make_desc(20, 16'h0010, 11, 30, 4, 1));
+    send_desc(0, make_desc(20, 16'h0010, 12, 10, 2, 1));
+    send_desc(0, make_desc(19, 16'h0010, 13, 10, 2, 1));
+    wait_idle(400, "with symbol 20");
+
+    // A list of 257 entries overflows, and the next header truncates it
+    words.delete();
+    words.push_back(make_header(22, 1));
+    for (int i = 0; i < 257; i++)
+      words.push_back(make_entry(0, i, i + 2, 2, i, 14'h3FFF));
+    send_words(words);
+    send_desc(0, make_desc(22, 16'h0010, 20, 250, 10, 2), 300);
+    words = '{make_header(23, 1), make_entry(1, 0, 10, 2, 1, 14'h3FFF)};
+    send_words(words);
+    wait_idle(2000, "with the overflowing list");
+    wait_cplane(2000, "after the overflowing list");
+
+    // A descriptor that finds no list waits and is dropped
+    send_desc(0, make_desc(30, 16'h0010, 30, 0, 1, 2));
+    wait_idle(400, "with a descriptor without a list");
+    wait_cycles(200);
+    check_counters();
+
+    // Counter clear
+    write_reg(ADDR_LOAD_STATUS, 32'h3F);
+    write_reg(ADDR_CONTROL, 32'h2);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // mbist: memory BIST started in mid-traffic, by the pin and by the register
+  task automatic run_bist(bit by_register);
+    int waited;
+    int started_at;
+    bit [31:0] data;
+    model.bist_begin(cycle);
+    if (by_register) begin
+      write_reg(ADDR_CONTROL, 32'h1);
+    end else begin
+      @(negedge core_clk);
+      mbist_start = 1'b1;
+      repeat (3)
+        @(negedge core_clk);
+      mbist_start = 1'b0;
+    end
+    // The sources keep offering words, and the ports must stay closed until the run ends
+    waited = 0;
+    while (mbist_done !== 1'b0) begin
+      @(posedge core_clk);
+      if (++waited > 200)
+        fail("mbist_done did not fall at the start of a run");
+    end
+    wait_cycles(16);
+    bist_closed = 1;
+    started_at = cycle;
+    read_reg(ADDR_STATUS, data);
+    if (data[2:0] != 3'b001)
+      bench_error($sformatf("STATUS reads 0x%0h during a run, expected running", data));
+    while (mbist_done !== 1'b1) begin
+      @(posedge core_clk);
+      if (++waited > 20000)
+        fail("memory BIST did not finish");
+    end
+    bist_closed = 0;
+    for (int p = 0; p < 6; p++)
+      ingress_enable[p] = 0;
+    cplane_enable = 0;
+
+    // March C- with two backgrounds needs 20 operations per word, one per cycle at most
+    if (cycle - started_at < 20 * 256)
+      bench_error($sformatf("memory BIST run took %0d cycles, under the %0d that March C- needs",
+                            cycle - started_at, 20 * 256));
+    if (mbist_fail !== 1'b0)
+      bench_error("memory BIST failed");
+    if (model.pending() != 0) begin
+      for (int s = 0; s < 6; s++)
+        if (model.slice[s].expected.size() != 0)
+          bench_error($sformatf("slice %0d: %0d commands missing after the drain", s, model.slice[s].expected.size()));
+    end
+    model.bist_reset();
+    expect_reg(ADDR_STATUS, 32'h2, "STATUS after a run");
+    expect_reg(ADDR_BIST_FAIL, 0, "BIST_FAIL after a run");
+    for (int p = 0; p < 6; p++)
+      ingress_queue[p].delete();
+  endtask
+
+  task automatic run_mbist();
+    work_setup(6'h3F);
+    for (int n = 0; n < 2; n++)
+      work_list(n, 0, 40);
+    wait_cplane(1000, "before traffic");
+    wait_cycles(40);
+    for (int s = 0; s < 6; s++)
+      work_traffic(s, 0, 2 * s, 2 * s + 1, 40);
+    for (int s = 0; s < 6; s++)
+      work_traffic(s, 1, 2 * s, 2 * s + 1, 40);
+    wait_cycles(50);
+    run_bist(0);
+
+    // Resume from new lists
+    for (int p = 0; p < 6; p++)
+      ingress_enable[p] = 1;
+    cplane_enable = 1;
+    for (int n = 4; n < 6; n++)
+      work_list(n, 0, 40);
+    wait_cplane(1000, "after the first run");
+    wait_cycles(40);
+    for (int n = 4; n < 6; n++)
+      for (int s = 0; s < 6; s++)
+        work_traffic(s, n, 2 * s, 2 * s + 1, 40);
+    wait_idle(6000, "after the first run");
+
+    // Second run from CONTROL while list 6 is half loaded and its first sections
+    // wait for it at the heads. The run closes the list, so they match what was loaded.
+    work_list(6, 0, 200);
+    for (int s = 0; s < 6; s++)
+      work_traffic(s, 6, 2 * s, 2 * s + 1, 20);
+    while (cplane_queue.size() > 100)
+      @(posedge core_clk);
+    run_bist(1);
+    begin
+      bit [63:0] rest[$];
+      rest = cplane_queue;
+      cplane_queue.delete();
+      foreach (rest[i])
+        if (!rest[i][63])
+          cplane_queue.push_back(rest[i]);
+    end
+    for (int p = 0; p < 6; p++)
+      ingress_enable[p] = 1;
+    cplane_enable = 1;
+    wait_cplane(1000, "with the cut list");
+    for (int n = 7; n < 9; n++)
+      work_list(n, 0, 40);
+    wait_cplane(1000, "after the second run");
+    wait_cycles(40);
+    for (int n = 7; n < 9; n++)
+      for (int s = 0; s < 6; s++)
+        work_traffic(s, n, 2 * s, 2 * s + 1, 40);
+    wait_idle(6000, "after the second run");
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // backpressure: random cmd_ready, bursts and lists with several overlaps
+  task automatic run_backpressure();
+    int symbols;
+    symbols = 4;
+    for (int s = 0; s < 6; s++) begin
+      steer(3 * s, s, 1);
+      steer(3 * s + 1, s, 4);
+      write_reg(slice_reg(s, SLICE_STREAM_ENABLE), 32'h12);
+    end
+    write_reg(ADDR_CELL + 28, 32'h3F);
+    for (int n = 0; n < symbols; n++) begin
+      bit [63:0] words[$];
+      int start;
+      int entries;
+      entries = 40 + $urandom % 40;
+      words.push_back(make_header(n, 7));
+      start = 0;
+      for (int i = 0; i < entries; i++) begin
+        start += $urandom % 5;
+        words.push_back(make_entry(i == entries - 1, start, start + $urandom % 12, 15'h10 + $urandom % 3,
+                                   $urandom, $urandom | (1 << ident_of(n)[3:0])));
+      end
+      send_words(words);
+    end
+    for (int s = 0; s < 6; s++)
+      ready_percent[s] = 50 + 8 * s;
+    for (int n = 0; n < symbols; n++)
+      for (int s = 0; s < 6; s++) begin
+        int position[2];
+        position = '{0, 0};
+        for (int j = 0; j < 60; j++) begin
+          int which;
+          which = j < 2 ? j : $urandom % 2;
+          position[which] += $urandom % 4;
+          send_desc(s, make_desc(n, 3 * s + which, $urandom, position[which], 1 + $urandom % 6,
+                                 15'h10 + $urandom % 3),
+                    $urandom % 8 == 0 ? $urandom % 12 : 0);
+        end
+      end
+    wait_idle(20000, "under back-pressure");
+    for (int s = 0; s < 6; s++)
+      ready_percent[s] = 100;
+    check_counters(1);
+  endtask
+
+  // One process per run keeps each generated coroutine small
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "overlaps") begin
+      run_overlaps();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "far_streams") begin
+      run_far_streams();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "late_stream") begin
+      run_late_stream();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "boundary") begin
+      run_boundary();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "silent") begin
+      run_silent();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "mixed") begin
+      run_mixed();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "axi_reset") begin
+      run_axi_reset();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "registers") begin
+      run_registers();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "mbist") begin
+      run_mbist();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_done = 1;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($test$plusargs("trace"))
+      ulc_log::trace = 1;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    for (int p = 0; p < 6; p++) begin
+      ingress_enable[p] = 1;
+      ready_percent[p] = 100;
+    end
+
+    if (!(test_name inside {"workload", "overlaps", "far_streams", "late_stream", "boundary", "silent",
+                            "mixed", "core_reset", "axi_reset", "registers", "mbist", "backpressure"}))
+      fail($sformatf("unknown test %s", test_name));
+    start_block();
+    started = 1;
+    wait (run_done);
+    wait_idle(20000, "at the end");
+    finished = 1;
+    $display("%s: %0d cycles, %0d commands, %0d latencies checked (at most %0d cycles)",
+             test_name, cycle, commands_total, latency_checked, latency_max);
+    if (ulc_log::error_count > 0)
+      fail($sformatf("%0d errors", ulc_log::error_count));
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
