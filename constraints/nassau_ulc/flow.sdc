@@ -1,0 +1,15 @@
+# nassau_ulc constraints for the build
+
+# test_mode and mbist_mode are static pins. Left free, test_mode would be timed as data through
+# the clock muxes and every SRAM bypass mux, paths that exist in no mode, so the build holds
+# both at 0 as the func mode does.
+set_case_analysis 0 [get_ports test_mode]
+# mbist_mode only routes the SRAMs to the BIST collars and closes the functional ports
+set_case_analysis 0 [get_ports mbist_mode]
+
+source constraints/nassau_ulc/functional.tcl
+
+# scan_en is left free here, not tied by case analysis, so that placement and the tree repair
+# the scan shift paths for hold at the functional clock. The sign-off modes tie it.
+set_input_delay {*}$core_outside -max 471.5 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Checks run at every landing
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-4}
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+
+# Function checks at both levels. Mutants join this list from the first
+# landing whose bench passes, and coverage from RTL freeze on.
+function_checks=lock,design,bench
+
+# A step passes on exit status 0. A signoff step must also end on a verdict
+# other than FAIL or ERROR, so that a crash after a clean exit is no pass.
+step() {
+  local name=$1
+  shift
+  local log=$out/$name.log
+  local status=0
+  local started=$SECONDS
+  "$@" >"$log" 2>&1 </dev/null || status=$?
+  if [ "$status" -eq 0 ] && [ "$1" = signoff ]; then
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' || status=1
+  fi
+  if [ "$status" -eq 0 ]; then
+    echo "PASS $name ($((SECONDS - started)) s)" | tee -a "$out/results"
+  else
+    echo "FAIL $name (exit $status, $((SECONDS - started)) s, $log)" | tee -a "$out/results"
+    tail -n 30 "$log" | sed 's/^/    /'
+  fi
+}
+
+# The top's synthesis first, so that its checks can run beside the slice's placement
+step nassau_ulc-synth make synth LEVEL=nassau_ulc THREADS="$jobs"
+
+# Benches, then the top's constraints in every mode, in the background
+(
+  for level in ulc_slice nassau_ulc; do
+    step "$level-function" signoff run "signoff/$level.toml" -j "$jobs" --only "$function_checks" --out "$out/$level-function"
+  done
+  step nassau_ulc-early signoff run signoff/nassau_ulc.toml -j "$jobs" --early build/nassau_ulc/1_synth.v --out "$out/nassau_ulc-early"
+) > "$out/background.txt" 2>&1 &
+background=$!
+
+# The slice through placement (the top's synthesis is up to date by now)
+step place make ci-place THREADS="$jobs"
+
+# The slice's constraints in every mode, on the placed database
+step ulc_slice-early signoff run signoff/ulc_slice.toml -j "$jobs" --early build/ulc_slice/3_place.odb --out "$out/ulc_slice-early"
+
+# Floorplan and scan targets of the placed slice, and the same check on spoiled copies
+step ulc_slice-floorplan env LEVEL=ulc_slice ODB=build/ulc_slice/3_place.odb \
+  openroad -exit -no_init -threads "$jobs" scripts/check_floorplan.tcl
+step floorplan-spoiled env OUT="$out/check_floorplan" bash tests/check_floorplan/run_bad.sh ulc_slice
+
+wait "$background"
+cat "$out/background.txt"
+
+passed=$(grep -c '^PASS' "$out/results")
+failed=$(grep -c '^FAIL' "$out/results")
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
