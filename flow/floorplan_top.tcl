@@ -1,0 +1,155 @@
+# Top floorplan: die from the slice outline, slices, keep-out, rows, taps and ports
+
+set checkpoint $::env(OUT)/1_synth.v
+source [file dirname [info script]]/load.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+source [file dirname [info script]]/scan_replace.tcl
+
+proc um {value} { expr {double($value) / $::dbu} }
+proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+
+# Slices by name, u_slice0 to u_slice5
+set slice_master [$db findMaster ulc_slice]
+if {$slice_master eq "NULL"} {
+  error "no ulc_slice view loaded"
+}
+set slices {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $slice_master} continue
+  if {![regexp {u_slice([0-5])$} [$inst getName] -> index]} {
+    error "slice instance [$inst getName] is not named u_sliceN"
+  }
+  dict set slices $index $inst
+}
+if {[dict size $slices] != 6} {
+  error "expected six ulc_slice instances, found [dict size $slices]"
+}
+set slice_width [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+
+# Die
+#
+# West column, three slice columns with channels, east margin. South margin,
+# lower row, spine, upper row, north margin. Slice origins sit on multiples
+# of 0.432 um in x (sites and M5 tracks) and of two rows in y, so that each
+# copy keeps the slice's own track and rail alignment.
+set x_step 0.432
+set y_step [expr {2 * $row_height}]
+set margin 3.0
+set west_column 61.0
+set channel 12.0
+set spine 46.0
+set slice_pitch_x [snap [expr {$slice_width + $channel}] $x_step]
+set first_column [snap $west_column $x_step]
+set lower_row [snap $margin $y_step]
+set upper_row [snap [expr {$lower_row + $slice_height + $spine}] $y_step]
+set width [snap [expr {$first_column + 2 * $slice_pitch_x + $slice_width + $margin}] $x_step]
+set height [snap [expr {$upper_row + $slice_height + $margin}] $y_step]
+puts [format "Top die: slice %.3f x %.3f um, die %.3f x %.3f um, slice columns at x = %.3f + k * %.3f, rows at y = %.3f and %.3f" \
+  $slice_width $slice_height $width $height $first_column $slice_pitch_x $lower_row $upper_row]
+
+set core_margin [expr {2 * $row_height}]
+initialize_floorplan -die_area [list 0 0 $width $height] \
+  -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Slices: lower row R0 (slices 3 to 5), upper row MX (slices 0 to 2), so
+# that every slice's ports face the spine
+for {set column 0} {$column < 3} {incr column} {
+  set x [expr {$first_column + $column * $slice_pitch_x}]
+  set lower [dict get $slices [expr {3 + $column}]]
+  set upper [dict get $slices $column]
+  place_macro -macro_name [$lower getName] -location [list $x $lower_row] -orientation R0 -exact
+  place_macro -macro_name [$upper getName] -location [list $x $upper_row] -orientation MX -exact
+}
+
+# Keep-out for the process and thermal monitor: no cells and no wires on
+# M1 to M7, with its lower edge on the spine and 3 um from the west edge
+set keepout [list $margin $upper_row [expr {$margin + 40.0}] [expr {$upper_row + 40.0}]]
+create_blockage -region $keepout
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $keepout {expr {round($value * $dbu)}}]
+}
+
+# Rows are cut back from the keep-out, and from the rows that share a rail
+# with it, because tapcell fills every row and the obstruction leaves a tap
+# there without rails. A piece shorter than 5 um is dropped.
+set keepout_dbu [lmap value $keepout {expr {round($value * $dbu)}}]
+lassign $keepout_dbu keep_left keep_bottom keep_right keep_top
+set keep_bottom [expr {$keep_bottom - round($row_height * $dbu)}]
+set keep_top [expr {$keep_top + round($row_height * $dbu)}]
+set shortest_piece [expr {round(5.0 * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keep_bottom || [$box yMin] >= $keep_top || [$box xMax] <= $keep_left || [$box xMin] >= $keep_right} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set pieces [list [list [$box xMin] $keep_left] [list $keep_right [$box xMax]]]
+  odb::dbRow_destroy $row
+  set piece_index 0
+  foreach piece $pieces {
+    lassign $piece start end
+    set start [expr {[$box xMin] + int(ceil(double($start - [$box xMin]) / $site_width)) * $site_width}]
+    set sites [expr {($end - $start) / $site_width}]
+    if {$sites * $site_width < $shortest_piece} continue
+    odb::dbRow_create $block ${name}_$piece_index $site $start $y $orient HORIZONTAL $sites $site_width
+    incr piece_index
+  }
+}
+
+# Rows and taps around the slices and the keep-out
+set slice_halo 1.08
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $slice_halo -halo_width_y $slice_halo
+
+# Ports
+#
+# Ingress on the west edge, clear of the keep-out. C-plane and AXI on the
+# north edge above u_slice1. Commands on the east edge. Clocks, resets and
+# test at the mouths of the two lower channels on the south edge.
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+set ingress [ports_matching {ing_*}]
+set control [ports_matching {cp_* s_axil_*}]
+set command [ports_matching {cmd_*}]
+set south [ports_matching {*clk *rst_n test_mode scan_en scan_in* scan_out* mbist_*}]
+set grouped [concat $ingress $control $command $south]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $grouped} {
+    error "port [$bterm getName] is in no group"
+  }
+}
+
+set channel_1 [expr {$first_column + $slice_width}]
+set channel_2 [expr {$first_column + $slice_pitch_x + $slice_width}]
+set upper_middle [expr {$first_column + $slice_pitch_x}]
+set_io_pin_constraint -pin_names $ingress -region left:[expr {$lower_row}]-[expr {$upper_row - 1.0}]
+set_io_pin_constraint -pin_names $control -region top:[expr {$upper_middle + 2.0}]-[expr {$upper_middle + $slice_width - 2.0}]
+set_io_pin_constraint -pin_names $command -region right:[expr {$lower_row}]-[expr {$height - $margin}]
+set south_half [expr {[llength $south] / 2}]
+set_io_pin_constraint -pin_names [lrange $south 0 [expr {$south_half - 1}]] \
+  -region bottom:[expr {$channel_1 - 2.0}]-[expr {$channel_1 + $channel + 2.0}]
+set_io_pin_constraint -pin_names [lrange $south $south_half end] \
+  -region bottom:[expr {$channel_2 - 2.0}]-[expr {$channel_2 + $channel + 2.0}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 -corner_avoidance 3.0
+
+write_db $out/2_1_floorplan.odb

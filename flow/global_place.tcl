@@ -1,0 +1,71 @@
+# Global placement and scan stitching
+
+set checkpoint $::env(OUT)/2_floorplan.odb
+source [file dirname [info script]]/load.tcl
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+
+buffer_ports
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+source [file dirname [info script]]/scan_stitch.tcl
+global_connect
+estimate_parasitics -placement
+
+# Gates for the placed database. Each of these stops the run.
+set faults {}
+
+# Unconstrained endpoints and unclocked registers
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
+set setup_messages [utl::teeStringEnd]
+if {[regexp -line {^Warning: There (is|are) [0-9]+ (unconstrained endpoints?|unclocked register/latch pins?)} $setup_messages line]} {
+  lappend faults $line
+}
+
+# Macros: placed and fixed, inside the core, clear of each other
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "$name lies outside the core"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend faults "$name overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+
+# Supplies: every supply pin on a net, every grid connected to its pins
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    lappend faults "$net grid: $message"
+  }
+}
+
+if {[llength $faults]} {
+  foreach fault [lrange $faults 0 49] {
+    puts "FAULT: $fault"
+  }
+  error "[llength $faults] faults after global placement"
+}
+
+write_db $out/3_1_global.odb

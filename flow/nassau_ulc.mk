@@ -1,0 +1,13 @@
+# nassau_ulc settings
+
+BLACKBOXES = ulc_slice fakeram_256x64
+BLOCKS = ulc_slice
+BLOCK_DIR = build/ulc_slice
+FLOORPLAN_SCRIPT = flow/floorplan_top.tcl
+PDN_SCRIPT = flow/pdn_top.tcl
+TOP_LAYER = M7
+CORNERS = ss ff
+REPAIR_TNS = 20
+PLACE_DENSITY = 0.55
+SCAN_CHAINS = 24 25 26 27
+HOLD_MARGIN = 2

@@ -1,0 +1,14 @@
+# ulc_slice settings
+
+BLACKBOXES = fakeram_256x64
+BLOCKS =
+FLOORPLAN_SCRIPT = flow/floorplan_slice.tcl
+PDN_SCRIPT = flow/pdn_slice.tcl
+TOP_LAYER = M6
+CORNERS = ss ff
+REPAIR_TNS = 100
+PLACE_DENSITY = 0.62
+SCAN_CHAINS = 0 1 2 3
+
+# Hold is closed 6 ps beyond the SDC's 8 ps, for the top's spread in front of the slice
+HOLD_MARGIN = 6

@@ -1,0 +1,25 @@
+Implementation runs
+===================
+
+Every run here was made with the Makefile at the repository root, eight threads, from a clean build folder or from the stage whose inputs changed. The place step of top run 2 was run by hand, as its record explains. Figures at placement use ideal clocks and the parasitic estimates of placement, with the build constraints of the level (``constraints/LEVEL/flow.sdc``) unless the record says otherwise. Setup is at SS and hold the worse of SS and FF. No run has been routed yet, so the DRC count is open for all of them.
+
+==================  =========  ========  ==========  =========  ========  ====  ==================
+Run                 Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC   Area
+==================  =========  ========  ==========  =========  ========  ====  ==================
+slice depth sweeps  synthesis                                                   3,994 to 5,083 um2
+slice run 1         placement  -1,244.6  -1,114,960  +6.2       0.0997    open  5,325 um2 (63%)
+slice run 2         placement  -851.4    -693,604    +6.4       0.0986    open  5,369 um2 (63%)
+slice run 3         placement  -406.8    -353,215    +6.1       0.0989    open  5,619 um2 (62%)
+top run 1           placement  -962.3    -1,437,867  +12.8      0.0989    open  59,567 um2 (67%)
+top run 2           placement  -115.3    -449,570    +10.2      0.0989    open  59,597 um2 (67%)
+==================  =========  ========  ==========  =========  ========  ====  ==================
+
+The overflow is that of global placement at its end. The area is the design area with SRAMs, slices and taps, and the share of the die it covers.
+
+Records:
+
+- ``slice_window_depth.rst``: cell counts against ``WINDOW_DEPTH``.
+- ``slice_place.rst``: the first three placements of the slice and their worst paths.
+- ``top_floorplan.rst``: the first floorplan, power grid and placement of the top.
+
+Pictures of the placed levels are ``ulc_slice_place.png`` (slice run 3) and ``nassau_ulc_place.png`` (top run 2).
