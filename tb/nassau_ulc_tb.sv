@@ -37,8 +37,8 @@ module nassau_ulc_tb;
   logic core_clk = 1'b0;
   logic axi_clk = 1'b0;
   logic scan_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic axi_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
 
   real period_ns = 0.943;
   int core_high_ps;
@@ -212,11 +212,8 @@ module nassau_ulc_tb;
     end
   end
 
-  // Descriptor and list words. The builders are kept out of line with a Verilator
-  // pragma, because inlined at every call they made the generated C++ so large that
-  // the bench took half an hour to compile.
+  // Descriptor and list words
   function automatic bit [21:0] ident_of(int number);
-    /*verilator no_inline_task*/
     int total;
     bit [21:0] ident;
     total = 286714 + number;
@@ -229,7 +226,6 @@ module nassau_ulc_tb;
 
   function automatic bit [95:0] make_desc(int number, int eaxc, int section, int start_prb,
                                           int num_prb, int beam, int filler = 0);
-    /*verilator no_inline_task*/
     bit [95:0] word;
     word = '0;
     word[95:74] = ident_of(number);
@@ -243,7 +239,6 @@ module nassau_ulc_tb;
   endfunction
 
   function automatic bit [63:0] make_header(int number, int cell_index, bit empty = 0);
-    /*verilator no_inline_task*/
     bit [63:0] word;
     word = '0;
     word[63] = 1'b1;
@@ -255,7 +250,6 @@ module nassau_ulc_tb;
 
   function automatic bit [63:0] make_entry(bit last, int start_prb, int end_prb, int beam,
                                            int section, int mask);
-    /*verilator no_inline_task*/
     bit [63:0] word;
     word = '0;
     word[62] = last;
@@ -375,13 +369,13 @@ module nassau_ulc_tb;
 
   always @(posedge core_clk) begin
     core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
-    if (core_reset_cycles > 6 && (ing_ready !== 6'h00 || cp_ready !== 1'b0))
+    if (core_reset_cycles > 5 && (ing_ready !== 6'h00 || cp_ready !== 1'b0))
       bench_error($sformatf("cycle %0d: ing_ready 0x%0h cp_ready %0b during a core reset", cycle, ing_ready, cp_ready));
   end
 
   always @(posedge axi_clk) begin
     axi_reset_cycles = axi_rst_n ? 0 : axi_reset_cycles + 1;
-    if ((axi_reset_cycles > 3 || core_reset_cycles > 8) &&
+    if ((axi_reset_cycles > 2 || core_reset_cycles > 5) &&
         (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
       bench_error($sformatf("cycle %0d: AXI ready high during a reset", cycle));
   end
@@ -616,7 +610,6 @@ module nassau_ulc_tb;
   endfunction
 
   function automatic bit [11:0] slice_reg(int s, bit [11:0] offset);
-    /*verilator no_inline_task*/
     return ADDR_SLICE + 12'(s * 64) + offset;
   endfunction
 
@@ -685,6 +678,8 @@ module nassau_ulc_tb;
       ready_hold[p] = 0;
       commands_seen[p] = 0;
     end
+    // Both resets fall after two cycles, so the synchronizers see a falling edge
+    wait_cycles(2);
     core_rst_n = 1'b0;
     axi_rst_n = 1'b0;
     wait_cycles(20);
@@ -728,7 +723,6 @@ module nassau_ulc_tb;
 
   // Which bank takes a list is not specified, so the two states are compared as a pair
   function automatic bit same_banks(bit [31:0] seen, int expected);
-    /*verilator no_inline_task*/
     bit [1:0] a;
     bit [1:0] b;
     a = expected[1:0];
@@ -750,7 +744,6 @@ module nassau_ulc_tb;
   endfunction
 
   function automatic int interval_of(int j);
-    /*verilator no_inline_task*/
     return j - j / 8;
   endfunction
 
@@ -759,7 +752,6 @@ module nassau_ulc_tb;
   localparam int WORK_LIST = 225;
 
   function automatic int work_beam(int interval);
-    /*verilator no_inline_task*/
     return interval % 2 == 1 ? 15'h5555 : 15'h2AAA;
   endfunction
 
@@ -1215,8 +1207,9 @@ module nassau_ulc_tb;
         cplane_enable = 0;
       end
     join
-    if (response != SLVERR)
-      bench_error($sformatf("AXI read outstanding at the core reset ended with response %0d, expected SLVERR", response));
+    if (response != SLVERR || data != 0)
+      bench_error($sformatf("AXI read outstanding at the core reset ended with 0x%08h response %0d, expected 0 and SLVERR",
+                            data, response));
     wait_cycles(30);
 
     // Traffic that had not gone in is dropped, the rest of the cut list is kept for the loader to discard
