@@ -46,7 +46,7 @@ Bits   Field      Description
 12:0   --         ignored
 =====  =========  ========================
 
-The section covers PRBs start_prb to start_prb + num_prb - 1, saturated at 511. A descriptor with num_prb equal to 0 or a symbol above 13 is dropped at the ingress and counted in ``ING_DROP_FORMAT``. The steering key is (eaxc >> ``STEER_SHIFT``) & 31. A key whose steering table entry is not enabled drops the descriptor and counts it in ``ING_DROP_STEER``. Descriptors of one port to one slice keep their order. Descriptors of different ports to one slice are taken round-robin, so their order is free.
+The section covers PRBs start_prb to start_prb + num_prb - 1, saturated at 511. A descriptor with num_prb equal to 0 or a symbol above 13 is dropped at the ingress and counted in ``ING_DROP_FORMAT``. The steering key is (eaxc >> ``STEER_SHIFT``) & 31, formed with the ``STEER_SHIFT`` value of the edge at which the descriptor is accepted. The steering entry is read in the cycle in which the descriptor is written into its queue, which is later than the acceptance while that queue is full. A key whose steering table entry is not enabled drops the descriptor and counts it in ``ING_DROP_STEER``. Descriptors of one port to one slice keep their order. Descriptors of different ports to one slice are taken round-robin, so their order is free.
 
 Inside the block the ingress replaces the eaxc field with the stream index, in bits 60:58 with bits 73:61 zero. This is the format at the slice's ``desc_data``.
 
@@ -107,7 +107,7 @@ header whose cell maps to no slice                   list dropped, flag ``no_tar
 header while a list is still open                    the open list is closed with a close word, flag ``truncated``
 ===================================================  =============================================================
 
-A close word is an entry with ``last`` and ``close`` set and all other fields 0. The slice ends the list on it and does not store it. After a core reset, and after a memory BIST run, the loader drops every request until the next header, with no flag.
+A close word is an entry with ``last`` and ``close`` set and all other fields 0. The slice ends the list on it and does not store it. After a core reset, and after a memory BIST run, the loader drops every request until the next header, with no flag. When a BIST run closes the ports, the loader takes no further request and closes an open list at once with a close word, with no flag. Requests still held in the block are lost with the lists.
 
 ``cp_ready`` is low while the loader holds a header whose target slices do not all have a free bank, while the core domain is in reset and during a BIST run. Entries of an open list are accepted at one per cycle.
 
@@ -146,7 +146,10 @@ The slave has a 12-bit byte address and 32-bit data, on ``axi_clk``. Ports are t
 
 The slave serves one access at a time. A write needs both its address and its data, and they may arrive in either order or together. When a write and a read are both waiting in the same cycle, the write goes first, so a read of the same register returns the written value. Byte strobes apply to every writable register. An access to an address not in the map returns SLVERR, with read data 0, and changes nothing. A write to a read-only register returns OKAY and changes nothing.
 
-The slave holds every ready low while ``axi_rst_n`` is asserted and while the core domain is in reset or about to enter it. An access that is accepted before a core reset and not finished when the reset request arrives is completed with SLVERR.
+The ready signals are low while the slave or the core domain is in reset, and they change only at ``axi_clk`` edges.
+
+* After ``axi_rst_n`` falls, the readys fall at the second ``axi_clk`` edge, where the slave itself enters reset. An access accepted at the first edge is abandoned with no response. A write already passed to the core completes there. After ``axi_rst_n`` rises, the readys rise at the fourth ``axi_clk`` edge.
+* A core reset request is taken at the first ``core_clk`` edge after ``core_rst_n`` falls. The readys fall at the second ``axi_clk`` edge after that core edge, which is three or four core cycles after it, depending on the phase of ``axi_clk``, and never later than the edge at which the core logic enters reset (four core cycles after the request). An access accepted before the readys fall, and one already passed to the core, is completed with SLVERR and read data 0. The readys rise again at the second ``axi_clk`` edge after the core ports open, two core cycles after the core logic leaves reset.
 
 Register map
 ~~~~~~~~~~~~

@@ -37,7 +37,7 @@ Edge  Level  Register loaded at that edge
 
 The latency is therefore exactly 10 cycles for a descriptor that fits the window, when the slice has finished every earlier descriptor, no queue in front of it holds another descriptor for the same slice, and ``cmd_ready`` is high. A descriptor fits the window when all its overlaps are in the window at the cycle it reaches the compare stage, the first prefetched entry starts after its end PRB, and it needs no behind walk (see below). The requirement allows 12 cycles, so we keep two in hand. Further commands of the same descriptor follow one per cycle.
 
-Skid buffers on every valid/ready hop across the level boundary add no latency while they are empty.
+The skid registers on the valid/ready hops across the level boundary add no latency while they are empty.
 
 List banks and symbol identity
 ------------------------------
@@ -100,7 +100,7 @@ The head needs entries beyond the window when the prefetch queue holds entry F a
 
 The head is handled in this order.
 
-1. Behind walk. When the head arrives with a start PRB at or below the departed end, an entry that has already left may overlap it. This happens when a stream starts late in the symbol, after the low-water mark has moved past intervals it needs, or when a stream goes back to a lower PRB. The walk reads the list from the stream's behind pointer upwards, one entry per cycle, compares each entry that is not in the window and issues a command for each overlap in the cycle of the comparison. It stops before the first entry that starts after the head's end PRB, or at the frontier. While the entries at the front of the walk end below the head's start PRB, the behind pointer moves past them. The walk costs two cycles to start (the SRAM read latency) and one cycle for each entry read, and it is taken once per descriptor.
+1. Behind walk. When the head arrives with a start PRB at or below the departed end, an entry that has already left may overlap it. This happens when a stream starts late in the symbol, after the low-water mark has moved past intervals it needs, or when a stream goes back to a lower PRB. The walk reads the list from the stream's behind pointer upwards, one entry per cycle, compares each entry that is not in the window and issues a command for each overlap in the cycle of the comparison. It stops before the first entry that starts after the head's end PRB, or at the frontier. While the entries at the front of the walk end below the head's start PRB, the behind pointer moves past them. The walk costs two cycles to start (the SRAM read latency) and one cycle for each entry read, and it is taken once per descriptor. Entries leave the window out of list order, so the window may not hold one unbroken run of list indices up to F - 1. In that case the walk also serves the window entries in its range, so that commands stay in list order. Those entries count among the walk's entries and are not served again at the window.
 2. Window. Every overlap in the window is served, one per cycle, in list order.
 3. Beyond the window. When the head needs entries beyond the window and the window has a free slot, or an entry can depart, the head waits while the background moves bring the entries in, and they are served from the window. A departure frees its slot for the advance of the next cycle. When the window holds only live entries, a side walk reads entries F, F+1 and so on into the side register, one per cycle, starting from the prefetch queue and continuing from the SRAM, compares each and issues a command for each overlap in the same cycle. It stops before the first entry that starts after the head's end PRB, or at the end of the list. The side walk leaves the window and F unchanged.
 4. Retire. The head retires in the cycle in which it has no unserved overlap left in the window other than the one issued in that cycle, needs nothing beyond the window, and has no walk to do. The next descriptor becomes the head in the following cycle.
@@ -128,7 +128,7 @@ Worked examples
 
 With ``WINDOW_DEPTH`` 16, a list of 17 intervals that each cover PRBs 0 to 272 with their own beam fills the window with live entries. A section on PRBs 0 to 9 overlaps one window entry (its beam) and needs entry 16, so a side walk of one entry follows. It takes two cycles. The next section of the same stream takes two cycles as well, since nothing was evicted and nothing is re-read.
 
-A list holds 40 intervals of 5 PRBs each (0-4, 5-9 and so on) for one beam. Stream 0 alone has reached PRB 100, so intervals 0 to 19 have left and the departed end is 99. Stream 1 now sends its first section, PRBs 0 to 4. Its start lies at or below 99, so a behind walk reads entry 0, issues one command and stops before entry 1, which starts at 5. The section takes four cycles: one at the window, two to start the walk and one for the entry read. Stream 1's next section, PRBs 5 to 9, finds its behind pointer at 1 and again reads one entry.
+A list holds 40 intervals of 5 PRBs each (0-4, 5-9 and so on) for one beam. Stream 0 alone has reached PRB 100, so intervals 0 to 19 have left and the departed end is 99. Stream 1 now sends its first section, PRBs 0 to 4. Its start lies at or below 99, so a behind walk reads entry 0, issues one command and stops before entry 1, which starts at 5. The section takes four cycles: one at the window, two to start the walk and one for the entry read. Stream 1's next section, PRBs 5 to 9, finds its behind pointer still at 0, because entry 0 ends at or above the first section's start. The walk reads entries 0 and 1, moves the pointer past entry 0 and issues one command for entry 1, so this section takes five cycles.
 
 Stream tracking and release
 ---------------------------
@@ -145,7 +145,7 @@ Registers and reset
 
 Configuration, status and counters are read and written over AXI4-Lite. ``ulc_axil_slave`` runs on ``axi_clk``, and the registers (``ulc_regs``) run on ``core_clk``. The slice registers sit inside each slice behind the narrow ``reg_`` port. Every counter and every table is listed in the interface specification with its reset value.
 
-Each clock domain has its own active-low reset. Assertion at the pin is asynchronous, and release goes through ``ulc_reset_sync``. Every functional register has a synchronous reset.
+Each clock domain has its own active-low reset. Assertion at the pin is asynchronous, and release goes through ``ulc_reset_sync``. Every valid bit, pointer, count, state register, table and counter has a synchronous reset. In the top, registers that only carry data under a valid bit (queue entries, edge, skid and spine data, the load bus word) have none.
 
 Core reset alone (``core_rst_n``)
   The reset request is synchronized and first lowers the AXI ready signals, the ingress ready signals and ``cp_ready``. Four core cycles later the core logic enters synchronous reset: the slices lose their lists, windows and descriptors, and every table, control and counter returns to its reset value. An AXI access already accepted when the request arrives is completed with SLVERR, and none is accepted until the core logic has left reset. After release the loader discards C-plane requests until the next header, so a list cut by the reset is never used. Commands that were in flight are lost.
@@ -154,7 +154,7 @@ AXI reset alone (``axi_rst_n``)
   The AXI slave returns to idle and holds its ready signals low until it leaves reset. A write already passed to the core completes there. Its response is not sent. The core logic and traffic are not disturbed.
 
 Memory BIST
-  A start from ``mbist_start`` or from the ``CONTROL`` register first lowers ``ing_ready`` and ``cp_ready`` and waits until every slice and the top's queues are idle. It then holds the functional logic of the slices and the loader in synchronous reset (``bist_hold``) while configuration and counters keep their values, runs March C- with a solid and a checkerboard background on all twelve SRAMs at once, and releases the hold. The banks come out free, and traffic resumes from the next symbol's list.
+  A start from ``mbist_start`` or from the ``CONTROL`` register first lowers ``ing_ready`` and ``cp_ready`` and waits until every slice and the top's queues are idle. A list that is still loading when the ports close is ended at once with a close word and no flag, so heads that wait for it are matched against the entries loaded so far and the slices can drain. The run then holds the functional logic of the slices and the loader in synchronous reset (``bist_hold``) while configuration and counters keep their values, runs March C- with a solid and a checkerboard background on all twelve SRAMs at once, and releases the hold. The banks come out free, and traffic resumes from the next symbol's list.
 
 Modes
 -----

@@ -145,6 +145,7 @@ module nassau_ulc (
   logic [4:0]   steer_index;
   logic [8:0]   steer_entry;
   logic [3:0]   steer_shift;
+  logic [31:0][8:0] steer_table;
   logic [95:0]  cell_table;
   logic [5:0]   slice_reg_valid;
   logic         slice_reg_write;
@@ -165,6 +166,7 @@ module nassau_ulc (
   ulc_regs u_regs (
     .clk              (core_clk_root),
     .rst_n            (core_logic_rst_n),
+    .scan_en          (scan_en_static),
     .req_valid        (req_valid),
     .req_write        (req_write),
     .req_addr         (req_addr),
@@ -177,6 +179,7 @@ module nassau_ulc (
     .steer_index      (steer_index),
     .steer_entry      (steer_entry),
     .steer_shift      (steer_shift),
+    .steer_table      (steer_table),
     .cell_table       (cell_table),
     .slice_reg_valid  (slice_reg_valid),
     .slice_reg_write  (slice_reg_write),
@@ -195,40 +198,59 @@ module nassau_ulc (
     .bist_fail_bits   (bist_fail_bits)
   );
 
-  // Slice register port on the spine, one stage each way
+  // Slice register port on the spine, one stage each way. The address and
+  // data registers are qualified by the valids and are not reset.
   logic         reg_valid_q [6];
   logic         reg_write_q;
   logic [3:0]   reg_addr_q;
   logic [31:0]  reg_wdata_q;
   logic [5:0]   reg_rvalid_slice;
   logic [191:0] reg_rdata_slice;
+  logic         reg_request_clk;
 
   always_ff @(posedge core_clk_root) begin
     if (!core_logic_rst_n) begin
       for (int s = 0; s < 6; s++) begin
         reg_valid_q[s] <= 1'b0;
       end
-      reg_write_q <= 1'b0;
-      reg_addr_q <= '0;
-      reg_wdata_q <= '0;
       slice_reg_rvalid <= '0;
-      slice_reg_rdata <= '0;
     end else begin
       for (int s = 0; s < 6; s++) begin
         reg_valid_q[s] <= slice_reg_valid[s];
       end
-      if (|slice_reg_valid) begin
-        reg_write_q <= slice_reg_write;
-        reg_addr_q <= slice_reg_addr;
-        reg_wdata_q <= slice_reg_wdata;
-      end
       slice_reg_rvalid <= reg_rvalid_slice;
-      for (int s = 0; s < 6; s++) begin
-        if (reg_rvalid_slice[s]) begin
-          slice_reg_rdata[32*s +: 32] <= reg_rdata_slice[32*s +: 32];
-        end
-      end
     end
+  end
+
+  ulc_clock_gate u_reg_request_gate (
+    .clk         (core_clk_root),
+    .enable      (|slice_reg_valid),
+    .test_enable (scan_en_static),
+    .gated_clk   (reg_request_clk)
+  );
+
+  always_ff @(posedge reg_request_clk) begin
+    reg_write_q <= slice_reg_write;
+    reg_addr_q <= slice_reg_addr;
+    reg_wdata_q <= slice_reg_wdata;
+  end
+
+  for (genvar s = 0; s < 6; s++) begin : g_reg_return
+    logic        reg_return_clk;
+    logic [31:0] reg_return_data;
+
+    ulc_clock_gate u_reg_return_gate (
+      .clk         (core_clk_root),
+      .enable      (reg_rvalid_slice[s]),
+      .test_enable (scan_en_static),
+      .gated_clk   (reg_return_clk)
+    );
+
+    always_ff @(posedge reg_return_clk) begin
+      reg_return_data <= reg_rdata_slice[32*s +: 32];
+    end
+
+    assign slice_reg_rdata[32*s +: 32] = reg_return_data;
   end
 
   // Memory BIST controller
@@ -306,7 +328,7 @@ module nassau_ulc (
 
   // Ingress and steering
   logic [35:0]       queue_valid;
-  logic [35:0][69:0] queue_data;
+  logic [5:0][69:0]  queue_read;
   logic [35:0]       queue_pop;
   logic              newest_valid;
   logic [21:0]       newest_symbol;
@@ -326,8 +348,9 @@ module nassau_ulc (
     .steer_index   (steer_index),
     .steer_entry   (steer_entry),
     .steer_shift   (steer_shift),
+    .steer_table   (steer_table),
     .queue_valid   (queue_valid),
-    .queue_data    (queue_data),
+    .queue_read    (queue_read),
     .queue_pop     (queue_pop),
     .drop_steer    (ing_drop_steer),
     .drop_format   (ing_drop_format),
@@ -345,8 +368,9 @@ module nassau_ulc (
   ulc_xbar u_xbar (
     .clk         (core_clk_root),
     .rst_n       (core_logic_rst_n),
+    .scan_en     (scan_en_static),
     .queue_valid (queue_valid),
-    .queue_data  (queue_data),
+    .queue_read  (queue_read),
     .queue_pop   (queue_pop),
     .desc_valid  (desc_valid),
     .desc_data   (desc_data),
@@ -368,6 +392,7 @@ module nassau_ulc (
   ulc_cplane_dist u_cplane_dist (
     .clk         (core_clk_root),
     .rst_n       (core_logic_rst_n),
+    .scan_en     (scan_en_static),
     .hold        (hold_q),
     .core_open   (core_open),
     .close_ports (close_ports),
@@ -382,20 +407,22 @@ module nassau_ulc (
   );
 
   ulc_list_loader u_list_loader (
-    .clk        (core_clk_root),
-    .rst_n      (core_logic_rst_n),
-    .hold       (hold_q),
-    .word_valid (word_valid),
-    .word       (word),
-    .word_mask  (word_mask),
-    .word_take  (word_take),
-    .ld_valid   (ld_valid),
-    .ld_data    (ld_data),
-    .ld_last    (ld_last),
-    .ld_ready   (ld_ready),
-    .load_flags (load_flags),
-    .cp_drop    (cp_drop),
-    .idle       (loader_idle)
+    .clk         (core_clk_root),
+    .rst_n       (core_logic_rst_n),
+    .scan_en     (scan_en_static),
+    .hold        (hold_q),
+    .close_ports (close_ports),
+    .word_valid  (word_valid),
+    .word        (word),
+    .word_mask   (word_mask),
+    .word_take   (word_take),
+    .ld_valid    (ld_valid),
+    .ld_data     (ld_data),
+    .ld_last     (ld_last),
+    .ld_ready    (ld_ready),
+    .load_flags  (load_flags),
+    .cp_drop     (cp_drop),
+    .idle        (loader_idle)
   );
 
   // Command egress
@@ -407,6 +434,7 @@ module nassau_ulc (
   ulc_cmd_egress u_cmd_egress (
     .clk             (core_clk_root),
     .rst_n           (core_logic_rst_n),
+    .scan_en         (scan_en_static),
     .slice_cmd_valid (slice_cmd_valid),
     .slice_cmd_data  (slice_cmd_data),
     .slice_cmd_ready (slice_cmd_ready),

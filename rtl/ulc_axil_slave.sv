@@ -80,24 +80,24 @@ module ulc_axil_slave (
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
-      aw_addr <= '0;
-      w_data <= '0;
-      w_strb <= '0;
-      ar_addr <= '0;
     end else begin
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       ar_held <= ar_held_next;
-      if (aw_accept) begin
-        aw_addr <= awaddr;
-      end
-      if (w_accept) begin
-        w_data <= wdata;
-        w_strb <= wstrb;
-      end
-      if (ar_accept) begin
-        ar_addr <= araddr;
-      end
+    end
+  end
+
+  // The held flags qualify these, so they have no reset
+  always_ff @(posedge clk) begin
+    if (aw_accept) begin
+      aw_addr <= awaddr;
+    end
+    if (w_accept) begin
+      w_data <= wdata;
+      w_strb <= wstrb;
+    end
+    if (ar_accept) begin
+      ar_addr <= araddr;
     end
   end
 
@@ -142,23 +142,27 @@ module ulc_axil_slave (
     if (!rst_n) begin
       req_valid <= 1'b0;
       req_write <= 1'b0;
-      req_addr <= '0;
-      req_wdata <= '0;
-      req_wstrb <= '0;
     end else if (write_start) begin
       req_valid <= 1'b1;
       req_write <= 1'b1;
+    end else if (read_start) begin
+      req_valid <= 1'b1;
+      req_write <= 1'b0;
+    end else if (request_closed || request_answered) begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  // The core samples these only while req_valid is high
+  always_ff @(posedge clk) begin
+    if (write_start) begin
       req_addr <= aw_addr;
       req_wdata <= w_data;
       req_wstrb <= w_strb;
     end else if (read_start) begin
-      req_valid <= 1'b1;
-      req_write <= 1'b0;
       req_addr <= ar_addr;
       req_wdata <= '0;
       req_wstrb <= '0;
-    end else if (request_closed || request_answered) begin
-      req_valid <= 1'b0;
     end
   end
 

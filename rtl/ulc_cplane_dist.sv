@@ -6,6 +6,7 @@
 module ulc_cplane_dist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hold,
   input  logic        core_open,
   input  logic        close_ports,
@@ -62,24 +63,53 @@ module ulc_cplane_dist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!unit_rst_n) begin
-      word <= '0;
-      skid_word <= '0;
-    end else begin
-      if (main_free && (skid_valid || in_fire)) begin
-        word <= skid_valid ? skid_word : cp_req;
-      end
-      if (in_fire && !main_free) begin
-        skid_word <= cp_req;
-      end
+  // The skid follows the pins while it is empty, so only the edge register
+  // waits for the loader
+  logic word_clk;
+  logic skid_clk;
+
+  ulc_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (main_free & (skid_valid | in_fire)),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  ulc_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (~skid_valid & cp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  // The cell index is also kept one-hot, so the lookup that the loader
+  // waits for is a single AND-OR
+  logic [15:0] pin_cell;
+  logic [15:0] skid_cell;
+  logic [15:0] word_cell;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      pin_cell[c] = cp_req[40:37] == 4'(c);
     end
   end
 
-  // Cell lookup
-  logic [3:0] cell_index;
+  always_ff @(posedge word_clk) begin
+    word <= skid_valid ? skid_word : cp_req;
+    word_cell <= skid_valid ? skid_cell : pin_cell;
+  end
 
-  assign cell_index = word[40:37];
-  assign word_mask = cell_table[6*cell_index +: 6];
+  always_ff @(posedge skid_clk) begin
+    skid_word <= cp_req;
+    skid_cell <= pin_cell;
+  end
+
+  // Cell lookup
+  always_comb begin
+    word_mask = '0;
+    for (int c = 0; c < 16; c++) begin
+      word_mask = word_mask | ({6{word_cell[c]}} & cell_table[6*c +: 6]);
+    end
+  end
 
 endmodule

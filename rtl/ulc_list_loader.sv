@@ -4,11 +4,14 @@
 // out only when every target slice shows ld_ready from a sample that already reflects the last
 // list end sent to it, because the slice lowers ld_ready only in answer to our own words. The
 // entries of an open list then go out one per cycle, since a slice keeps ld_ready high while a
-// list is open.
+// list is open. When a BIST run closes the ports, the loader takes no more requests and closes
+// an open list at once, so heads waiting for it finish and the slices can drain.
 module ulc_list_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hold,
+  input  logic        close_ports,
 
   input  logic        word_valid,
   input  logic [63:0] word,
@@ -107,7 +110,15 @@ module ulc_list_loader (
     store = 1'b0;
     close_list = 1'b0;
     no_target = 1'b0;
-    if (word_valid) begin
+    if (close_ports) begin
+      // The words still held are lost with the lists at the hold
+      if (list_open) begin
+        send = 1'b1;
+        send_word = CLOSE_WORD;
+        send_last = 1'b1;
+        close_list = 1'b1;
+      end
+    end else if (word_valid) begin
       if (word_header) begin
         if (list_open) begin
           // Close the open list first and keep the header for the next cycle
@@ -190,19 +201,33 @@ module ulc_list_loader (
   end
 
   // Load bus register
+  logic bus_clk;
+
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       ld_valid <= '0;
-      ld_data <= '0;
-      ld_last <= 1'b0;
     end else begin
       ld_valid <= send ? send_mask : 6'd0;
-      if (send) begin
-        ld_data <= send_word;
-        ld_last <= send_last;
-      end
     end
   end
+
+  ulc_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
+  );
+
+  // The word is kept inverted. The library's flops have only an inverted
+  // output, so a bus register kept true would need an inverter on every bit.
+  logic [63:0] ld_data_n;
+
+  always_ff @(posedge bus_clk) begin
+    ld_data_n <= ~send_word;
+    ld_last <= send_last;
+  end
+
+  assign ld_data = ~ld_data_n;
 
   for (genvar s = 0; s < 6; s++) begin : g_stale
     always_ff @(posedge clk) begin
@@ -229,6 +254,6 @@ module ulc_list_loader (
 
   // A header waiting for banks does not count as work, because a BIST run
   // drops it with the lists and would otherwise wait for it
-  assign idle = ~|ld_valid & (~word_valid | (word_header & ~list_open & ~header_go));
+  assign idle = ~|ld_valid & (close_ports ? ~list_open : (~word_valid | (word_header & ~list_open & ~header_go)));
 
 endmodule

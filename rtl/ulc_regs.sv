@@ -4,42 +4,44 @@
 // register reads the register first and writes back the merged word. When req_valid falls
 // before the access is finished, the access still completes here but sends no response.
 module ulc_regs (
-  input  logic         clk,
-  input  logic         rst_n,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
 
-  input  logic         req_valid,
-  input  logic         req_write,
-  input  logic [11:0]  req_addr,
-  input  logic [31:0]  req_wdata,
-  input  logic [3:0]   req_wstrb,
-  output logic         resp_valid,
-  output logic         resp_error,
-  output logic [31:0]  resp_rdata,
+  input  logic             req_valid,
+  input  logic             req_write,
+  input  logic [11:0]      req_addr,
+  input  logic [31:0]      req_wdata,
+  input  logic [3:0]       req_wstrb,
+  output logic             resp_valid,
+  output logic             resp_error,
+  output logic [31:0]      resp_rdata,
 
-  output logic         steer_write,
-  output logic [4:0]   steer_index,
-  output logic [8:0]   steer_entry,
-  output logic [3:0]   steer_shift,
+  output logic             steer_write,
+  output logic [4:0]       steer_index,
+  output logic [8:0]       steer_entry,
+  output logic [3:0]       steer_shift,
+  input  logic [31:0][8:0] steer_table,
 
-  output logic [95:0]  cell_table,
+  output logic [95:0]      cell_table,
 
-  output logic [5:0]   slice_reg_valid,
-  output logic         slice_reg_write,
-  output logic [3:0]   slice_reg_addr,
-  output logic [31:0]  slice_reg_wdata,
-  input  logic [5:0]   slice_reg_rvalid,
-  input  logic [191:0] slice_reg_rdata,
+  output logic [5:0]       slice_reg_valid,
+  output logic             slice_reg_write,
+  output logic [3:0]       slice_reg_addr,
+  output logic [31:0]      slice_reg_wdata,
+  input  logic [5:0]       slice_reg_rvalid,
+  input  logic [191:0]     slice_reg_rdata,
 
-  input  logic [2:0]   ing_drop_steer,
-  input  logic [2:0]   ing_drop_format,
-  input  logic         cp_drop,
-  input  logic [5:0]   load_flags,
+  input  logic [2:0]       ing_drop_steer,
+  input  logic [2:0]       ing_drop_format,
+  input  logic             cp_drop,
+  input  logic [5:0]       load_flags,
 
-  output logic         bist_start,
-  input  logic         bist_running,
-  input  logic         bist_done,
-  input  logic         bist_fail,
-  input  logic [11:0]  bist_fail_bits
+  output logic             bist_start,
+  input  logic             bist_running,
+  input  logic             bist_done,
+  input  logic             bist_fail,
+  input  logic [11:0]      bist_fail_bits
 );
 
   localparam logic [31:0] ID_VALUE = 32'h554C_4301;
@@ -84,18 +86,21 @@ module ulc_regs (
 
   assign unused_byte_address = ^req_addr[1:0];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      access_write <= 1'b0;
-      access_word <= '0;
-      access_wdata <= '0;
-      access_wstrb <= '0;
-    end else if (state == IDLE && req_valid) begin
-      access_write <= req_write;
-      access_word <= req_addr[11:2];
-      access_wdata <= req_wdata;
-      access_wstrb <= req_wstrb;
-    end
+  // The state machine qualifies these, so they need no reset
+  logic access_clk;
+
+  ulc_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (state == IDLE && req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= req_write;
+    access_word <= req_addr[11:2];
+    access_wdata <= req_wdata;
+    access_wstrb <= req_wstrb;
   end
 
   // Byte strobes as a bit mask
@@ -266,37 +271,33 @@ module ulc_regs (
     end
   end
 
-  // Steering table copy, and the write to the ingress copy
-  logic [8:0] steer_table [32];
+  // Steering table write. The table itself is kept in the ingress, and a
+  // partial write merges with the entry read back from there.
   logic [8:0] steer_old;
   logic [8:0] steer_new;
   logic       steer_update;
 
-  assign steer_old = steer_table[access_word[4:0]];
+  always_comb begin
+    steer_old = '0;
+    for (int k = 0; k < 32; k++) begin
+      steer_old = steer_old | ({9{access_word[4:0] == 5'(k)}} & steer_table[k]);
+    end
+  end
   assign steer_new = ((steer_old & ~write_mask[8:0]) | write_bits[8:0]) & STEER_BITS;
   assign steer_update = top_write && steer_hit;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 32; k++) begin
-      if (!rst_n) begin
-        steer_table[k] <= '0;
-      end else if (steer_update && access_word[4:0] == 5'(k)) begin
-        steer_table[k] <= steer_new;
-      end
+    if (!rst_n) begin
+      steer_write <= 1'b0;
+    end else begin
+      steer_write <= steer_update;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      steer_write <= 1'b0;
-      steer_index <= '0;
-      steer_entry <= '0;
-    end else begin
-      steer_write <= steer_update;
-      if (steer_update) begin
-        steer_index <= access_word[4:0];
-        steer_entry <= steer_new;
-      end
+    if (steer_update) begin
+      steer_index <= access_word[4:0];
+      steer_entry <= steer_new;
     end
   end
 
@@ -305,14 +306,26 @@ module ulc_regs (
 
   assign cell_update = top_write && cell_hit;
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 16; c++) begin
+  for (genvar c = 0; c < 16; c++) begin : g_cell
+    logic       cell_clk;
+    logic [5:0] cell_mask;
+
+    ulc_clock_gate u_cell_gate (
+      .clk         (clk),
+      .enable      (~rst_n | (cell_update & (access_word[3:0] == 4'(c)))),
+      .test_enable (scan_en),
+      .gated_clk   (cell_clk)
+    );
+
+    always_ff @(posedge cell_clk) begin
       if (!rst_n) begin
-        cell_table[6*c +: 6] <= '0;
-      end else if (cell_update && access_word[3:0] == 4'(c)) begin
-        cell_table[6*c +: 6] <= (cell_table[6*c +: 6] & ~write_mask[5:0]) | write_bits[5:0];
+        cell_mask <= '0;
+      end else begin
+        cell_mask <= (cell_mask & ~write_mask[5:0]) | write_bits[5:0];
       end
     end
+
+    assign cell_table[6*c +: 6] = cell_mask;
   end
 
   // Loader flags, sticky and cleared by writing 1. A flag raised in the cycle of its clear stays set.
@@ -404,26 +417,27 @@ module ulc_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_reg_valid <= '0;
-      slice_reg_write <= 1'b0;
-      slice_reg_addr <= '0;
-      slice_reg_wdata <= '0;
+    end else if (counter_clear) begin
+      slice_reg_valid <= 6'h3F;
+    end else if (state == SLICE_READ || state == SLICE_WRITE) begin
+      slice_reg_valid <= decoded_slice_select;
     end else begin
       slice_reg_valid <= '0;
-      if (counter_clear) begin
-        slice_reg_valid <= 6'h3F;
-        slice_reg_write <= 1'b1;
-        slice_reg_addr <= SLICE_COUNTER_CLEAR;
-        slice_reg_wdata <= '0;
-      end else if (state == SLICE_READ) begin
-        slice_reg_valid <= decoded_slice_select;
-        slice_reg_write <= 1'b0;
-        slice_reg_addr <= access_word[3:0];
-      end else if (state == SLICE_WRITE) begin
-        slice_reg_valid <= decoded_slice_select;
-        slice_reg_write <= 1'b1;
-        slice_reg_addr <= access_word[3:0];
-        slice_reg_wdata <= slice_write_value;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_clear) begin
+      slice_reg_write <= 1'b1;
+      slice_reg_addr <= SLICE_COUNTER_CLEAR;
+      slice_reg_wdata <= '0;
+    end else if (state == SLICE_READ) begin
+      slice_reg_write <= 1'b0;
+      slice_reg_addr <= access_word[3:0];
+    end else if (state == SLICE_WRITE) begin
+      slice_reg_write <= 1'b1;
+      slice_reg_addr <= access_word[3:0];
+      slice_reg_wdata <= slice_write_value;
     end
   end
 
@@ -432,10 +446,16 @@ module ulc_regs (
     if (!rst_n) begin
       resp_valid <= 1'b0;
       resp_error <= 1'b0;
-      resp_rdata <= '0;
     end else if (respond) begin
       resp_valid <= 1'b1;
       resp_error <= (state == TOP) && !decoded_top && !decoded_slice;
+    end else if (state == RESPOND && !req_valid) begin
+      resp_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (respond) begin
       if (state == TOP && decoded_top && !access_write) begin
         resp_rdata <= top_value;
       end else if (state == SLICE_WAIT) begin
@@ -443,8 +463,6 @@ module ulc_regs (
       end else begin
         resp_rdata <= '0;
       end
-    end else if (state == RESPOND && !req_valid) begin
-      resp_valid <= 1'b0;
     end
   end
 
