@@ -39,7 +39,7 @@ module ulc_bank_ctrl (
   input  logic [1:0]  release_hold,
   input  logic [7:0]  moved_on [2],
   input  logic [7:0]  stream_enable,
-  input  logic [15:0] release_timeout,
+  input  logic [15:0] release_last,
   output logic [1:0]  timeout_release
 );
 
@@ -151,7 +151,6 @@ module ulc_bank_ctrl (
   // Release
   logic [1:0]  timer_running;
   logic [15:0] timer_count [2];
-  logic [15:0] timeout;
   logic [1:0]  newest_newer;
   logic [1:0]  timer_active;
   logic [1:0]  timer_expired;
@@ -171,13 +170,12 @@ module ulc_bank_ctrl (
     end
   end
 
-  assign timeout = (release_timeout == 16'd0) ? 16'd1 : release_timeout;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       newest_newer[b] = newest_valid_q & older(bank_tag[b], newest_symbol_q);
       timer_active[b] = bank_ready[b] & (timer_running[b] | newest_newer[b] | head_newer_seen[b]);
-      timer_expired[b] = timer_active[b] & (timer_count[b] + 16'd1 >= timeout);
+      timer_expired[b] = timer_active[b] & (timer_count[b] >= release_last);
       all_moved_on[b] = (stream_enable & ~moved_on[b]) == 8'd0;
       release_bank[b] = bank_ready[b] & ~release_hold[b] & (all_moved_on[b] | timer_expired[b]);
       timeout_release[b] = release_bank[b] & ~all_moved_on[b];

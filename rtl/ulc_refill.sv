@@ -38,6 +38,8 @@ module ulc_refill #(
   input  logic        walk_read,
   input  logic [8:0]  walk_address,
   output logic [8:0]  address_index,
+  output logic        flight_valid,
+  output logic [8:0]  flight_index,
   output logic        read_valid,
   output logic [8:0]  read_index,
   output logic [45:0] read_entry,
@@ -52,19 +54,27 @@ module ulc_refill #(
 
   // Entry fields of word bits 61:3 to compare fields (hit, section, beam,
   // end, start)
-  function automatic logic [45:0] decode_entry(input logic [58:0] fields, input logic [3:0] symbol);
-    logic [13:0] mask;
-    logic        hit;
-    mask = fields[13:0];
-    hit = (symbol <= 4'd13) ? mask[symbol] : 1'b0;
-    return {hit, fields[25:14], fields[40:26], fields[49:41], fields[58:50]};
+  function automatic logic [45:0] decode_entry(input logic [58:0] fields, input logic [13:0] symbol_bit);
+    return {|(fields[13:0] & symbol_bit), fields[25:14], fields[40:26], fields[49:41], fields[58:50]};
   endfunction
+
+  // One-hot symbol of the bank's tag, none for symbols above 13
+  logic [13:0] symbol_bit;
+
+  always_comb begin
+    for (int i = 0; i < 14; i++) begin
+      symbol_bit[i] = tag_symbol == 4'(i);
+    end
+  end
 
   logic [45:0] load_entry;
   logic        load_insert;
+  logic        sram_valid;
+  logic [8:0]  sram_index;
+  logic [45:0] sram_entry;
 
-  assign load_entry = decode_entry(load_word[61:3], tag_symbol);
-  assign read_entry = decode_entry(sram_read_data, tag_symbol);
+  assign load_entry = decode_entry(load_word[61:3], symbol_bit);
+  assign sram_entry = decode_entry(sram_read_data, symbol_bit);
   assign load_insert = load_write & (frontier < 9'(DEPTH));
 
   assign insert_valid = load_insert | advance;
@@ -80,9 +90,9 @@ module ulc_refill #(
 
   assign frontier_plus1 = frontier + 9'd1;
   assign frontier_plus2 = frontier + 9'd2;
-  assign read_is_f0 = read_valid & (read_index == frontier) & (frontier < length);
-  assign read_is_f1 = read_valid & (read_index == frontier_plus1) & (frontier_plus1 < length);
-  assign read_is_f2 = read_valid & (read_index == frontier_plus2) & (frontier_plus2 < length);
+  assign read_is_f0 = sram_valid & (sram_index == frontier) & (frontier < length);
+  assign read_is_f1 = sram_valid & (sram_index == frontier_plus1) & (frontier_plus1 < length);
+  assign read_is_f2 = sram_valid & (sram_index == frontier_plus2) & (frontier_plus2 < length);
 
   // Queue and frontier
   logic        queue0_load;
@@ -96,8 +106,8 @@ module ulc_refill #(
   always_comb begin
     queue0_valid_next = queue0_valid;
     queue1_valid_next = queue1_valid;
-    queue0_next = read_entry;
-    queue1_next = read_entry;
+    queue0_next = sram_entry;
+    queue1_next = sram_entry;
     queue0_load = 1'b0;
     queue1_load = 1'b0;
     frontier_next = frontier;
@@ -194,7 +204,28 @@ module ulc_refill #(
   logic [8:0] refill_address;
   logic       read_requested;
 
-  assign refill_address = load_start ? 9'd2 : (advance ? frontier + 9'd3 : frontier_plus2);
+  // The refill reads two entries past the frontier. When a walk has taken
+  // the read that a queue entry was waiting for, so that it is neither in
+  // the address register nor on the read data, it reads that entry again.
+  logic refetch0;
+  logic refetch1;
+
+  assign refetch0 = ~load_start & ~queue0_valid & (frontier < length) & (address_index != frontier) &
+                    ~(sram_valid & (sram_index == frontier));
+  assign refetch1 = ~load_start & ~queue1_valid & (frontier_plus1 < length) &
+                    (address_index != frontier_plus1) & ~(sram_valid & (sram_index == frontier_plus1));
+
+  always_comb begin
+    if (refetch0) begin
+      refill_address = frontier;
+    end else if (refetch1) begin
+      refill_address = frontier_plus1;
+    end else if (load_start) begin
+      refill_address = 9'd2;
+    end else begin
+      refill_address = advance ? frontier + 9'd3 : frontier_plus2;
+    end
+  end
 
   always_comb begin
     if (load_write) begin
@@ -224,11 +255,30 @@ module ulc_refill #(
   // Index of the word on the read data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sram_valid <= 1'b0;
+      sram_index <= '0;
+    end else begin
+      sram_valid <= read_requested;
+      sram_index <= address_index;
+    end
+  end
+
+  assign flight_valid = sram_valid;
+  assign flight_index = sram_index;
+
+  // The walks see the read data one cycle later, from a register, which
+  // keeps the SRAM output off their compares. They issue their reads one
+  // cycle earlier to make up for it. The queue still fills straight from
+  // the SRAM.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       read_valid <= 1'b0;
       read_index <= '0;
+      read_entry <= '0;
     end else begin
-      read_valid <= read_requested;
-      read_index <= address_index;
+      read_valid <= sram_valid;
+      read_index <= sram_index;
+      read_entry <= sram_entry;
     end
   end
 

@@ -74,6 +74,13 @@ module ulc_slice #(
   endfunction
 
 
+  // Overlap of a list entry with the head
+  function automatic logic entry_hit(input logic [45:0] entry, input logic [8:0] head_start,
+                                     input logic [8:0] head_end, input logic [14:0] head_beam);
+    return entry[45] & (entry[32:18] == head_beam) & ~prb_greater(entry[8:0], head_end) &
+           ~prb_greater(head_start, entry[17:9]);
+  endfunction
+
   // Entry fields from the list readers
   localparam int START = 0;
   localparam int END = 9;
@@ -98,47 +105,99 @@ module ulc_slice #(
     func_rst_n <= rst_n & ~bist_hold & ~mbist_mode;
   end
 
-  // Descriptor port register, holding only the fields the slice uses
+  // Descriptor port, two entries holding only the fields the slice uses.
+  // The entries are written from the input and read through a pointer, so
+  // the head's leave moves only the pointer and the count.
   localparam int FIELDS = 70;
 
   logic              port_valid;
   logic              port_ready;
   logic [FIELDS-1:0] desc_fields;
   logic [FIELDS-1:0] port_data;
+  logic [FIELDS-1:0] port_entry0;
+  logic [FIELDS-1:0] port_entry1;
+  logic [1:0]        port_count;
+  logic              port_write_pointer;
+  logic              port_read_pointer;
+  logic              port_push;
+  logic              port_pop;
+  logic [1:0]        port_count_next;
 
-  assign desc_fields = {desc_data[95:74], desc_data[60:13]};
+  // The end PRB is computed at the input, so the port holds it in place of
+  // the PRB count and the decode starts from flops
+  logic [9:0] desc_sum;
+  logic [8:0] desc_end;
 
-  ulc_skid_buffer #(
-    .WIDTH (FIELDS)
-  ) u_desc_port (
-    .clk       (clk),
-    .rst_n     (func_rst_n),
-    .in_valid  (desc_valid),
-    .in_ready  (desc_ready),
-    .in_data   (desc_fields),
-    .out_valid (port_valid),
-    .out_ready (port_ready),
-    .out_data  (port_data)
+  assign desc_sum = {1'b0, desc_data[45:37]} + {1'b0, desc_data[36:28]} - 10'd1;
+  assign desc_end = desc_sum[9] ? 9'd511 : desc_sum[8:0];
+  assign desc_fields = {desc_data[95:74], desc_data[60:37], desc_end, desc_data[27:13]};
+  assign port_push = desc_valid & desc_ready;
+  assign port_pop = port_valid & port_ready;
+  assign port_valid = port_count != 2'd0;
+  assign port_data = port_read_pointer ? port_entry1 : port_entry0;
+  assign port_count_next = port_count + 2'(port_push) - 2'(port_pop);
+
+  logic port_clk0;
+  logic port_clk1;
+
+  ulc_clock_gate u_entry0_gate (
+    .clk         (clk),
+    .enable      (~func_rst_n | (port_push & ~port_write_pointer)),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk0)
   );
+
+  ulc_clock_gate u_entry1_gate (
+    .clk         (clk),
+    .enable      (~func_rst_n | (port_push & port_write_pointer)),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk1)
+  );
+
+  always_ff @(posedge port_clk0) begin
+    if (!func_rst_n) begin
+      port_entry0 <= '0;
+    end else begin
+      port_entry0 <= desc_fields;
+    end
+  end
+
+  always_ff @(posedge port_clk1) begin
+    if (!func_rst_n) begin
+      port_entry1 <= '0;
+    end else begin
+      port_entry1 <= desc_fields;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!func_rst_n) begin
+      port_count <= '0;
+      port_write_pointer <= 1'b0;
+      port_read_pointer <= 1'b0;
+      desc_ready <= 1'b0;
+    end else begin
+      port_count <= port_count_next;
+      port_write_pointer <= port_write_pointer ^ port_push;
+      port_read_pointer <= port_read_pointer ^ port_pop;
+      desc_ready <= port_count_next != 2'd2;
+    end
+  end
 
   // Decode
   logic [21:0] decode_identity;
   logic [2:0]  decode_stream;
   logic [11:0] decode_section;
   logic [8:0]  decode_start;
-  logic [8:0]  decode_count;
   logic [8:0]  decode_end;
   logic [14:0] decode_beam;
-  logic [9:0]  decode_sum;
 
   assign decode_identity = port_data[69:48];
   assign decode_stream = port_data[47:45];
   assign decode_section = port_data[44:33];
   assign decode_start = port_data[32:24];
-  assign decode_count = port_data[23:15];
+  assign decode_end = port_data[23:15];
   assign decode_beam = port_data[14:0];
-  assign decode_sum = {1'b0, decode_start} + {1'b0, decode_count} - 10'd1;
-  assign decode_end = decode_sum[9] ? 9'd511 : decode_sum[8:0];
 
   // Banks
   logic [1:0]  load_start;
@@ -160,6 +219,7 @@ module ulc_slice #(
   logic [7:0]  moved_on [2];
   logic [7:0]  stream_enable;
   logic [15:0] release_timeout;
+  logic [15:0] release_last;
   logic [1:0]  timeout_release;
   logic [1:0]  head_res_newer;
 
@@ -215,7 +275,7 @@ module ulc_slice #(
     .release_hold     (release_hold),
     .moved_on         (moved_on),
     .stream_enable    (stream_enable),
-    .release_timeout  (release_timeout),
+    .release_last     (release_last),
     .timeout_release  (timeout_release)
   );
 
@@ -248,7 +308,11 @@ module ulc_slice #(
   logic [1:0]        contiguous;
   logic              walk_takes_window;
   logic [1:0]        walk_read;
-  logic [8:0]        walk_address;
+  logic [1:0]        probe_behind;
+  logic [8:0]        walk_address [2];
+  logic [1:0]        flight_valid;
+  logic [8:0]        flight_index [2];
+  logic [8:0]        predict_pointer [2];
   logic [8:0]        address_index [2];
   logic [1:0]        present_now;
   logic [1:0]        present_next;
@@ -266,6 +330,7 @@ module ulc_slice #(
   logic [1:0]        walking;
 
   logic              walk_active;
+  logic              walk_primed;
   logic [8:0]        walk_index;
   logic              side_active;
   logic [8:0]        side_index;
@@ -313,7 +378,6 @@ module ulc_slice #(
   logic        drop_stale;
   logic        drop_no_list;
   logic        issue;
-  logic [15:0] timeout;
   logic        head_waiting;
   logic        head_res_wait_list;
   logic        bank;
@@ -380,8 +444,10 @@ module ulc_slice #(
       .queue1_valid      (queue1_valid[b]),
       .queue1_entry      (queue1_entry[b]),
       .walk_read         (walk_read[b]),
-      .walk_address      (walk_address),
+      .walk_address      (walk_address[b]),
       .address_index     (address_index[b]),
+      .flight_valid      (flight_valid[b]),
+      .flight_index      (flight_index[b]),
       .read_valid        (read_valid[b]),
       .read_index        (read_index[b]),
       .read_entry        (read_entry[b]),
@@ -413,7 +479,6 @@ module ulc_slice #(
       .insert_section (insert_entry[SECTION+:12]),
       .insert_hit     (insert_entry[HIT]),
       .issue          (window_issue[b] & window_issue_now),
-      .serve_clear    (head_leave),
       .walk_index     (walk_index[7:0]),
       .serve_all      (walk_begin & ~contiguous[b] & (head_bank == 1'(b))),
       .walk_in_window (walk_in_window[b]),
@@ -427,7 +492,9 @@ module ulc_slice #(
       .full           (window_full[b]),
       .can_depart     (window_can_depart[b]),
       .departed_valid (departed_valid[b]),
-      .departed_end   (departed_end[b])
+      .departed_end   (departed_end[b]),
+      .probe_start    (arrive_start),
+      .probe_behind   (probe_behind[b])
     );
 
     ulc_stream_track u_stream_track (
@@ -444,6 +511,9 @@ module ulc_slice #(
       .behind_value    (behind_value),
       .read_stream     (head_stream),
       .behind_pointer  (behind_pointer[b]),
+      .predict_stream  (arrive_stream),
+      .predict_start   (arrive_start),
+      .predict_pointer (predict_pointer[b]),
       .moved_on_mark   (head_valid & head_res_newer[b]),
       .moved_on_stream (head_stream),
       .moved_on        (moved_on[b]),
@@ -459,9 +529,12 @@ module ulc_slice #(
     logic [8:0] lookahead_index;
     logic       lookahead_is_queue1;
     logic       lookahead_is_read;
-    logic [8:0] lookahead_start;
+    logic       queue0_hit;
+    logic       queue1_hit;
+    logic       held_hit;
+    logic       queue1_after_end;
 
-    assign side_is_queue0 = side_at_queue0;
+    assign side_is_queue0 = side_at_queue0 & queue0_valid[b];
     assign side_is_queue1 = side_at_queue1 & queue1_valid[b];
     assign side_is_held = side_valid[b] & (side_index_held[b] == side_index);
     assign side_is_read = read_valid[b] & (read_index[b] == side_index);
@@ -470,8 +543,7 @@ module ulc_slice #(
     assign lookahead_is_read = read_valid[b] & (read_index[b] == lookahead_index);
     assign lookahead_past_list[b] = lookahead_index >= length[b];
     assign lookahead_ok[b] = lookahead_past_list[b] | lookahead_is_queue1 | lookahead_is_read;
-    assign lookahead_start = lookahead_is_queue1 ? queue1_entry[b][START+:9] : read_entry[b][START+:9];
-    assign lookahead_after_end[b] = prb_greater(lookahead_start, copy_end);
+    assign lookahead_after_end[b] = lookahead_is_queue1 ? queue1_after_end : walk_after_end[b];
 
     // Entries at hand next cycle without a read, for the read address
     assign present_now[b] = side_is_queue0 | side_is_queue1 | side_is_held | side_is_read;
@@ -489,27 +561,34 @@ module ulc_slice #(
       end
     end
 
+    // Each source is compared on its own and the results are selected, so
+    // the read data meets one compare and no source select
+    assign queue0_hit = entry_hit(queue0_entry[b], copy_start, copy_end, copy_beam);
+    assign queue1_hit = entry_hit(queue1_entry[b], copy_start, copy_end, copy_beam);
+    assign held_hit = entry_hit(side_entry[b], copy_start, copy_end, copy_beam);
+    assign queue1_after_end = prb_greater(queue1_entry[b][START+:9], copy_end);
+
     assign side_entry_ok[b] = present_now[b];
-    assign side_hit[b] = side_walk_entry[b][HIT] & (side_walk_entry[b][BEAM+:15] == copy_beam) &
-                         ~prb_greater(side_walk_entry[b][START+:9], copy_end) &
-                         ~prb_greater(copy_start, side_walk_entry[b][END+:9]);
+    assign side_hit[b] = side_is_queue0 ? queue0_hit :
+                         side_is_queue1 ? queue1_hit :
+                         side_is_held ? held_hit : walk_hit[b];
 
     // The behind walk compares the read data directly, without the side
     // walk's source select
-    assign walk_entry_ok[b] = read_valid[b] & (read_index[b] == walk_index);
+    assign walk_entry_ok[b] = walk_primed & read_valid[b] & (read_index[b] == walk_index);
     assign walk_after_end[b] = prb_greater(read_entry[b][START+:9], copy_end);
     assign walk_before_start[b] = prb_greater(copy_start, read_entry[b][END+:9]);
     assign walk_hit[b] = read_entry[b][HIT] & ~walk_after_end[b] & ~walk_before_start[b] &
                          (read_entry[b][BEAM+:15] == copy_beam);
 
     // Head needs entry F, or may overlap entries that have left
-    assign beyond[b] = queue0_valid[b] & ~prb_greater(queue0_entry[b][START+:9], copy_end);
+    assign beyond[b] = queue0_valid[b] ? ~prb_greater(queue0_entry[b][START+:9], copy_end) :
+                       (frontier[b] < length[b]);
     assign walk_test[b] = departed_valid[b] & ~prb_greater(copy_start, departed_end[b]);
   end
 
   // Head control
   assign bank = head_bank;
-  assign timeout = (release_timeout == 16'd0) ? 16'd1 : release_timeout;
   assign head_waiting = head_valid & ~head_matched;
   assign head_res_wait_list = ~|head_res_match & ~head_res_wait_load & ~head_res_stale;
 
@@ -544,7 +623,7 @@ module ulc_slice #(
   // Leave, drop and issue
   assign retire = retire_window | retire_side;
   assign drop_stale = head_waiting & head_res_stale;
-  assign drop_no_list = head_waiting & head_res_wait_list & (wait_count + 16'd1 >= timeout);
+  assign drop_no_list = head_waiting & head_res_wait_list & (wait_count >= release_last);
   assign head_leave = retire | drop_stale | drop_no_list;
   assign issue = window_issue_now | walk_issue | side_issue;
 
@@ -653,6 +732,7 @@ module ulc_slice #(
   always_ff @(posedge clk) begin
     if (!func_rst_n) begin
       walk_active <= 1'b0;
+      walk_primed <= 1'b0;
       walk_takes_window <= 1'b0;
       walk_index <= '0;
       walk_limit <= '0;
@@ -667,6 +747,7 @@ module ulc_slice #(
       end else if (head_leave || walk_stop) begin
         walk_active <= 1'b0;
       end
+      walk_primed <= walk_active & ~walk_begin;
       if (walk_begin) begin
         walk_takes_window <= ~contiguous[bank];
         walk_limit <= frontier[bank];
@@ -695,80 +776,123 @@ module ulc_slice #(
     end
   end
 
-  // Walk read address. The address register leads the read data by one
-  // cycle, so we name the index wanted on the read data in the next cycle, or
-  // the one after it when that index is already in flight. A behind walk
-  // starts at its pointer, which is never in flight, because the refill reads
-  // at F + 2 and the pointer is at most F. The behind walk then guesses that
-  // it steps, which is wrong only at its stop, and there the stop selects the
-  // refill address instead. Every candidate comes from registers, to keep the
-  // SRAM output and the entry compares off the SRAM address.
+  // Walk read address. The walks compare the registered read data, which
+  // trails the address register by two cycles, so we name the index wanted
+  // there two cycles on, skipping those already in flight in the address and
+  // read data stages. A behind walk issues its first read in the cycle its
+  // head loads or arrives, from the pointer predicted for it, and then
+  // guesses that it steps, which is wrong only at its stop. Reads past the
+  // walk's limit go back to the refill. Every candidate comes from
+  // registers, to keep the entry compares off the SRAM address.
+  function automatic logic [8:0] read_ahead(input logic [8:0] base, input logic flight_hit,
+                                            input logic [8:0] flight_index_now,
+                                            input logic [8:0] address_index_now);
+    if (flight_hit && flight_index_now == base) begin
+      return (address_index_now == base + 9'd1) ? base + 9'd2 : base + 9'd1;
+    end else if (address_index_now == base) begin
+      return base + 9'd1;
+    end
+    return base;
+  endfunction
+
   logic       walk_guess;
   logic [8:0] walk_plus1;
-  logic [8:0] walk_plus2;
   logic [8:0] side_plus1;
   logic [8:0] side_plus2;
-  logic [8:0] side_plus3;
   logic [8:0] address_now;
+  logic       flight_now_valid;
+  logic [8:0] flight_now;
   logic [8:0] walk_next;
-  logic       walk_in_flight;
+  logic [8:0] begin_pointer;
+  logic [8:0] begin_next;
+  logic [8:0] refill_next;
   logic [8:0] side_next;
-  logic       side_in_flight;
+  logic [8:0] side_first;
+  logic [1:0] start_read;
 
   assign walk_guess = walk_active & walk_entry_ok[bank] & ~walk_at_limit & issue_ready;
   assign walk_plus1 = walk_index + 9'd1;
-  assign walk_plus2 = walk_index + 9'd2;
   assign side_plus1 = side_index + 9'd1;
   assign side_plus2 = side_index + 9'd2;
-  assign side_plus3 = side_index + 9'd3;
   assign address_now = address_index[bank];
+  assign flight_now_valid = flight_valid[bank];
+  assign flight_now = flight_index[bank];
+  assign refill_next = frontier[bank] + 9'd2;
 
-  // Behind walk, one entry ahead
-  always_comb begin
-    if (walk_guess) begin
-      walk_in_flight = address_now == walk_plus1;
-      walk_next = walk_in_flight ? walk_plus2 : walk_plus1;
+  // Behind walk
+  assign walk_next = walk_guess ? read_ahead(walk_plus1, flight_now_valid, flight_now, address_now) :
+                                  read_ahead(walk_index, flight_now_valid, flight_now, address_now);
+  // The first read of the walk was issued a cycle ago when its start was
+  // predicted, and the walk goes on from there. Otherwise it reads its
+  // pointer now.
+  logic [1:0] start_issued;
+  logic [8:0] start_pointer [2];
+
+  always_ff @(posedge clk) begin
+    if (!func_rst_n) begin
+      start_issued <= '0;
+      start_pointer[0] <= '0;
+      start_pointer[1] <= '0;
     end else begin
-      walk_in_flight = address_now == walk_index;
-      walk_next = walk_in_flight ? walk_plus1 : walk_index;
+      start_issued <= start_read;
+      start_pointer[0] <= predict_pointer[0];
+      start_pointer[1] <= predict_pointer[1];
     end
   end
 
-  // Side walk, one entry past its lookahead once the current entry is at hand
+  assign begin_pointer = start_pointer[bank] + 9'd1;
+  assign begin_next = start_issued[bank] ? begin_pointer : behind_pointer[bank];
+
+  // Side walk, two entries past its lookahead once the current entry is at hand
+  logic [8:0] side_ahead0;
+  logic [8:0] side_ahead1;
+  logic [8:0] side_ahead2;
+
+  assign side_ahead0 = read_ahead(side_index, flight_now_valid, flight_now, address_now);
+  assign side_ahead1 = read_ahead(side_plus1, flight_now_valid, flight_now, address_now);
+  assign side_ahead2 = read_ahead(side_plus2, flight_now_valid, flight_now, address_now);
+
   always_comb begin
     if (!side_step && !present_now[bank]) begin
-      side_in_flight = address_now == side_index;
-      side_next = side_in_flight ? side_plus1 : side_index;
+      side_next = side_ahead0;
     end else if (!side_step || !present_next[bank]) begin
-      side_in_flight = address_now == side_plus1;
-      side_next = side_in_flight ? side_plus2 : side_plus1;
+      side_next = side_ahead1;
     end else begin
-      side_in_flight = address_now == side_plus2;
-      side_next = side_in_flight ? side_plus3 : side_plus2;
+      side_next = side_ahead2;
     end
+  end
+  assign side_first = (address_now == refill_next) ? refill_next + 9'd1 : refill_next;
+
+  // First read of a walk for a head that loads or arrives now
+  for (genvar b = 0; b < 2; b++) begin : g_start
+    assign start_read[b] = arrive & (arrive_bank == 1'(b)) & probe_behind[b];
   end
 
   always_comb begin
-    walk_read = '0;
-    walk_address = '0;
+    for (int b = 0; b < 2; b++) begin
+      walk_read[b] = start_read[b];
+      walk_address[b] = predict_pointer[b];
+    end
     side_capture = '0;
     if (walk_begin) begin
+      walk_read[bank] = ~start_issued[bank] | (begin_pointer < frontier[bank]);
+      walk_address[bank] = begin_next;
+    end else if (walk_active && !walk_stop) begin
+      walk_read[bank] = walk_next < walk_limit;
+      walk_address[bank] = walk_next;
+    end else if (side_begin) begin
       walk_read[bank] = 1'b1;
-      walk_address = behind_pointer[bank];
-    end else if (walk_active) begin
-      walk_read[bank] = ~walk_stop;
-      walk_address = walk_next;
+      walk_address[bank] = side_first;
     end else if (side_active) begin
-      walk_read[bank] = ~retire_side;
-      walk_address = side_next;
+      walk_read[bank] = ~retire_side | start_read[bank];
+      walk_address[bank] = retire_side ? predict_pointer[bank] : side_next;
       side_capture[bank] = read_valid[bank] & (read_index[bank] == (side_step ? side_plus1 : side_index));
     end
   end
 
   // The behind pointer moves past entries that end below the head. The write
-  // is registered to keep it off the SRAM read path. The next head of the
-  // stream reads the pointer two cycles after the last step at the earliest,
-  // so it still sees the write.
+  // is registered to keep it off the read path, and the prediction for the
+  // next head passes it on while it is pending.
   always_ff @(posedge clk) begin
     if (!func_rst_n) begin
       behind_write <= 1'b0;
@@ -843,6 +967,7 @@ module ulc_slice #(
     .reg_rdata       (reg_rdata),
     .stream_enable   (stream_enable),
     .release_timeout (release_timeout),
+    .release_last    (release_last),
     .bank_status     (bank_status),
     .count_desc      (head_leave),
     .count_cmd       (issue),

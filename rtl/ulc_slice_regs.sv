@@ -15,6 +15,7 @@ module ulc_slice_regs (
 
   output logic [7:0]  stream_enable,
   output logic [15:0] release_timeout,
+  output logic [15:0] release_last,
   input  logic [3:0]  bank_status,
 
   input  logic        count_desc,
@@ -61,17 +62,20 @@ module ulc_slice_regs (
     end
   end
 
-  // Configuration
+  // Configuration. The last cycle count of the release timeout, where 0
+  // counts as 1, is kept beside it to keep the subtraction off the timers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_enable <= 8'hFF;
       release_timeout <= 16'd4096;
+      release_last <= 16'd4095;
     end else if (access_valid && access_write) begin
       if (access_addr == STREAM_ENABLE) begin
         stream_enable <= access_wdata[7:0];
       end
       if (access_addr == RELEASE_TIMEOUT) begin
         release_timeout <= access_wdata[15:0];
+        release_last <= (access_wdata == 16'd0) ? 16'd0 : access_wdata - 16'd1;
       end
     end
   end
@@ -105,8 +109,11 @@ module ulc_slice_regs (
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic        counter_clk;
-    logic [32:0] sum;
+    logic [16:0] low_sum;
+    logic [15:0] high_sum;
+    logic [31:0] sum;
     logic [31:0] count;
+    logic        near_top;
 
     ulc_clock_gate u_gate (
       .clk         (clk),
@@ -115,13 +122,19 @@ module ulc_slice_regs (
       .gated_clk   (counter_clk)
     );
 
-    assign sum = {1'b0, count} + {31'd0, step[k]};
+    // The upper half is incremented in parallel and selected by the carry of
+    // the lower half. Saturation is taken from the count alone, since below
+    // FFFF_FFFE a step of at most two cannot overflow.
+    assign low_sum = {1'b0, count[15:0]} + {15'd0, step[k]};
+    assign high_sum = count[31:16] + 16'd1;
+    assign sum = {low_sum[16] ? high_sum : count[31:16], low_sum[15:0]};
+    assign near_top = &count[31:1];
 
     always_ff @(posedge counter_clk) begin
       if (!rst_n || clear) begin
         count <= '0;
       end else begin
-        count <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+        count <= near_top ? 32'hFFFF_FFFF : sum;
       end
     end
 

@@ -21,6 +21,10 @@ module ulc_stream_track (
   input  logic [2:0] read_stream,
   output logic [8:0] behind_pointer,
 
+  input  logic [2:0] predict_stream,
+  input  logic [8:0] predict_start,
+  output logic [8:0] predict_pointer,
+
   input  logic       moved_on_mark,
   input  logic [2:0] moved_on_stream,
   output logic [7:0] moved_on,
@@ -177,5 +181,41 @@ module ulc_stream_track (
       low_water <= mark_next;
     end
   end
+
+  // Pointer that a head arriving at this edge will read in its first cycle,
+  // with the pending arrival, its own order check and the pending write
+  // applied, so that its walk can issue the first read a cycle early. Every
+  // stream is checked in parallel and the arriving stream selects the result.
+  function automatic logic prb_greater(input logic [8:0] a, input logic [8:0] b);
+    logic [8:0] above;
+    logic [8:0] same;
+    above = a & ~b;
+    same = ~(a ^ b);
+    for (int width = 9; width > 1; width = (width + 1) / 2) begin
+      for (int i = 0; i < (width + 1) / 2; i++) begin
+        if (2 * i + 1 < width) begin
+          above[i] = above[2*i+1] | (same[2*i+1] & above[2*i]);
+          same[i] = same[2*i+1] & same[2*i];
+        end else begin
+          above[i] = above[2*i];
+          same[i] = same[2*i];
+        end
+      end
+    end
+    return above[0];
+  endfunction
+
+  logic [STREAMS-1:0] predict_restart;
+  logic [8:0]         predict_behind [STREAMS];
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      predict_restart[s] = (seen_next[s] & prb_greater(start_next[s], predict_start)) |
+                           (order_error & (pending_stream == 3'(s)));
+      predict_behind[s] = (behind_write && behind_stream == 3'(s)) ? behind_value : behind[s];
+    end
+  end
+
+  assign predict_pointer = predict_restart[predict_stream] ? 9'd0 : predict_behind[predict_stream];
 
 endmodule

@@ -29,7 +29,6 @@ module ulc_window #(
   input  logic        insert_hit,
 
   input  logic        issue,
-  input  logic        serve_clear,
 
   input  logic [7:0]  walk_index,
   input  logic        serve_all,
@@ -46,11 +45,13 @@ module ulc_window #(
   output logic        full,
   output logic        can_depart,
   output logic        departed_valid,
-  output logic [8:0]  departed_end
+  output logic [8:0]  departed_end,
+
+  input  logic [8:0]  probe_start,
+  output logic        probe_behind
 );
 
   localparam int DEPTH = WINDOW_DEPTH;
-  localparam int COPIES = (DEPTH + 3) / 4;
 
   // a > b for PRB numbers, as a log-depth tree so that it sits well in the
   // window loop
@@ -74,51 +75,74 @@ module ulc_window #(
   endfunction
 
 
-  // Broadcast register, one copy for every four slots. Each copy has its own
-  // clock gate, which also keeps synthesis from merging the copies.
-  logic [8:0]  copy_start [COPIES];
-  logic [8:0]  copy_end   [COPIES];
-  logic [14:0] copy_beam  [COPIES];
+  // Overlap and ends-before bits of each slot against the head, kept in
+  // registers that move with the slots. Every cycle the descriptor in the
+  // decode is compared as well, and the cycle after a head loads takes those
+  // fresh bits. An inserted entry is compared with the head copy. The head's
+  // retire thus starts from flops, and the head load only drives the fresh
+  // flag.
+  function automatic logic [1:0] against(input logic [53:0] slot, input logic [8:0] head_start,
+                                         input logic [8:0] head_end, input logic [14:0] head_beam);
+    logic ends_before;
+    ends_before = prb_greater(head_start, slot[17:9]);
+    return {ends_before, slot[45] & ~prb_greater(slot[8:0], head_end) & ~ends_before &
+            (slot[32:18] == head_beam)};
+  endfunction
 
-  for (genvar c = 0; c < COPIES; c++) begin : g_copy
-    logic        copy_clk;
-    logic [8:0]  start_q;
-    logic [8:0]  end_q;
-    logic [14:0] beam_q;
+  logic        copy_clk;
+  logic [8:0]  copy_start;
+  logic [8:0]  copy_end;
+  logic [14:0] copy_beam;
 
-    ulc_clock_gate u_copy_gate (
-      .clk         (clk),
-      .enable      (~rst_n | head_load),
-      .test_enable (scan_en),
-      .gated_clk   (copy_clk)
-    );
+  ulc_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (~rst_n | head_load),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
 
-    always_ff @(posedge copy_clk) begin
-      if (!rst_n) begin
-        start_q <= '0;
-        end_q <= '0;
-        beam_q <= '0;
-      end else begin
-        start_q <= next_start;
-        end_q <= next_end;
-        beam_q <= next_beam;
-      end
+  always_ff @(posedge copy_clk) begin
+    if (!rst_n) begin
+      copy_start <= '0;
+      copy_end <= '0;
+      copy_beam <= '0;
+    end else begin
+      copy_start <= next_start;
+      copy_end <= next_end;
+      copy_beam <= next_beam;
     end
-
-    assign copy_start[c] = start_q;
-    assign copy_end[c] = end_q;
-    assign copy_beam[c] = beam_q;
   end
 
   // Slots
+  localparam int WIDTH = 54;
+
+  logic [WIDTH-1:0] slot_data [DEPTH+1];
   logic [8:0]  slot_start   [DEPTH];
   logic [8:0]  slot_end     [DEPTH];
-  logic [14:0] slot_beam    [DEPTH];
   logic [11:0] slot_section [DEPTH];
-  logic        slot_hit     [DEPTH];
   logic [7:0]  slot_index   [DEPTH];
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] served;
+  logic [DEPTH-1:0] held_overlap;
+  logic [DEPTH-1:0] held_before;
+  logic [DEPTH-1:0] fresh_overlap;
+  logic [DEPTH-1:0] fresh_before;
+  logic [DEPTH-1:0] head_overlap;
+  logic [DEPTH-1:0] head_before;
+  logic [DEPTH-1:0] served_head;
+  logic             fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= head_load;
+    end
+  end
+
+  assign head_overlap = fresh ? fresh_overlap : held_overlap;
+  assign head_before = fresh ? fresh_before : held_before;
+  assign served_head = fresh ? '0 : served;
 
   // Compare against the head
   logic [DEPTH-1:0] overlap;
@@ -127,15 +151,9 @@ module ulc_window #(
   logic [DEPTH-1:0] pending_before;
   logic [DEPTH-1:0] first;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      ends_before_head[i] = prb_greater(copy_start[i / 4], slot_end[i]);
-      overlap[i] = valid[i] & slot_hit[i] & ~prb_greater(slot_start[i], copy_end[i / 4]) &
-                   ~ends_before_head[i] & (slot_beam[i] == copy_beam[i / 4]);
-    end
-  end
-
-  assign pending = overlap & ~served;
+  assign overlap = valid & head_overlap;
+  assign ends_before_head = head_before;
+  assign pending = overlap & ~served_head;
 
   // First remaining overlap, with a log-depth prefix OR
   always_comb begin
@@ -194,7 +212,7 @@ module ulc_window #(
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      below[i] = valid[i] & (slot_end[i] < low_water) & (~head_here | ends_before_head[i]);
+      below[i] = valid[i] & prb_greater(low_water, slot_end[i]) & (~head_here | ends_before_head[i]);
     end
   end
 
@@ -209,12 +227,34 @@ module ulc_window #(
   assign can_depart = |below;
   assign departure = moves_enable & can_depart;
 
+  // Each slot is compared with the departed end ahead of the select, so the
+  // new maximum needs no compare after it
+  logic [DEPTH-1:0] above_departed;
+  logic             departed_raise;
+
   always_comb begin
     leaving_end = '0;
     for (int i = 0; i < DEPTH; i++) begin
       leaving_end = leaving_end | ({9{below_first[i]}} & slot_end[i]);
+      above_departed[i] = prb_greater(slot_end[i], departed_end);
     end
   end
+
+  assign departed_raise = ~departed_valid | |(below_first & above_departed);
+
+  // A start at or below the departed end as it may be after this edge. Any
+  // entry below the mark is taken in place of the one that leaves, which
+  // keeps the prefix off this path and errs only towards an early read.
+  logic [DEPTH-1:0] probe_at_or_below;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      probe_at_or_below[i] = ~prb_greater(probe_start, slot_end[i]);
+    end
+  end
+
+  assign probe_behind = (departed_valid & ~prb_greater(probe_start, departed_end)) |
+                        (departure & |(below & probe_at_or_below));
 
   // Tail position for an inserted entry
   logic [DEPTH:0]   tail;
@@ -236,13 +276,18 @@ module ulc_window #(
   assign full = valid[DEPTH-1];
 
   // Slot registers, one clock gate per slot
-  localparam int WIDTH = 54;
-
-  logic [WIDTH-1:0] slot_data [DEPTH+1];
   logic [WIDTH-1:0] insert_data;
+  logic [1:0]       insert_decode;
+  logic [1:0]       insert_head;
+  logic [1:0]       slot_decode [DEPTH+1];
+  logic [1:0]       slot_terms [DEPTH+1];
 
   assign insert_data = {insert_index, insert_hit, insert_section, insert_beam, insert_end, insert_start};
+  assign insert_decode = against(insert_data, next_start, next_end, next_beam);
+  assign insert_head = against(insert_data, copy_start, copy_end, copy_beam);
   assign slot_data[DEPTH] = '0;
+  assign slot_decode[DEPTH] = '0;
+  assign slot_terms[DEPTH] = '0;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
     logic             slot_clk;
@@ -266,10 +311,11 @@ module ulc_window #(
     assign slot_data[i] = slot_q;
     assign slot_start[i] = slot_q[8:0];
     assign slot_end[i] = slot_q[17:9];
-    assign slot_beam[i] = slot_q[32:18];
     assign slot_section[i] = slot_q[44:33];
-    assign slot_hit[i] = slot_q[45];
     assign slot_index[i] = slot_q[53:46];
+
+    assign slot_decode[i] = against(slot_q, next_start, next_end, next_beam);
+    assign slot_terms[i] = {head_before[i], head_overlap[i]};
   end
 
   // Valid and served bits
@@ -304,9 +350,31 @@ module ulc_window #(
     end
   end
 
-  assign served_now = served | ({DEPTH{issue}} & first) | ({DEPTH{serve_all}} & valid);
+  assign served_now = served_head | ({DEPTH{issue}} & first) | ({DEPTH{serve_all}} & valid);
   assign valid_above = valid >> 1;
   assign served_above = served_now >> 1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_overlap <= '0;
+      held_before <= '0;
+      fresh_overlap <= '0;
+      fresh_before <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (insert_here[i]) begin
+          {held_before[i], held_overlap[i]} <= insert_head;
+          {fresh_before[i], fresh_overlap[i]} <= insert_decode;
+        end else if (departure && shift[i]) begin
+          {held_before[i], held_overlap[i]} <= slot_terms[i+1];
+          {fresh_before[i], fresh_overlap[i]} <= slot_decode[i+1];
+        end else begin
+          {held_before[i], held_overlap[i]} <= slot_terms[i];
+          {fresh_before[i], fresh_overlap[i]} <= slot_decode[i];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -321,7 +389,7 @@ module ulc_window #(
         end
       end
       for (int i = 0; i < DEPTH; i++) begin
-        if (serve_clear || insert_here[i]) begin
+        if (insert_here[i]) begin
           served[i] <= 1'b0;
         end else if (departure && shift[i]) begin
           served[i] <= served_above[i];
@@ -339,7 +407,7 @@ module ulc_window #(
       departed_end <= '0;
     end else if (departure) begin
       departed_valid <= 1'b1;
-      if (!departed_valid || leaving_end > departed_end) begin
+      if (departed_raise) begin
         departed_end <= leaving_end;
       end
     end
