@@ -71,7 +71,7 @@ The loader sends a header to a slice only while that slice's ``ld_ready`` is hig
 Match window
 ------------
 
-Each bank has its own window, so two symbols can be matched side by side while the radio units of a cell cross a symbol boundary out of step. A window holds up to ``WINDOW_DEPTH`` list entries (16 by default) in list order, with the list index of each. Behind it, a two-entry prefetch queue holds the next two list entries, read ahead from the SRAM. The frontier F is the list index of the first entry that has never entered the window. The SRAM address always comes from a register, and the prefetch queue refills one entry per cycle.
+Each bank has its own window, so two symbols can be matched side by side while the radio units of a cell cross a symbol boundary out of step. A window holds up to ``WINDOW_DEPTH`` list entries (12 by default) in list order, with the list index of each. Behind it, a two-entry prefetch queue holds the next two list entries, read ahead from the SRAM. The frontier F is the list index of the first entry that has never entered the window. The SRAM address always comes from a register, and the prefetch queue refills one entry per cycle.
 
 For each bank the slice tracks, per stream (``ulc_stream_track``):
 
@@ -126,7 +126,7 @@ A section that overlaps exactly one interval in the window therefore takes one c
 Worked examples
 ~~~~~~~~~~~~~~~
 
-With ``WINDOW_DEPTH`` 16, a list of 17 intervals that each cover PRBs 0 to 272 with their own beam fills the window with live entries. A section on PRBs 0 to 9 overlaps one window entry (its beam) and needs entry 16, so a side walk of one entry follows. It takes two cycles. The next section of the same stream takes two cycles as well, since nothing was evicted and nothing is re-read.
+With ``WINDOW_DEPTH`` 12, a list of 13 intervals that each cover PRBs 0 to 272 with their own beam fills the window with live entries. A section on PRBs 0 to 9 overlaps one window entry (its beam) and needs entry 12, so a side walk of one entry follows. It takes two cycles. The next section of the same stream takes two cycles as well, since nothing was evicted and nothing is re-read.
 
 A list holds 40 intervals of 5 PRBs each (0-4, 5-9 and so on) for one beam. Stream 0 alone has reached PRB 100, so intervals 0 to 19 have left and the departed end is 99. Stream 1 now sends its first section, PRBs 0 to 4. Its start lies at or below 99, so a behind walk reads entry 0, issues one command and stops before entry 1, which starts at 5. The section takes four cycles: one at the window, two to start the walk and one for the entry read. Stream 1's next section, PRBs 5 to 9, finds its behind pointer still at 0, because entry 0 ends at or above the first section's start. The walk reads entries 0 and 1, moves the pointer past entry 0 and issues one command for entry 1, so this section takes five cycles.
 

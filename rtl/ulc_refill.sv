@@ -4,7 +4,7 @@
 // SRAM output holds the entry after the queue, and a walk can take over the address to read the
 // entries that it needs one cycle ahead.
 module ulc_refill #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

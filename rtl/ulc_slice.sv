@@ -5,7 +5,7 @@
 // over entries that have left, or from a side walk past a window full of live entries, and
 // retires when nothing is left for it.
 module ulc_slice #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 12
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

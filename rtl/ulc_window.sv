@@ -4,7 +4,7 @@
 // and the first remaining one is selected. In the background the lowest entry that ends below the
 // low-water mark departs, the entries above it close up, and a new entry can join at the tail.
 module ulc_window #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
