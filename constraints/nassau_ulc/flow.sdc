@@ -13,3 +13,8 @@ source constraints/nassau_ulc/functional.tcl
 # the scan shift paths for hold at the functional clock. The sign-off modes tie it.
 set_input_delay {*}$core_outside -max 471.5 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# scan_en is static at core_clk in every mode: the func and mbist modes hold it at 0, and it only
+# changes in the scan modes, which time it on the 10 ns scan_clk. Its setup at core_clk is therefore
+# false, while its hold check stays in, so that the build repairs the shift paths for hold.
+set_false_path -setup -from [get_ports scan_en]
