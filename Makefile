@@ -18,7 +18,8 @@ PARAMS ?=
 
 include flow/$(LEVEL).mk
 
-BUILD := build/$(LEVEL)
+# A sweep can build elsewhere, for example BUILD=/scratch/d12
+BUILD ?= build/$(LEVEL)
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 DESIGN_JSON := designs/$(LEVEL).json
@@ -27,10 +28,11 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(op
 CLOCK_PERIOD_PS := $(shell $(PYTHON) -c 'import json, sys; print(round(1000 * json.load(open(sys.argv[1]))["clocks"][0]["period_ns"]))' $(DESIGN_JSON))
 SDC := constraints/$(LEVEL)/flow.sdc
 SDC_FILES := $(SDC) constraints/$(LEVEL)/common.tcl $(wildcard constraints/$(LEVEL)/functional.tcl constraints/$(LEVEL)/test.tcl) /opt/signoff/sdc.tcl
+VIEW_CORNERS ?= $(CORNERS)
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BLOCK_DIR)/$(block).lef $(foreach corner,$(CORNERS),$(BLOCK_DIR)/$(block)_$(corner).lib))
 
 export FLOW_HOME THREADS DESIGN RTL_FILES PARAMS BLACKBOXES CLOCK_PERIOD_PS SDC CORNERS \
-  BLOCKS BLOCK_DIR TOP_LAYER PLACE_DENSITY HOLD_MARGIN REPAIR_TNS SCAN_CHAINS
+  BLOCKS BLOCK_DIR TOP_LAYER PLACE_DENSITY HOLD_MARGIN REPAIR_TNS SCAN_CHAINS STATIC_PORTS
 export OUT := $(BUILD)
 
 SESSION_FILES := flow/platform.tcl flow/load.tcl $(SDC_FILES)
@@ -44,9 +46,10 @@ SYNTH_STAMP := $(call stamp,synth,flow/synth.tcl flow/platform.tcl flow/cell_cou
 FLOORPLAN_STAMP := $(call stamp,floorplan,$(FLOORPLAN_SCRIPT) flow/scan_replace.tcl $(SESSION_FILES),$(SETTINGS))
 PDN_STAMP := $(call stamp,pdn,$(PDN_SCRIPT) $(SESSION_FILES),$(SETTINGS))
 GLOBAL_STAMP := $(call stamp,global,flow/global_place.tcl flow/scan_stitch.tcl $(SESSION_FILES),$(SETTINGS) \
-  PLACE_DENSITY=$(PLACE_DENSITY) SCAN_CHAINS=$(SCAN_CHAINS))
-PLACE_STAMP := $(call stamp,place,flow/place.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_TNS=$(REPAIR_TNS))
-VIEWS_STAMP := $(call stamp,views,flow/views.tcl $(SESSION_FILES),$(SETTINGS))
+  PLACE_DENSITY=$(PLACE_DENSITY) SCAN_CHAINS=$(SCAN_CHAINS) STATIC_PORTS=$(STATIC_PORTS))
+PLACE_STAMP := $(call stamp,place,flow/place.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) HOLD_MARGIN=$(HOLD_MARGIN) \
+  REPAIR_TNS=$(REPAIR_TNS) STATIC_PORTS=$(STATIC_PORTS))
+VIEWS_STAMP := $(call stamp,views,flow/views.tcl $(SESSION_FILES),$(SETTINGS) VIEW_CORNERS=$(VIEW_CORNERS))
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan global place views image cells \
@@ -88,13 +91,13 @@ $(BUILD)/3_place.odb: $(BUILD)/3_1_global.odb $(PLACE_STAMP)
 
 # Abstract and timing views of the placed level, one session a corner
 $(BUILD)/$(DESIGN).lef: $(BUILD)/3_place.odb $(VIEWS_STAMP)
-	@for corner in $(CORNERS); do \
+	@for corner in $(VIEW_CORNERS); do \
 	  echo "views: $$corner"; \
-	  VIEW_CORNER=$$corner ALL_CORNERS="$(CORNERS)" $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl > $(LOGS)/4_views_$$corner.log 2>&1 \
+	  VIEW_CORNER=$$corner ALL_CORNERS="$(VIEW_CORNERS)" $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl > $(LOGS)/4_views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(LOGS)/4_views_$$corner.log; rm -f $@; exit 1; }; \
 	done
 
-$(foreach corner,$(CORNERS),$(BUILD)/$(DESIGN)_$(corner).lib): $(BUILD)/$(DESIGN).lef
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(DESIGN)_$(corner).lib): $(BUILD)/$(DESIGN).lef
 
 # Placement picture
 IMAGE_WIDTH ?= 500
@@ -114,9 +117,11 @@ top-synth:
 top-place: slice-views
 	$(MAKE) place LEVEL=nassau_ulc
 
-# The slice placed for the early constraint check, and the top's synthesis
+# The slice through global placement, with its chains stitched, for the
+# early constraint check, and the top's synthesis. Repair and legalization
+# would double the time of a landing.
 ci-place:
-	$(MAKE) place LEVEL=ulc_slice
+	$(MAKE) global LEVEL=ulc_slice
 	$(MAKE) synth LEVEL=nassau_ulc
 
 ci:

@@ -11,9 +11,11 @@ source [file dirname [info script]]/scan_replace.tcl
 #
 # The core holds the standard cells after scan replacement at the starting
 # utilization, plus the SRAMs. The plan's 75 x 110 um sets the shape. The
-# width is a multiple of 0.432 um so that the six copies in the top land on
-# both the site grid (0.054) and the M5 tracks (0.048), and the height is an
-# even number of rows so that a mirrored copy keeps its rails. Two rows of
+# top places the copies at multiples of 0.432 um, the common step of the
+# sites (0.054) and the M3 and M5 tracks. The width is 0.108 um over such a
+# multiple, so that the channels between copies come out at 11.988 um, the
+# widest the grid allows within the plan's 12 um. The height is an even
+# number of rows so that a mirrored copy keeps its rails. Two rows of
 # margin all round let the outer rails take vias inside the die.
 set utilization 0.53
 set aspect [expr {110.0 / 75.0}]
@@ -33,8 +35,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$cell_area / $utilization + $sram_area}]
 set width_step 0.432
+set width_excess 0.108
 set height_step [expr {2 * $row_height}]
-set width [expr {ceil((sqrt($core_area / $aspect) + 2 * $margin) / $width_step) * $width_step}]
+set width [expr {ceil((sqrt($core_area / $aspect) + 2 * $margin - $width_excess) / $width_step) * $width_step + $width_excess}]
 set height [expr {ceil(($core_area / ($width - 2 * $margin) + 2 * $margin) / $height_step) * $height_step}]
 puts [format "Slice outline: cells %.1f um2 / %.2f + SRAMs %.1f um2 = %.1f um2, die %.3f x %.3f um" \
   $cell_area $utilization $sram_area $core_area $width $height]

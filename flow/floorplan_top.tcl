@@ -35,22 +35,24 @@ set slice_height [um [$slice_master getHeight]]
 #
 # West column, three slice columns with channels, east margin. South margin,
 # lower row, spine, upper row, north margin. Slice origins sit on multiples
-# of 0.432 um in x (sites and M5 tracks) and of two rows in y, so that each
-# copy keeps the slice's own track and rail alignment.
+# of 0.432 um in x (sites, M3 and M5 tracks) and of two rows in y, so that
+# each copy keeps the slice's own track and rail alignment. The column pitch
+# is rounded down, because the channels may be at most 12 um wide.
 set x_step 0.432
 set y_step [expr {2 * $row_height}]
 set margin 3.0
 set west_column 61.0
-set channel 12.0
+set widest_channel 12.0
 set spine 46.0
-set slice_pitch_x [snap [expr {$slice_width + $channel}] $x_step]
+set slice_pitch_x [expr {floor(($slice_width + $widest_channel) / $x_step + 1e-9) * $x_step}]
+set channel [expr {$slice_pitch_x - $slice_width}]
 set first_column [snap $west_column $x_step]
 set lower_row [snap $margin $y_step]
 set upper_row [snap [expr {$lower_row + $slice_height + $spine}] $y_step]
 set width [snap [expr {$first_column + 2 * $slice_pitch_x + $slice_width + $margin}] $x_step]
 set height [snap [expr {$upper_row + $slice_height + $margin}] $y_step]
-puts [format "Top die: slice %.3f x %.3f um, die %.3f x %.3f um, slice columns at x = %.3f + k * %.3f, rows at y = %.3f and %.3f" \
-  $slice_width $slice_height $width $height $first_column $slice_pitch_x $lower_row $upper_row]
+puts [format "Top die: slice %.3f x %.3f um, die %.3f x %.3f um, slice columns at x = %.3f + k * %.3f, channels %.3f um, rows at y = %.3f and %.3f" \
+  $slice_width $slice_height $width $height $first_column $slice_pitch_x $channel $lower_row $upper_row]
 
 set core_margin [expr {2 * $row_height}]
 initialize_floorplan -die_area [list 0 0 $width $height] \

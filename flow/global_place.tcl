@@ -7,7 +7,13 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 
+# buffer_ports and repair_design pass over a net held by case analysis, which
+# left the top's test_mode port driving its whole tree (710 ps slew). The
+# static ports are released while their input buffers go in.
+set static_ports [get_ports [split $::env(STATIC_PORTS)]]
+unset_case_analysis $static_ports
 buffer_ports
+set_case_analysis 0 $static_ports
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 source [file dirname [info script]]/scan_stitch.tcl
@@ -45,6 +51,19 @@ foreach inst [$block getInsts] {
     }
   }
   lappend macros $inst
+}
+
+# Keep-outs: no tap or macro inside a placement blockage. Other cells may
+# still overlap one here, and legalization moves them out (see place.tcl).
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax] && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
+      lappend faults "[$inst getName] lies in the blockage at ([$area xMin] [$area yMin]) ([$area xMax] [$area yMax])"
+    }
+  }
 }
 
 # Supplies: every supply pin on a net, every grid connected to its pins

@@ -7,7 +7,10 @@ FLOORPLAN_SCRIPT = flow/floorplan_top.tcl
 PDN_SCRIPT = flow/pdn_top.tcl
 TOP_LAYER = M7
 CORNERS = ss ff
+VIEW_CORNERS = ss ff
 REPAIR_TNS = 20
 PLACE_DENSITY = 0.55
+# Ports that the build SDC holds at 0 by case analysis
+STATIC_PORTS = test_mode mbist_mode
 SCAN_CHAINS = 24 25 26 27
 HOLD_MARGIN = 2

@@ -1,11 +1,22 @@
 # Worst setup paths grouped by the units at their ends, and the Vt mix of the placed level.
 # Sourced in a timing session, with summary_file and summary_corner set.
 
+# The netlist is flat, so a pin's unit is the last instance scope (u_*) in
+# its cell's name. A macro is a unit of its own.
 proc unit_of {pin} {
-  set name [get_full_name $pin]
-  set parts [split $name /]
-  if {[llength $parts] <= 2} { return "($::design)" }
-  return [regsub -all {\[[0-9]+\]} [join [lrange $parts 0 end-2] /] {[*]}]
+  set name [string map {\\ {}} [get_full_name $pin]]
+  set slash [string last / $name]
+  if {$slash < 0} { return "($::design)" }
+  set scopes [split [string range $name 0 [expr {$slash - 1}]] ./]
+  set last [expr {[llength $scopes] - 1}]
+  if {[string match *_ASAP7_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    incr last -1
+  }
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {[string match u_* [lindex $scopes $index]]} break
+  }
+  if {$index < 0} { return "($::design)" }
+  return [regsub -all {\[[0-9]+\]} [join [lrange $scopes 0 $index] .] {[*]}]
 }
 
 set summary [open $summary_file w]

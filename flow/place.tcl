@@ -11,7 +11,17 @@ set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 repair_tie_fanout -separation 2 [get_lib_pins */$tie_low_master/L]
 repair_tie_fanout -separation 2 [get_lib_pins */$tie_high_master/H]
 estimate_parasitics -placement
-repair_design -verbose
+
+# With no margin, repair_design takes the far loads of a long net for
+# clean, although the STA puts their slew over the limit (33 SE pins of the
+# scan_en tree at the top, by up to 34 ps). A 20% margin buffers them. The
+# static ports are released meanwhile, because repair_design leaves a net
+# held by case analysis as it is.
+set slew_margin 20
+set static_ports [get_ports [split $::env(STATIC_PORTS)]]
+unset_case_analysis $static_ports
+repair_design -slew_margin $slew_margin -verbose
+set_case_analysis 0 $static_ports
 
 # Legalization
 set_placement_padding -global -left 1 -right 1
@@ -24,8 +34,30 @@ estimate_parasitics -placement
 # and repair_timing judges each check at every corner of the session.
 repair_timing -setup -repair_tns $::env(REPAIR_TNS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+
+# Timing repair clones and rebuffers on the scan_en tree, which has setup
+# paths at core_clk, without regard to the slew at its far loads
+unset_case_analysis $static_ports
+repair_design -slew_margin $slew_margin -verbose
+set_case_analysis 0 $static_ports
 detailed_placement
 check_placement -verbose
+
+# Keep-outs: no cell, tap included, inside a placement blockage
+set intruders {}
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax] && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
+      lappend intruders [$inst getName]
+    }
+  }
+}
+if {[llength $intruders]} {
+  error "[llength $intruders] cells in a keep-out after legalization: [lrange $intruders 0 19]"
+}
+
 global_connect
 estimate_parasitics -placement
 

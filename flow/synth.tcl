@@ -1,4 +1,4 @@
-# Synthesis of one level to the ASAP7 cells, hierarchy kept
+# Synthesis of one level to the ASAP7 cells, flattened
 
 yosys -import
 source [file dirname [info script]]/platform.tcl
@@ -23,6 +23,11 @@ foreach parameter [split [expr {[info exists ::env(PARAMS)] ? $::env(PARAMS) : "
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
+
+# The level is flattened before mapping, because abc times each submodule
+# as if its inputs arrived at time 0 and so builds slow ripple compares.
+# Black boxes (the SRAMs, and the slices at the top) stay as they are.
+flatten
 
 # Generic synthesis
 synth -top $design -noabc

@@ -6,8 +6,12 @@ FLOORPLAN_SCRIPT = flow/floorplan_slice.tcl
 PDN_SCRIPT = flow/pdn_slice.tcl
 TOP_LAYER = M6
 CORNERS = ss ff
+# The top times at SS and FF, and sign-off also reads the typical view
+VIEW_CORNERS = ss tt ff
 REPAIR_TNS = 100
 PLACE_DENSITY = 0.62
+# Ports that the build SDC holds at 0 by case analysis
+STATIC_PORTS = test_mode mbist_mode
 SCAN_CHAINS = 0 1 2 3
 
 # Hold is closed 6 ps beyond the SDC's 8 ps, for the top's spread in front of the slice

@@ -6,12 +6,17 @@ Every run here was made with the Makefile at the repository root, eight threads,
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 Run                 Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC   Area
 ==================  =========  ========  ==========  =========  ========  ====  ==================
-slice depth sweeps  synthesis                                                   3,994 to 5,083 um2
+slice depth sweeps  synthesis                                                   3,994 to 5,129 um2
 slice run 1         placement  -1,244.6  -1,114,960  +6.2       0.0997    open  5,325 um2 (63%)
 slice run 2         placement  -851.4    -693,604    +6.4       0.0986    open  5,369 um2 (63%)
 slice run 3         placement  -406.8    -353,215    +6.1       0.0989    open  5,619 um2 (62%)
 top run 1           placement  -962.3    -1,437,867  +12.8      0.0989    open  59,567 um2 (67%)
 top run 2           placement  -115.3    -449,570    +10.2      0.0989    open  59,597 um2 (67%)
+slice run 4         placement  -3.3      -32.9       +6.3       0.0998    open  5,486 um2 (64%)
+slice run 5         placement  -3.7      -25.3       +6.2                 open  5,486 um2 (64%)
+slice run 6         placement  -4.7      -31.8       +6.2       0.0988    open  5,199 um2 (64%)
+top run 3           placement  -127.1    -422,011    +2.0       0.0997    open  58,483 um2 (66%)
+top run 4           placement  +0.4      0           +1.9       0.0992    open  55,771 um2 (65%)
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 
 The overflow is that of global placement at its end. The area is the design area with SRAMs, slices and taps, and the share of the die it covers.
@@ -21,5 +26,7 @@ Records:
 - ``slice_window_depth.rst``: cell counts against ``WINDOW_DEPTH``.
 - ``slice_place.rst``: the first three placements of the slice and their worst paths.
 - ``top_floorplan.rst``: the first floorplan, power grid and placement of the top.
+- ``slice_flatten.rst``: the slice synthesized flat, placed on three RTL revisions (runs 4 to 6).
+- ``top_place.rst``: the top synthesized flat, with 11.988 um channels and repaired ``scan_en`` and ``test_mode`` trees (runs 3 and 4).
 
-Pictures of the placed levels are ``ulc_slice_place.png`` (slice run 3) and ``nassau_ulc_place.png`` (top run 2).
+Pictures of the placed levels are ``ulc_slice_place.png`` (slice run 6) and ``nassau_ulc_place.png`` (top run 4).

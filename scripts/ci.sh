@@ -3,14 +3,17 @@
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=${CI_JOBS:-4}
+jobs=${CI_JOBS:-6}
+# The builds keep the flow's eight threads, so that a landing places exactly
+# as a build by hand does and reuses its stages
+threads=8
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 
 # Function checks at both levels. Mutants join this list from the first
 # landing whose bench passes, and coverage from RTL freeze on.
-function_checks=lock,design,bench
+function_checks=lock,design,bench,mutants
 
 # A step passes on exit status 0. A signoff step must also end on a verdict
 # other than FAIL or ERROR, so that a crash after a clean exit is no pass.
@@ -33,7 +36,7 @@ step() {
 }
 
 # The top's synthesis first, so that its checks can run beside the slice's placement
-step nassau_ulc-synth make synth LEVEL=nassau_ulc THREADS="$jobs"
+step nassau_ulc-synth make synth LEVEL=nassau_ulc THREADS="$threads"
 
 # Benches, then the top's constraints in every mode, in the background
 (
@@ -44,16 +47,17 @@ step nassau_ulc-synth make synth LEVEL=nassau_ulc THREADS="$jobs"
 ) > "$out/background.txt" 2>&1 &
 background=$!
 
-# The slice through placement (the top's synthesis is up to date by now)
-step place make ci-place THREADS="$jobs"
+# The slice through global placement with its chains stitched (the top's
+# synthesis is up to date by now)
+step place make ci-place THREADS="$threads"
 
-# The slice's constraints in every mode, on the placed database
-step ulc_slice-early signoff run signoff/ulc_slice.toml -j "$jobs" --early build/ulc_slice/3_place.odb --out "$out/ulc_slice-early"
+# The slice's constraints in every mode, on the globally placed database
+step ulc_slice-early signoff run signoff/ulc_slice.toml -j "$jobs" --early build/ulc_slice/3_1_global.odb --out "$out/ulc_slice-early"
 
-# Floorplan and scan targets of the placed slice, and the same check on spoiled copies
-step ulc_slice-floorplan env LEVEL=ulc_slice ODB=build/ulc_slice/3_place.odb \
+# Floorplan and scan targets of the globally placed slice, and the same check on spoiled copies
+step ulc_slice-floorplan env LEVEL=ulc_slice ODB=build/ulc_slice/3_1_global.odb \
   openroad -exit -no_init -threads "$jobs" scripts/check_floorplan.tcl
-step floorplan-spoiled env OUT="$out/check_floorplan" bash tests/check_floorplan/run_bad.sh ulc_slice
+step floorplan-spoiled env OUT="$out/check_floorplan" PLACED=build/ulc_slice/3_1_global.odb bash tests/check_floorplan/run_bad.sh ulc_slice
 
 wait "$background"
 cat "$out/background.txt"
