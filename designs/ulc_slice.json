@@ -15,9 +15,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "nassau_ulc_tb",
     "files": [
@@ -43,15 +51,32 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=overlaps",
+      "+test=far_streams",
+      "+test=late_stream",
+      "+test=boundary",
+      "+test=silent",
+      "+test=mixed",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=registers",
+      "+test=mbist",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ulc_model.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": null,
-    "sdc": ["constraints/ulc_slice/func.sdc"]
+    "sdc": [
+      "constraints/ulc_slice/func.sdc"
+    ]
   },
   "goal": null,
   "lineage": {

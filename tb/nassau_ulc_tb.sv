@@ -134,6 +134,7 @@ module nassau_ulc_tb;
   bit finished = 0;
   bit started = 0;
   bit bist_closed = 0;
+  bit bist_watch = 0;
   bit run_done = 0;
   int bench_errors = 0;
 
@@ -299,6 +300,13 @@ module nassau_ulc_tb;
       cplane_accepted++;
     end
 
+    // The loader closes an open list when a BIST start closes the ports
+    if (bist_watch && !cp_ready) begin
+      model.bist_begin(cycle);
+      untime_all();
+      bist_watch = 0;
+    end
+
     model.step(cycle);
 
     for (int s = 0; s < 6; s++) begin
@@ -393,6 +401,8 @@ module nassau_ulc_tb;
       window_commands++;
     if (!checking)
       return;
+    if (switch_command(s, data))
+      return;
 
     if (slice.free_mode) begin
       if (slice.current.size() == 0) begin
@@ -405,6 +415,8 @@ module nassau_ulc_tb;
       end
       command = slice.current.pop_front();
     end else begin
+      if (slice.expected.size() == 0)
+        slice.catch_up(cycle);
       if (slice.expected.size() == 0) begin
         bench_error($sformatf("cycle %0d slice %0d: unexpected command %s", cycle, s, command_text(data)));
         return;
@@ -830,6 +842,7 @@ module nassau_ulc_tb;
     x = 15'h1234;
     y = 15'h6ACD;
     steer(4, 1, 0);
+    steer(5, 1, 1);
     write_reg(slice_reg(1, SLICE_STREAM_ENABLE), 32'h1);
     write_reg(ADDR_CELL + 4, 32'h02);
 
@@ -848,10 +861,10 @@ module nassau_ulc_tb;
     send_words(words);
     words.delete();
 
-    // Symbol 2: seventeen full-band intervals, each with its own beam
+    // Symbol 2: one full-band interval more than the window holds, each with its own beam
     words.push_back(make_header(2, 1));
-    for (int i = 0; i < 17; i++)
-      words.push_back(make_entry(i == 16, 0, 272, 15'h100 + i, 900 + i, 14'h3FFF));
+    for (int i = 0; i <= WINDOW_DEPTH; i++)
+      words.push_back(make_entry(i == WINDOW_DEPTH, 0, 272, 15'h100 + i, 900 + i, 14'h3FFF));
     send_words(words);
 
     while (cplane_accepted < 2 + 30 + 61)
@@ -868,10 +881,15 @@ module nassau_ulc_tb;
     send_desc(1, make_desc(0, 4, 7, 40, 20, x));
     send_desc(1, make_desc(0, 4, 8, 100, 1, x));
     send_desc(1, make_desc(0, 4, 9, 103, 1, x));
+    // Stream 1 starts late, and its walks stop before the first entry past the section
+    send_desc(1, make_desc(0, 5, 10, 0, 5, x));
+    send_desc(1, make_desc(0, 5, 11, 6, 3, x));
     wait_idle(4000, "in symbol 0");
     expect_cost(1, 1, 1, "one overlap");
     expect_cost(1, 3, 3, "three overlaps");
     expect_cost(1, 4, 1, "no overlap");
+    expect_cost(1, 10, 4, "late stream, walk over one entry");
+    expect_cost(1, 11, 5, "late stream, walk over two entries");
 
     // Symbol 1: narrow sections pass the full-band entry at one per cycle
     for (int i = 0; i < 50; i++)
@@ -889,52 +907,71 @@ module nassau_ulc_tb;
     wait_cycles(40);
     send_desc(1, make_desc(2, 4, 200, 0, 10, 15'h103));
     send_desc(1, make_desc(2, 4, 201, 10, 10, 15'h103));
-    send_desc(1, make_desc(2, 4, 202, 20, 10, 15'h110));
+    send_desc(1, make_desc(2, 4, 202, 20, 10, 15'h100 + WINDOW_DEPTH));
     send_desc(1, make_desc(2, 4, 203, 30, 10, 15'h100));
-    send_desc(1, make_desc(2, 4, 204, 272, 1, 15'h10F));
-    send_desc(1, make_desc(2, 4, 205, 272, 1, 15'h10F));
+    send_desc(1, make_desc(2, 4, 204, 272, 1, 15'h100 + WINDOW_DEPTH - 1));
+    send_desc(1, make_desc(2, 4, 205, 272, 1, 15'h100 + WINDOW_DEPTH - 1));
     wait_idle(4000, "in symbol 2");
     expect_cost(1, 200, 2, "worked example, first section");
     expect_cost(1, 201, 2, "worked example, next section");
-    expect_cost(1, 202, 2, "worked example, section on the beam of entry 16");
+    expect_cost(1, 202, 2, "worked example, section on the beam of the entry beyond the window");
     check_counters();
   endtask
 
   //--------------------------------------------------------------------------
   // far_streams: slice 2 on port 2, streams 0 and 1 far apart
   task automatic run_far_streams();
-    bit [63:0] words[$];
     int x;
     x = 15'h0F0F;
-    steer(8, 2, 0);
-    steer(9, 2, 1);
-    write_reg(slice_reg(2, SLICE_STREAM_ENABLE), 32'h3);
-    write_reg(ADDR_CELL + 8, 32'h04);
-    words.push_back(make_header(3, 2));
-    for (int i = 0; i < 64; i++)
-      words.push_back(make_entry(i == 63, 4 * i, 4 * i + 3, x, 50 + i, 14'h3FFF));
-    send_words(words);
+    // Every slice s on port s, keys 4s and 4s+1 as streams 0 and 1, cell 8+s.
+    // Two symbols, so that each bank of each slice walks beside its window.
+    for (int s = 0; s < 6; s++) begin
+      steer(4 * s, s, 0);
+      steer(4 * s + 1, s, 1);
+      write_reg(slice_reg(s, SLICE_STREAM_ENABLE), 32'h3);
+      write_reg(ADDR_CELL + 12'(4 * (8 + s)), 32'(1 << s));
+    end
+    for (int n = 3; n < 5; n++)
+      for (int s = 0; s < 6; s++) begin
+        bit [63:0] words[$];
+        words.push_back(make_header(n, 8 + s));
+        for (int i = 0; i < 64; i++)
+          words.push_back(make_entry(i == 63, 4 * i, 4 * i + 3, x, 50 + i, 14'h3FFF));
+        send_words(words);
+      end
     wait_cplane(4000, "before the streams");
     wait_cycles(40);
 
-    // Stream 1 waits at PRB 0 while stream 0 runs 40 intervals ahead
-    send_desc(2, make_desc(3, 9, 1, 0, 4, x));
-    send_desc(2, make_desc(3, 8, 2, 160, 4, x));
-    send_desc(2, make_desc(3, 9, 3, 0, 2, x));
-    send_desc(2, make_desc(3, 8, 4, 164, 4, x));
-    send_desc(2, make_desc(3, 9, 5, 2, 2, x));
-    send_desc(2, make_desc(3, 8, 6, 168, 4, x));
-    // Then both move on
-    for (int i = 0; i < 10; i++) begin
-      send_desc(2, make_desc(3, 9, 10 + 2 * i, 4 * (i + 1), 4, x));
-      send_desc(2, make_desc(3, 8, 11 + 2 * i, 172 + 4 * i, 4, x));
+    for (int n = 3; n < 5; n++) begin
+      for (int s = 0; s < 6; s++) begin
+        int near;
+        int far;
+        near = 4 * s + 1;
+        far = 4 * s;
+        // Stream 1 waits at PRB 0 while stream 0 runs 40 intervals ahead
+        send_desc(s, make_desc(n, near, 1, 0, 4, x));
+        send_desc(s, make_desc(n, far, 2, 160, 4, x));
+        send_desc(s, make_desc(n, near, 3, 0, 2, x));
+        send_desc(s, make_desc(n, far, 4, 164, 4, x));
+        send_desc(s, make_desc(n, near, 5, 2, 2, x));
+        send_desc(s, make_desc(n, far, 6, 168, 4, x));
+        // Then both move on
+        for (int i = 0; i < 10; i++) begin
+          send_desc(s, make_desc(n, near, 10 + 2 * i, 4 * (i + 1), 4, x));
+          send_desc(s, make_desc(n, far, 11 + 2 * i, 172 + 4 * i, 4, x));
+        end
+        send_desc(s, make_desc(n, near, 40, 44, 1, x));
+      end
+      wait_idle(6000, "with far streams");
+      // The window holds entries 0 to WINDOW_DEPTH - 1, so a side walk to entry 40 + k
+      // reads 41 + k - WINDOW_DEPTH entries.
+      for (int s = 0; s < 6; s++) begin
+        expect_cost(s, 1, 1, $sformatf("slice %0d symbol %0d, near stream", s, n));
+        for (int k = 0; k < 3; k++)
+          expect_cost(s, 2 + 2 * k, 42 + k - WINDOW_DEPTH,
+                      $sformatf("slice %0d symbol %0d, far stream, side walk to entry %0d", s, n, 40 + k));
+      end
     end
-    send_desc(2, make_desc(3, 9, 40, 44, 1, x));
-    wait_idle(6000, "with far streams");
-    expect_cost(2, 1, 1, "near stream");
-    expect_cost(2, 2, 26, "far stream, side walk over 25 entries");
-    expect_cost(2, 4, 27, "far stream, side walk over 26 entries");
-    expect_cost(2, 6, 28, "far stream, side walk over 27 entries");
     check_counters();
   endtask
 
@@ -952,6 +989,14 @@ module nassau_ulc_tb;
     for (int i = 0; i < 40; i++)
       words.push_back(make_entry(i == 39, 5 * i, 5 * i + 4, x, 300 + i, 14'h3FFF));
     send_words(words);
+
+    // Symbol 5: a full-band interval ahead of the same narrow ones
+    words.delete();
+    words.push_back(make_header(5, 3));
+    words.push_back(make_entry(0, 0, 272, x, 400, 14'h3FFF));
+    for (int i = 0; i < 40; i++)
+      words.push_back(make_entry(i == 39, 5 * i, 5 * i + 4, x, 401 + i, 14'h3FFF));
+    send_words(words);
     wait_cplane(4000, "before the streams");
     wait_cycles(40);
 
@@ -966,6 +1011,29 @@ module nassau_ulc_tb;
     send_desc(3, make_desc(4, 12, 105, 115, 5, x));
     wait_idle(2000, "with the late stream");
     expect_cost(3, 100, 4, "late stream, first section");
+    expect_cost(3, 102, 5, "late stream, next section");
+
+    // The full-band entry stays while the narrow ones below PRB 100 leave, so the
+    // window has a gap. The late stream's walk serves the full-band entry in list order.
+    for (int i = 0; i <= 20; i++)
+      send_desc(3, make_desc(5, 12, 200 + i, 5 * i, 5, x));
+    wait_idle(2000, "with stream 0 in symbol 5");
+    send_desc(3, make_desc(5, 13, 300, 0, 5, x));
+    send_desc(3, make_desc(5, 13, 301, 5, 5, x));
+    send_desc(3, make_desc(5, 12, 302, 105, 5, x));
+    wait_idle(2000, "with the late stream in symbol 5");
+    expect_cost(3, 300, 5, "late stream behind a window with a gap, first section");
+    expect_cost(3, 301, 6, "late stream behind a window with a gap, next section");
+    expect_cost(3, 302, 2, "leading stream beside the full-band entry");
+
+    // A newer symbol seen anywhere starts the timer of list 5, here from a descriptor
+    // dropped for its steering key
+    write_reg(slice_reg(3, SLICE_RELEASE_TIMEOUT), 32'd50);
+    send_desc(0, make_desc(6, 31, 500, 0, 1, x));
+    wait_idle(400, "with a newer symbol");
+    wait_cycles(120);
+    if (model.slice[3].timeout_releases != 1)
+      bench_error("model: list 5 was not released by its timer");
     check_counters();
   endtask
 
@@ -1072,7 +1140,7 @@ module nassau_ulc_tb;
         @(posedge core_clk);
       wait_cycles(40);
       for (int s = 0; s < 5; s++)
-        short_traffic(s, n, 100, !(s == 1 && n == 1));
+        short_traffic(s, n, 100, !(n == 1 || n == 2));
       wait_idle(4000, $sformatf("in symbol %0d", n));
     end
 
@@ -1109,8 +1177,10 @@ module nassau_ulc_tb;
     wait_idle(4000, "in symbol 6");
     wait_cycles(600);
     check_counters();
-    if (model.slice[5].timeout_releases == 0 || model.slice[1].timeout_releases != 1)
-      bench_error("model: the timer releases did not happen as planned");
+    for (int s = 0; s < 6; s++)
+      if (model.slice[s].timeout_releases < 2)
+        bench_error($sformatf("model: slice %0d had %0d timer releases, planned at least 2", s,
+                              model.slice[s].timeout_releases));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1362,6 +1432,156 @@ module nassau_ulc_tb;
       bench_error($sformatf("write of unmapped 0x%03h: response %0d", address, response));
   endtask
 
+  task automatic check_writable(string when);
+    for (int k = 0; k < 32; k++)
+      expect_reg(ADDR_STEER + 12'(4 * k), 32'(model.steer[k]), $sformatf("STEER[%0d] %s", k, when));
+    for (int c = 0; c < 16; c++)
+      expect_reg(ADDR_CELL + 12'(4 * c), 32'(model.cell_mask[c]), $sformatf("CELL[%0d] %s", c, when));
+    expect_reg(ADDR_STEER_SHIFT, 32'(model.steer_shift), $sformatf("STEER_SHIFT %s", when));
+    for (int s = 0; s < 6; s++) begin
+      expect_reg(slice_reg(s, SLICE_STREAM_ENABLE), 32'(model.slice[s].stream_enable),
+                 $sformatf("slice %0d STREAM_ENABLE %s", s, when));
+      expect_reg(slice_reg(s, SLICE_RELEASE_TIMEOUT), 32'(model.slice[s].release_timeout),
+                 $sformatf("slice %0d RELEASE_TIMEOUT %s", s, when));
+    end
+  endtask
+
+  task automatic expect_banks(int s, string when);
+    bit [31:0] data;
+    read_reg(slice_reg(s, SLICE_BANK_STATUS), data);
+    if (!same_banks(data, model.slice[s].bank_status()))
+      bench_error($sformatf("slice %0d BANK_STATUS reads 0x%0h %s, expected banks 0x%0h in either order",
+                            s, data, when, model.slice[s].bank_status()));
+  endtask
+
+  // A counter clear swept across one increment of ING_DROP_FORMAT and of slice 0's
+  // DESC_COUNT and CMD_COUNT. Each counter holds at least 2 before the clear, so an
+  // increment that met the clear and was added to the old value would read 3 or more.
+  // Every trial must end at 0 or 1, and the sweep must go from 0 to 1 once.
+  task automatic clear_sweep();
+    bit [31:0] value[3];
+    int previous[3];
+    string names[3];
+    names = '{"ING_DROP_FORMAT", "slice 0 DESC_COUNT", "slice 0 CMD_COUNT"};
+    previous = '{0, 0, 0};
+    for (int offset = 0; offset < 28; offset++) begin
+      for (int i = 0; i < 2; i++) begin
+        send_desc(1, make_desc(32, 16'h0010, 0, 0, 0, 3));
+        send_desc(0, make_desc(32, 16'h0010, 60 + 2 * offset + i, 2, 2, 3));
+      end
+      wait_idle(400, "before a counter clear");
+      @(posedge axi_clk);
+      fork
+        write_reg(ADDR_CONTROL, 32'h2);
+        begin
+          wait_cycles(offset);
+          send_desc(1, make_desc(32, 16'h0010, 0, 0, 0, 3));
+          send_desc(0, make_desc(32, 16'h0010, 61 + 2 * offset, 2, 2, 3));
+        end
+      join
+      wait_idle(400, "after a counter clear");
+      read_reg(ADDR_ING_DROP_FORMAT, value[0]);
+      read_reg(slice_reg(0, SLICE_DESC_COUNT), value[1]);
+      read_reg(slice_reg(0, SLICE_CMD_COUNT), value[2]);
+      for (int c = 0; c < 3; c++) begin
+        if (offset == 0 && value[c] != 0)
+          bench_error($sformatf("%s: the clear sweep starts after the increment", names[c]));
+        if (value[c] > 1 || value[c] < previous[c])
+          bench_error($sformatf("%s reads %0d after a clear with an increment %0d cycles after the write, %0d before",
+                                names[c], value[c], offset, previous[c]));
+        previous[c] = value[c];
+      end
+      model.ing_drop_format = value[0];
+      model.slice[0].desc_count = value[1];
+      model.slice[0].cmd_count = value[2];
+    end
+    for (int c = 0; c < 3; c++)
+      if (previous[c] != 1)
+        bench_error($sformatf("%s: the clear sweep did not pass the increment", names[c]));
+  endtask
+
+  // STEER[9] moves from slice 1 to slice 2 while port 2 sends a descriptor of key 9
+  // (eAxC 0x90 at STEER_SHIFT 4) every cycle. Each descriptor goes to exactly one of the two, the old slice
+  // takes a leading run and the new slice the rest.
+  localparam int SWITCH_COUNT = 80;
+  bit switch_active = 0;
+  int switch_taken[2];
+  int switch_first[2];
+  bit switch_order_ok = 1;
+
+  function automatic bit switch_command(int s, bit [63:0] data);
+    int index;
+    int side;
+    bit [63:0] word;
+    entry_t entry;
+    desc_t head;
+    if (!switch_active || !(s inside {1, 2}) || data[57:54] != 4'hF)
+      return 0;
+    side = s - 1;
+    index = int'(data[53:46]);
+    entry.start_prb = 0;
+    entry.end_prb = 272;
+    entry.beam = 5;
+    entry.section = 48;
+    entry.mask = 14'h3FFF;
+    head = model.decode(make_desc(34, 16'h0090, 12'hF00 + index, index, 1, 5));
+    head.stream = 0;
+    word = command_word(entry, head);
+    if (data != word)
+      bench_error($sformatf("cycle %0d slice %0d: command %s, expected %s during the steering write",
+                            cycle, s, command_text(data), command_text(word)));
+    if (switch_taken[side] == 0)
+      switch_first[side] = index;
+    else if (index != switch_first[side] + switch_taken[side])
+      switch_order_ok = 0;
+    switch_taken[side]++;
+    return 1;
+  endfunction
+
+  task automatic steering_switch();
+    bit [63:0] words[$];
+    int waited;
+    write_reg(ADDR_CELL + 24, 32'h06);
+    steer(9, 1, 0);
+    words = '{make_header(34, 6), make_entry(1, 0, 272, 5, 48, 14'h3FFF)};
+    send_words(words);
+    wait_cplane(400, "for the steering list");
+    wait_cycles(40);
+    switch_taken = '{0, 0};
+    switch_active = 1;
+    model.divert_key = 9;
+    for (int i = 0; i < SWITCH_COUNT; i++)
+      send_desc(2, make_desc(34, 16'h0090, 12'hF00 + i, i, 1, 5));
+    wait_cycles(SWITCH_COUNT / 2);
+    steer(9, 2, 0);
+    waited = 0;
+    while (switch_taken[0] + switch_taken[1] < SWITCH_COUNT) begin
+      @(posedge core_clk);
+      if (++waited > 2000)
+        fail($sformatf("hang during the steering write: %0d and %0d of %0d descriptors served",
+                       switch_taken[0], switch_taken[1], SWITCH_COUNT));
+    end
+    wait_cycles(20);
+    switch_active = 0;
+    model.divert_key = -1;
+    model.diverted.delete();
+    if (!switch_order_ok || switch_taken[0] == 0 || switch_taken[1] == 0 || switch_first[0] != 0 ||
+        switch_first[1] != switch_taken[0] || switch_taken[0] + switch_taken[1] != SWITCH_COUNT)
+      bench_error($sformatf("steering write: slice 1 took %0d from %0d, slice 2 took %0d from %0d, in order %0b",
+                            switch_taken[0], switch_first[0], switch_taken[1], switch_first[1], switch_order_ok));
+    for (int side = 0; side < 2; side++) begin
+      ulc_slice_model slice;
+      slice = model.slice[side + 1];
+      slice.desc_count += switch_taken[side];
+      slice.cmd_count += switch_taken[side];
+      for (int b = 0; b < 2; b++)
+        if (slice.bank[b].state == BANK_READY && slice.bank[b].tag == ident_of(34)) begin
+          slice.bank[b].seen[0] = 1;
+          slice.bank[b].current_start[0] = switch_first[side] + switch_taken[side] - 1;
+        end
+    end
+  endtask
+
   task automatic run_registers();
     bit [31:0] data;
     bit [1:0] response;
@@ -1427,6 +1647,22 @@ module nassau_ulc_tb;
     write_reg(ADDR_STEER_SHIFT, 32'h3, 4'hE);
     expect_reg(ADDR_STEER_SHIFT, 32'h5, "STEER_SHIFT after a write without byte 0");
 
+    // Every writable register after random data under each partial strobe
+    for (int round = 0; round < 4; round++) begin
+      bit [3:0] strobes[4];
+      strobes = '{4'h1, 4'h2, 4'hD, 4'hE};
+      for (int k = 0; k < 32; k++)
+        write_reg(ADDR_STEER + 12'(4 * k), $urandom, strobes[(k + round) % 4]);
+      for (int c = 0; c < 16; c++)
+        write_reg(ADDR_CELL + 12'(4 * c), $urandom, strobes[(c + round) % 4]);
+      write_reg(ADDR_STEER_SHIFT, $urandom, strobes[round]);
+      for (int s = 0; s < 6; s++) begin
+        write_reg(slice_reg(s, SLICE_STREAM_ENABLE), $urandom, strobes[(s + round) % 4]);
+        write_reg(slice_reg(s, SLICE_RELEASE_TIMEOUT), $urandom, strobes[(s + round + 1) % 4]);
+      end
+      check_writable($sformatf("strobe round %0d", round));
+    end
+
     // Read-only registers ignore writes
     write_reg(ADDR_ID, 32'h0);
     expect_reg(ADDR_ID, ID_VALUE, "ID after a write");
@@ -1448,8 +1684,8 @@ module nassau_ulc_tb;
     expect_error(12'h27C);
     expect_error(12'h380);
     expect_error(12'hFFC);
-    expect_reg(ADDR_STEER + 12'h7C, steer_value[31] & 32'h177, "STEER[31] after unmapped writes");
-    expect_reg(ADDR_CELL + 12'h3C, 45 & 32'h3F, "CELL[15] after unmapped writes");
+    expect_reg(ADDR_STEER + 12'h7C, 32'(model.steer[31]), "STEER[31] after unmapped writes");
+    expect_reg(ADDR_CELL + 12'h3C, 32'(model.cell_mask[15]), "CELL[15] after unmapped writes");
 
     // Write and read in the same cycle: the write goes first
     begin
@@ -1513,6 +1749,11 @@ module nassau_ulc_tb;
     steer(1, 0, 0);
     steer(2, 6, 0);
     write_reg(ADDR_CELL + 4, 32'h01);
+    // Cells that no header names point at other slices, so a header that took in a
+    // wrong cell would load banks that BANK_STATUS shows
+    for (int c = 0; c < 16; c++)
+      if (!(c inside {1, 5, 6}))
+        write_reg(ADDR_CELL + 12'(4 * c), 32'h3F);
 
     // Ingress drops: bad count, bad symbol, unused key, slice 6
     send_desc(0, make_desc(0, 16'h0010, 1, 0, 0, 15'h1));
@@ -1529,6 +1770,8 @@ module nassau_ulc_tb;
     wait_cplane(400, "for a list with faults");
     wait_cycles(10);
     expect_reg(ADDR_LOAD_STATUS, 32'h07, "LOAD_STATUS after format, order and no_header faults");
+    write_reg(ADDR_LOAD_STATUS, 32'hFFFFFFFF, 4'hE);
+    expect_reg(ADDR_LOAD_STATUS, 32'h07, "LOAD_STATUS after a clear without byte 0");
     write_reg(ADDR_LOAD_STATUS, 32'h02);
     expect_reg(ADDR_LOAD_STATUS, 32'h05, "LOAD_STATUS after clearing format");
     write_reg(ADDR_LOAD_STATUS, 32'hFFFFFFFF);
@@ -1566,6 +1809,55 @@ module nassau_ulc_tb;
     wait_cycles(200);
     check_counters();
 
+    // A list whose last entry is dropped stays open, and its heads wait, until the next header closes it
+    write_reg(ADDR_LOAD_STATUS, 32'h3F);
+    words = '{make_header(31, 1), make_entry(0, 0, 9, 3, 41, 14'h3FFF), make_entry(0, 10, 19, 3, 42, 14'h3FFF),
+              make_entry(1, 30, 20, 3, 43, 14'h3FFF)};
+    send_words(words);
+    send_desc(0, make_desc(31, 16'h0010, 50, 0, 5, 3), 20);
+    send_desc(0, make_desc(31, 16'h0010, 51, 12, 4, 3));
+    wait_cplane(400, "for a list with a dropped last entry");
+    wait_cycles(60);
+    if (model.slice[0].pending_descriptors() != 2)
+      bench_error("model: the heads of a list with a dropped last entry did not wait");
+    expect_banks(0, "with a list whose last entry was dropped");
+    expect_reg(ADDR_LOAD_STATUS, 32'h02, "LOAD_STATUS after a dropped last entry");
+    words = '{make_header(32, 1), make_entry(1, 0, 5, 3, 44, 14'h3FFF)};
+    send_words(words);
+    send_desc(0, make_desc(32, 16'h0010, 52, 2, 2, 3));
+    wait_idle(400, "after the list was closed");
+    expect_reg(ADDR_LOAD_STATUS, 32'h22, "LOAD_STATUS after the open list was truncated");
+    write_reg(ADDR_LOAD_STATUS, 32'h3F);
+
+    // The entries of a list with no target are dropped and counted, with no further flag
+    value = 32'(model.cp_drop);
+    words = '{make_header(33, 5), make_entry(0, 0, 9, 3, 45, 14'h3FFF), make_entry(0, 10, 19, 3, 46, 14'h3FFF),
+              make_entry(1, 20, 29, 3, 47, 14'h3FFF)};
+    send_words(words);
+    wait_cplane(400, "for a list with no target");
+    wait_cycles(10);
+    if (model.cp_drop != value + 3)
+      bench_error("model: the entries of a list with no target were not counted");
+    expect_reg(ADDR_CP_DROP, 32'(model.cp_drop), "CP_DROP after a list with no target");
+    expect_reg(ADDR_LOAD_STATUS, 32'h10, "LOAD_STATUS after a list with no target");
+    write_reg(ADDR_LOAD_STATUS, 32'h10);
+
+    clear_sweep();
+
+    // Descriptors dropped for their format do not count as the newest symbol, so the
+    // held list of symbol 32 sees no newer identity and its timer does not run
+    for (int p = 0; p < 6; p++) begin
+      send_desc(p, make_desc(40, 16'h0010, 0, 0, 0, 3));
+      send_desc(p, {make_desc(40, 16'h0010, 0, 0, 1, 3)} | (96'hE << 74));
+    end
+    wait_idle(400, "with format drops");
+    wait_cycles(150);
+    expect_banks(0, "after format drops of a newer symbol");
+    expect_reg(slice_reg(0, SLICE_TIMEOUT_RELEASES), 32'(model.slice[0].timeout_releases),
+               "slice 0 TIMEOUT_RELEASES after format drops of a newer symbol");
+    steering_switch();
+    check_counters();
+
     // Counter clear
     write_reg(ADDR_LOAD_STATUS, 32'h3F);
     write_reg(ADDR_CONTROL, 32'h2);
@@ -1578,7 +1870,7 @@ module nassau_ulc_tb;
     int waited;
     int started_at;
     bit [31:0] data;
-    model.bist_begin(cycle);
+    bist_watch = 1;
     if (by_register) begin
       write_reg(ADDR_CONTROL, 32'h1);
     end else begin
@@ -1596,6 +1888,9 @@ module nassau_ulc_tb;
         fail("mbist_done did not fall at the start of a run");
     end
     wait_cycles(16);
+    if (bist_watch)
+      bench_error("cp_ready stayed high after a BIST start");
+    bist_watch = 0;
     bist_closed = 1;
     started_at = cycle;
     read_reg(ADDR_STATUS, data);
@@ -1717,10 +2012,15 @@ module nassau_ulc_tb;
       for (int s = 0; s < 6; s++) begin
         int position[2];
         position = '{0, 0};
+        // Stream 4 starts late, so its first section walks behind the window, and
+        // stream 1 then jumps ahead of a window held by stream 4, so it walks beside it
         for (int j = 0; j < 60; j++) begin
           int which;
-          which = j < 2 ? j : $urandom % 2;
-          position[which] += $urandom % 4;
+          which = j < 20 || j == 21 ? 0 : j == 20 ? 1 : $urandom % 2;
+          if (j == 21)
+            position[0] += 40;
+          else if (j != 20)
+            position[which] += $urandom % 4;
           send_desc(s, make_desc(n, 3 * s + which, $urandom, position[which], 1 + $urandom % 6,
                                  15'h10 + $urandom % 3),
                     $urandom % 8 == 0 ? $urandom % 12 : 0);

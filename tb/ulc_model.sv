@@ -1,7 +1,8 @@
 // Reference model of Nassau-ULC, written from the specification
 package ulc_model_pkg;
 
-  localparam int WINDOW_DEPTH = 16;
+  // Equal to the slice's default. The bench derives every depth-dependent case from it.
+  localparam int WINDOW_DEPTH = 12;
   localparam int SLICES = 6;
   localparam int STREAMS = 8;
   localparam int PORTS = 6;
@@ -221,6 +222,15 @@ package ulc_model_pkg;
       return 0;
     endfunction
 
+    // Window holds list indices j to F - 1 with no gap
+    function bit unbroken();
+      int size;
+      size = window.size();
+      if (size == 0)
+        return 1;
+      return window[size - 1] == frontier - 1 && window[size - 1] - window[0] == size - 1;
+    endfunction
+
     function bit needs_beyond(desc_t head);
       return frontier < list.size() && list[frontier].start_prb <= head.end_prb;
     endfunction
@@ -277,6 +287,8 @@ package ulc_model_pkg;
     bit waited;
     bit marked;
     bit behind_pending;
+    // A window with gaps is served by the walk, to keep commands in list order
+    bit walk_takes_window;
     int walk_left;
     bit timed_head;
     bit exact_head;
@@ -459,7 +471,8 @@ package ulc_model_pkg;
       bit first;
       if (behind_pending)
         foreach (head_commands[i])
-          if (i >= bank[b].behind[head.stream] && i < bank[b].frontier && !bank[b].in_window(i)) begin
+          if (i >= bank[b].behind[head.stream] && i < bank[b].frontier &&
+              (!bank[b].in_window(i) || walk_takes_window)) begin
             order.push_back(i);
             taken[i] = 1;
           end
@@ -553,6 +566,7 @@ package ulc_model_pkg;
       pending_start = head.start_prb;
 
       behind_pending = bank[b].departed_valid && head.start_prb <= bank[b].departed_end;
+      walk_takes_window = behind_pending && !bank[b].unbroken();
       build_commands(b);
 
       all_in = 1;
@@ -595,7 +609,7 @@ package ulc_model_pkg;
             bank[b].behind[head.stream] = i + 1;
           else
             front = 0;
-          if (!bank[b].in_window(i) && overlaps(bank[b].list[i], head)) begin
+          if ((!bank[b].in_window(i) || walk_takes_window) && overlaps(bank[b].list[i], head)) begin
             served[i] = 1;
             if (timed_head && head_commands.exists(i))
               head_commands[i].due = cycle + 2 + count + COMPARE_TO_PORT;
@@ -737,6 +751,14 @@ package ulc_model_pkg;
       end
     endfunction
 
+    // While cmd_ready is low the block's windows keep moving in the background, so
+    // an untimed slice can run ahead of the model. The model then steps that slice
+    // alone until the command is known.
+    function void catch_up(int cycle);
+      for (int i = 0; i < 64 && expected.size() == 0 && !timing_ok && (head_valid || arrivals.size() > 0); i++)
+        step(cycle);
+    endfunction
+
     // Free mode: a head is taken when its first command is seen
     function bit take_head(bit [63:0] word, int cycle);
       for (int p = 0; p < PORTS; p++)
@@ -819,7 +841,13 @@ package ulc_model_pkg;
     bit [21:0] newest;
     bit newest_valid;
 
+    // Descriptors of this key are held for the bench, which settles their slice
+    // from the commands while a steering write lands
+    int divert_key;
+    desc_t diverted[$];
+
     function new();
+      divert_key = -1;
       for (int s = 0; s < 8; s++)
         slice[s] = new(s);
       reset_all();
@@ -851,9 +879,8 @@ package ulc_model_pkg;
       reset_all();
     endfunction
 
-    // BIST: the loader stops, and the words it held are lost with the lists
-    // BIST: an open list is closed at once, so heads waiting for it can drain.
-    // Every request the loader still holds is lost with the lists.
+    // BIST start: the ports close, an open list is closed at once and the loader
+    // takes nothing more. Requests it still holds are lost with the lists.
     function void bist_begin(int cycle);
       if (list_open)
         close_list(cycle);
@@ -917,6 +944,10 @@ package ulc_model_pkg;
         slice[s].note_newest(item.ident);
 
       key = int'(raw[73:58] >> steer_shift) & 31;
+      if (key == divert_key) begin
+        diverted.push_back(item);
+        return;
+      end
       entry = steer[key];
       if (!entry[8] || entry[6:4] > 5) begin
         ing_drop_steer++;
