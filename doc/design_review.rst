@@ -66,7 +66,7 @@ Before design work started, the plan was reviewed by working concrete cases thro
      - The next read address depended on this cycle's window advance, so the SRAM's 50 ps address setup came at the end of the compare and select path. The estimate left 68 ps of slack at depth 16, and negative slack with an early SRAM clock.
      - Medium
      - A two-entry prefetch queue, so the SRAM address always comes from a register. The SRAM clock pins hang on the register tree.
-     - Placed timing of the slice with its worst paths, in the slice placement run (not recorded yet)
+     - Placed timing of the slice with its worst paths (slice run 6: -4.7 ps at SS with the SRAM address register on the worst path)
    * - R10
      - Spine sized from a short count
      - A recount of the signals between slice columns 0 and 1 gave 808 to 1,032 instead of 620, which needed a spine of 47 to 60 um.
@@ -78,7 +78,7 @@ Before design work started, the plan was reviewed by working concrete cases thro
      - The core-reset status gated an ``s_axil_`` ready signal. It was launched on a core edge one core period (943 ps) before the capturing AXI edge and then met 943 ps of output delay, which left about -240 ps of slack.
      - Medium
      - No ``s_axil_`` port has a combinational path to or from a ``core_clk`` register. The status is registered on ``axi_clk`` before it gates a ready.
-     - ``func`` timing of the ``s_axil_`` ports at SS (not run yet at sign-off level)
+     - Placed timing of the top at SS (top run 3, met with ideal clocks). The sign-off ``func`` timing has not been run yet
    * - R12
      - IR split left the top without margin
      - At an estimated 2.2 W/mm2 in a slice, the top's grid would use all of a 1.8% share and exceed it in the hot band near the SRAMs, while a slice would use about 0.3% of its 0.6%.
@@ -114,13 +114,13 @@ Before design work started, the plan was reviewed by working concrete cases thro
      - With ``test_mode`` 1 and ``scan_en`` 0 no mode timed the capture paths. The path from an SRAM bypass register through the read-data multiplexer into a prefetch flop, for example, could fail hold unseen.
      - Medium
      - A fourth mode, ``capture``, at both levels.
-     - ``capture`` timing of both levels (not run yet, pending until a placed run in that mode is recorded)
+     - ``capture`` timing of both levels. The mode is constrained and passes the early check, but no timing on a layout has been run yet, so the case stays open in the pending list
    * - C5
      - Evicting a live entry made every section re-read the list
      - With ``WINDOW_DEPTH`` 16, 17 intervals on PRBs 0 to 272, each on its own beam, fill the window with live entries. Fetching entry 16 evicted one of them, so every later section re-read the list and took 17 cycles instead of 2.
      - High
      - A live entry never leaves. Entries beyond a full window pass through the side register, and the re-read is removed.
-     - ``+test=overlaps``, with the 17-interval example
+     - ``+test=overlaps``, with ``WINDOW_DEPTH`` + 1 such intervals (13 at the default depth of 12)
    * - C6
      - A core reset alone could hang or drop an AXI access
      - An accepted read could be left without a response, which hangs the master. A write could be lost because ``s_axil_wready`` was still high at the first AXI edge after the reset began.

@@ -6,7 +6,7 @@ Nassau-ULC is delivered as the hardened block ``nassau_ulc``, which contains six
 Views
 -----
 
-The repository's make flow builds these views for each level from a clean checkout. They come from the best routed database of each level, and the README states whether that database is signed off.
+The repository's make flow is to build these views for each level from a clean checkout, from the best routed database of each level, and the README states whether that database is signed off. So far neither level is routed. The flow writes only the slice's LEF and Liberty at SS, TT and FF from its placed database (``make views LEVEL=ulc_slice``), for the top's placement, and no view of the top.
 
 ============  ==================================================  ====================
 View          Content                                             Levels
@@ -25,7 +25,7 @@ The kit has one set of extraction rules, so one SPEF serves every corner. The sl
 Outline and pins
 ----------------
 
-The die is 313 x 272 um. Every signal pin is on the edge of its interface.
+The die is 315.792 x 273.240 um (top run 3). Every signal pin is on the edge of its interface.
 
 =========  =====  ===============================================================
 Edge       Pins   Ports

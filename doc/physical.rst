@@ -61,6 +61,8 @@ Total             313 um
 
 The die is 313 x 272 um, which gives the 1.15:1 outline. With the origin at the lower-left corner, the lower row spans y = 3 to 113 um, the spine 113 to 159 um and the upper row 159 to 269 um. The slice columns start at x = 61, 148 and 235 um. The upper row is mirrored about x (MX), so its ports face south onto the spine and its SRAMs stand against the north margin.
 
+The floorplan scripts recompute these figures from the synthesized slice. At ``WINDOW_DEPTH`` 12 the slice has 24,825 cells and an outline of 75.708 x 110.160 um, which gives a die of 315.792 x 273.240 um (1.156:1) with slice columns at x = 61.344, 149.040 and 236.736 um and channels of 11.988 um (slice run 6 and top run 3 in runs/).
+
 The keep-out for the process and thermal monitor is 40 x 40 um at x = 3 to 43 um and y = 159 to 199 um. Its lower edge lies on the spine and its west edge 3 um from the die edge, and an 18 um gap remains between it and ``u_slice0``. It holds no cells and no routing on M1 to M7. M8 and M9 straps and the bumps cross it.
 
 The west column holds the ingress registers, the steering lookup and the 36 virtual output queues, on both sides of the spine. Its ingress pins stand on the west edge, except beside the keep-out. The crossbar sits at the west end of the spine beside the keep-out. The C-plane distributor, list loader, AXI slave, registers and BIST controller sit at the spine centre over slice column 1. The C-plane and AXI pins stand on the north edge above ``u_slice1`` and reach the spine centre on M7 across that slice. The command egress runs along the spine to the output registers at its east end, beside the command pins on the east edge. Clock, reset and test pins stand on the south edge at the mouths of the two lower channels and run up the channels to the spine.
