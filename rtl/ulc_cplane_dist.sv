@@ -64,20 +64,23 @@ module ulc_cplane_dist (
   end
 
   // The skid follows the pins while it is empty, so only the edge register
-  // waits for the loader
+  // waits for the loader. Neither gate enable reads cp_valid, because a
+  // gate is clocked well ahead of its registers and the port's budget is
+  // counted from theirs. The registers may then load a word that is not
+  // valid, which word_valid and skid_valid already mark.
   logic word_clk;
   logic skid_clk;
 
   ulc_clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (main_free & (skid_valid | in_fire)),
+    .enable      (main_free & (skid_valid | cp_ready)),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
 
   ulc_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (~skid_valid & cp_valid),
+    .enable      (~skid_valid),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );

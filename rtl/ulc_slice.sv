@@ -306,6 +306,8 @@ module ulc_slice #(
   logic [45:0]       side_entry [2];
   logic [1:0]        walk_in_window;
   logic [1:0]        contiguous;
+  logic [1:0]        after_valid;
+  logic [7:0]        after_index [2];
   logic              walk_takes_window;
   logic [1:0]        walk_read;
   logic [1:0]        probe_behind;
@@ -354,6 +356,8 @@ module ulc_slice #(
   logic [1:0]        lookahead_past_list;
   logic [1:0]        beyond;
   logic [1:0]        walk_test;
+  logic [1:0]        walk_starts;
+  logic [1:0]        walk_ends;
 
   // Head control signals
   logic        window_phase;
@@ -412,7 +416,9 @@ module ulc_slice #(
       end
     end
 
-    assign walking[b] = head_here[b] & (walk_active | side_active);
+    // Moves wait in every cycle of a walk. The walk terms are taken per bank,
+    // not through the head's bank select, to keep them short in the moves loop.
+    assign walking[b] = head_here[b] & (walk_starts[b] | (walk_active & ~walk_ends[b]) | side_active);
     assign moves_enable[b] = bank_ready[b] & ~walking[b];
     assign advance[b] = moves_enable[b] & ~window_full[b] & queue0_valid[b];
     assign window_issue[b] = head_here[b];
@@ -484,6 +490,8 @@ module ulc_slice #(
       .walk_in_window (walk_in_window[b]),
       .last_index     (frontier[b][7:0] - 8'd1),
       .contiguous     (contiguous[b]),
+      .after_valid    (after_valid[b]),
+      .after_index    (after_index[b]),
       .pending_any    (pending_any[b]),
       .pending_more   (pending_more[b]),
       .select_section (window_section[b]),
@@ -585,6 +593,8 @@ module ulc_slice #(
     assign beyond[b] = queue0_valid[b] ? ~prb_greater(queue0_entry[b][START+:9], copy_end) :
                        (frontier[b] < length[b]);
     assign walk_test[b] = departed_valid[b] & ~prb_greater(copy_start, departed_end[b]);
+    assign walk_starts[b] = head_first & walk_test[b];
+    assign walk_ends[b] = (walk_primed & walk_at_limit) | (walk_entry_ok[b] & walk_after_end[b]);
   end
 
   // Head control
@@ -598,9 +608,9 @@ module ulc_slice #(
   // window, except when an entry has left from above the window's lowest one.
   // Then a departed overlap may follow a window overlap in list order, so the
   // walk issues the window entries in its range itself to keep that order.
-  assign walk_begin = head_here[bank] & head_first & walk_test[bank];
+  assign walk_begin = head_here[bank] & walk_starts[bank];
   assign walk_at_limit = walk_index >= walk_limit;
-  assign walk_stop = walk_active & (walk_at_limit | (walk_entry_ok[bank] & walk_after_end[bank]));
+  assign walk_stop = walk_active & walk_ends[bank];
   assign walk_can_step = walk_active & walk_entry_ok[bank] & ~walk_at_limit & ~walk_after_end[bank];
   assign walk_issue = walk_step & walk_hit[bank] & (~walk_in_window[bank] | walk_takes_window);
   assign walk_step = walk_can_step & issue_ready;
@@ -750,7 +760,7 @@ module ulc_slice #(
       walk_primed <= walk_active & ~walk_begin;
       if (walk_begin) begin
         walk_takes_window <= ~contiguous[bank];
-        walk_limit <= frontier[bank];
+        walk_limit <= after_valid[bank] ? {1'b0, after_index[bank]} : frontier[bank];
       end
       if (walk_begin) begin
         walk_index <= behind_pointer[bank];

@@ -35,6 +35,8 @@ module ulc_window #(
   output logic        walk_in_window,
   input  logic [7:0]  last_index,
   output logic        contiguous,
+  output logic        after_valid,
+  output logic [7:0]  after_index,
 
   output logic        pending_any,
   output logic        pending_more,
@@ -335,6 +337,27 @@ module ulc_window #(
   end
 
   assign walk_in_window = |walk_match;
+
+  // Lowest entry that starts past the head. A walk stops before it, so its
+  // reads from there on go back to the refill.
+  logic [DEPTH-1:0] after_head;
+  logic [DEPTH-1:0] after_before;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      after_head[i] = valid[i] & prb_greater(slot_start[i], copy_end);
+    end
+    after_before = after_head << 1;
+    for (int stride = 1; stride < DEPTH; stride = stride * 2) begin
+      after_before = after_before | (after_before << stride);
+    end
+    after_index = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      after_index = after_index | ({8{after_head[i] & ~after_before[i]}} & slot_index[i]);
+    end
+  end
+
+  assign after_valid = |after_head;
 
   // The window holds every list index from its lowest one to F - 1 (given as
   // last_index) unless an entry left from above its lowest one

@@ -995,6 +995,8 @@ module nassau_ulc_tb;
     check_counters();
     held_banks(18030);
     check_counters();
+    refill_scenarios(18040);
+    check_counters();
   endtask
 
   // Random lists and sections on every slice, timed by the model. Starts and ends
@@ -1213,6 +1215,39 @@ module nassau_ulc_tb;
     end
   endtask
 
+  // A late stream that arrives while the window refills. Stream A jumps to PRB 20 past a
+  // window of live entries and side-walks, so once it retires the window departs and
+  // advances one entry per cycle. Stream B's first section then lands behind the wide
+  // entry 0, which has just left, and its walk takes SRAM reads that the prefetch queue
+  // was waiting for while entries below B's start still depart. B's delay is swept over
+  // the run of advances, and each delay is played in both banks.
+  task automatic refill_scenarios(int first_number);
+    int number;
+    number = first_number;
+    for (int delay = 8; delay < 20; delay++)
+      for (int bank = 0; bank < 2; bank++) begin
+        bit [63:0] words[$];
+        words.push_back(make_header(number, 0));
+        words.push_back(make_entry(0, 0, 8, SLOT_BEAM, 0, 14'h3FFF));
+        for (int i = 1; i < 40; i++)
+          words.push_back(make_entry(i == 39, i, i, SLOT_BEAM, i, 14'h3FFF));
+        for (int s = 0; s < 6; s++) begin
+          words[0] = make_header(number, 8 + s);
+          send_words(words);
+        end
+        wait_cplane(2000, "for a refill list");
+        wait_cycles(40);
+        for (int s = 0; s < 6; s++) begin
+          send_desc(s, make_desc(number, 4 * s, 1, 20, 1, SLOT_BEAM));
+          send_desc(s, make_desc(number, 4 * s + 1, 2, 6, 1, SLOT_BEAM), delay);
+          send_desc(s, make_desc(number, 4 * s + 1, 3, 7, 1, SLOT_BEAM));
+          send_desc(s, make_desc(number, 4 * s, 4, 22, 1, SLOT_BEAM));
+        end
+        wait_idle(1000, "in a refill scenario");
+        number++;
+      end
+  endtask
+
   //--------------------------------------------------------------------------
   // late_stream: the second worked example on slice 3
   task automatic run_late_stream();
@@ -1296,6 +1331,134 @@ module nassau_ulc_tb;
     wait_idle(42000, "with a head at the longest wait");
     if (model.slice[3].drop_no_list != 1)
       bench_error("model: the head without a list was not dropped");
+    check_counters();
+
+    walk_start_scenarios(17940);
+  endtask
+
+  // walk_start: background moves around a behind walk, on every slice and in
+  // both banks. In each case stream 0 overlaps two window entries, so an entry
+  // departs in its second cycle, and the next head arrives with a free window
+  // slot and a walk to do. No move may happen in any cycle of the walk, its
+  // first one included, and the moves resume in the cycle after it.
+  //  - The walk runs up to the frontier and the head needs entry F, which joins
+  //    the window after the walk, so the head waits one cycle for it.
+  //  - The walk stops early and entry F joins the window after it, just before
+  //    a head that walks beside the window. The side walk still takes one cycle
+  //    per entry, although the walk kept the prefetch queue from refilling.
+  //  - Two walks in a row, then a side walk, as in the second case.
+  task automatic walk_start_scenarios(int first_number);
+    int near;
+    int leading;
+    int other;
+    near = 15'h1357;
+    leading = 15'h2468;
+    other = 15'h0ACE;
+    for (int s = 0; s < 6; s++) begin
+      steer(4 * s, s, 0);
+      steer(4 * s + 1, s, 1);
+      write_reg(slice_reg(s, SLICE_STREAM_ENABLE), 32'h3);
+      write_reg(ADDR_CELL + 12'(4 * (8 + s)), 32'(1 << s));
+    end
+
+    // Walk up to the frontier: entries 1 to WINDOW_DEPTH - 1 are live full-band
+    // intervals, and entry WINDOW_DEPTH waits in the queue
+    for (int n = first_number; n < first_number + 2; n++) begin
+      for (int s = 0; s < 6; s++) begin
+        bit [63:0] words[$];
+        words.push_back(make_header(n, 8 + s));
+        words.push_back(make_entry(0, 0, 0, near, 10, 14'h3FFF));
+        for (int i = 1; i < WINDOW_DEPTH; i++)
+          words.push_back(make_entry(0, 0, 272, i < 3 ? leading : other, 10 + i, 14'h3FFF));
+        words.push_back(make_entry(0, 2, 2, near, 30, 14'h3FFF));
+        words.push_back(make_entry(1, 5, 5, near, 31, 14'h3FFF));
+        send_words(words);
+      end
+      wait_cplane(1000, "for a walk start list");
+      wait_cycles(40);
+      for (int s = 0; s < 6; s++) begin
+        send_desc(s, make_desc(n, 4 * s, 1, 1, 1, leading));
+        send_desc(s, make_desc(n, 4 * s + 1, 2, 0, 3, near));
+      end
+      wait_idle(1000, "with a walk up to the frontier");
+      for (int s = 0; s < 6; s++) begin
+        expect_cost(s, 1, 2, $sformatf("slice %0d symbol %0d, leading stream", s, n));
+        expect_cost(s, 2, WINDOW_DEPTH + 4,
+                    $sformatf("slice %0d symbol %0d, walk over %0d entries, then entry %0d", s, n,
+                              WINDOW_DEPTH, WINDOW_DEPTH));
+      end
+    end
+
+    // Walk that stops at entry 3, which starts past the head, then a side walk
+    // over entries WINDOW_DEPTH + 1 and WINDOW_DEPTH + 2
+    for (int n = first_number + 2; n < first_number + 4; n++) begin
+      for (int s = 0; s < 6; s++) begin
+        bit [63:0] words[$];
+        words.push_back(make_header(n, 8 + s));
+        words.push_back(make_entry(0, 0, 0, near, 10, 14'h3FFF));
+        words.push_back(make_entry(0, 0, 272, leading, 11, 14'h3FFF));
+        words.push_back(make_entry(0, 0, 272, leading, 12, 14'h3FFF));
+        for (int i = 3; i < WINDOW_DEPTH; i++)
+          words.push_back(make_entry(0, 50, 272, other, 10 + i, 14'h3FFF));
+        words.push_back(make_entry(0, 50, 50, near, 30, 14'h3FFF));
+        words.push_back(make_entry(0, 51, 51, near, 31, 14'h3FFF));
+        words.push_back(make_entry(0, 52, 52, near, 32, 14'h3FFF));
+        words.push_back(make_entry(1, 60, 60, near, 33, 14'h3FFF));
+        send_words(words);
+      end
+      wait_cplane(1000, "for a walk start list");
+      wait_cycles(40);
+      for (int s = 0; s < 6; s++) begin
+        send_desc(s, make_desc(n, 4 * s, 1, 1, 1, leading));
+        send_desc(s, make_desc(n, 4 * s + 1, 2, 0, 3, near));
+        send_desc(s, make_desc(n, 4 * s, 3, 50, 3, near));
+      end
+      wait_idle(1000, "with a side walk after a walk");
+      for (int s = 0; s < 6; s++) begin
+        expect_cost(s, 2, 6, $sformatf("slice %0d symbol %0d, walk over three entries", s, n));
+        expect_cost(s, 3, 3, $sformatf("slice %0d symbol %0d, side walk over two entries", s, n));
+      end
+    end
+
+    // Two walks in a row, then a side walk over entries WINDOW_DEPTH + 2 to
+    // WINDOW_DEPTH + 4
+    for (int s = 0; s < 6; s++) begin
+      steer(4 * s + 2, s, 2);
+      write_reg(slice_reg(s, SLICE_STREAM_ENABLE), 32'h7);
+    end
+    for (int n = first_number + 4; n < first_number + 6; n++) begin
+      for (int s = 0; s < 6; s++) begin
+        bit [63:0] words[$];
+        words.push_back(make_header(n, 8 + s));
+        words.push_back(make_entry(0, 0, 5, near, 10, 14'h3FFF));
+        words.push_back(make_entry(0, 0, 2, near, 11, 14'h3FFF));
+        words.push_back(make_entry(0, 6, 272, leading, 12, 14'h3FFF));
+        words.push_back(make_entry(0, 6, 272, leading, 13, 14'h3FFF));
+        for (int i = 4; i < WINDOW_DEPTH; i++)
+          words.push_back(make_entry(0, 6, 272, other, 10 + i, 14'h3FFF));
+        words.push_back(make_entry(0, 40, 40, other, 30, 14'h3FFF));
+        words.push_back(make_entry(0, 41, 41, other, 31, 14'h3FFF));
+        words.push_back(make_entry(0, 60, 60, near, 32, 14'h3FFF));
+        words.push_back(make_entry(0, 61, 61, near, 33, 14'h3FFF));
+        words.push_back(make_entry(0, 62, 62, near, 34, 14'h3FFF));
+        words.push_back(make_entry(1, 70, 70, near, 35, 14'h3FFF));
+        send_words(words);
+      end
+      wait_cplane(1000, "for a walk start list");
+      wait_cycles(40);
+      for (int s = 0; s < 6; s++) begin
+        send_desc(s, make_desc(n, 4 * s, 1, 10, 1, leading));
+        send_desc(s, make_desc(n, 4 * s + 1, 2, 3, 2, near));
+        send_desc(s, make_desc(n, 4 * s + 2, 3, 1, 2, near));
+        send_desc(s, make_desc(n, 4 * s, 4, 60, 3, near));
+      end
+      wait_idle(1000, "with a side walk after two walks");
+      for (int s = 0; s < 6; s++) begin
+        expect_cost(s, 2, 5, $sformatf("slice %0d symbol %0d, first walk", s, n));
+        expect_cost(s, 3, 5, $sformatf("slice %0d symbol %0d, second walk", s, n));
+        expect_cost(s, 4, 4, $sformatf("slice %0d symbol %0d, side walk over three entries", s, n));
+      end
+    end
     check_counters();
   endtask
 

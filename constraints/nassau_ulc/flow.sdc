@@ -18,3 +18,8 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # changes in the scan modes, which time it on the 10 ns scan_clk. Its setup at core_clk is therefore
 # false, while its hold check stays in, so that the build repairs the shift paths for hold.
 set_false_path -setup -from [get_ports scan_en]
+
+# scan_in reaches only the scan inputs of the chains' first flops, which capture it only while
+# scan_en is high. Shift is timed in the shift mode on the 10 ns scan_clk, and the func and mbist
+# modes hold scan_en at 0, so setup at core_clk is false here too. The hold check stays in.
+set_false_path -setup -from [get_ports {scan_in[*]}]
