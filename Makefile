@@ -31,7 +31,10 @@ SDC_FILES := $(SDC) constraints/$(LEVEL)/common.tcl $(wildcard constraints/$(LEV
 VIEW_CORNERS ?= $(CORNERS)
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BLOCK_DIR)/$(block).lef $(foreach corner,$(CORNERS),$(BLOCK_DIR)/$(block)_$(corner).lib))
 
-export FLOW_HOME THREADS DESIGN RTL_FILES PARAMS BLACKBOXES CLOCK_PERIOD_PS SDC CORNERS \
+# Clock slew at TT, in ps, at which the ECO upsizes a leaf driver (the limit is 60)
+ECO_CLOCK_SLEW ?= 57
+
+export FLOW_HOME THREADS DESIGN RTL_FILES PARAMS BLACKBOXES CLOCK_PERIOD_PS SDC CORNERS ECO_CLOCK_SLEW \
   BLOCKS BLOCK_DIR TOP_LAYER PLACE_DENSITY HOLD_MARGIN REPAIR_TNS SCAN_CHAINS STATIC_PORTS \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER ROUTE_ADJUSTMENT
 export OUT := $(BUILD)
@@ -50,18 +53,20 @@ GLOBAL_STAMP := $(call stamp,global,flow/global_place.tcl flow/scan_stitch.tcl $
   PLACE_DENSITY=$(PLACE_DENSITY) SCAN_CHAINS=$(SCAN_CHAINS) STATIC_PORTS=$(STATIC_PORTS))
 PLACE_STAMP := $(call stamp,place,flow/place.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) HOLD_MARGIN=$(HOLD_MARGIN) \
   REPAIR_TNS=$(REPAIR_TNS) STATIC_PORTS=$(STATIC_PORTS))
-CTS_STAMP := $(call stamp,cts,flow/cts.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) \
+CTS_STAMP := $(call stamp,cts,$(CTS_SCRIPT) flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) \
   HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_TNS=$(REPAIR_TNS) STATIC_PORTS=$(STATIC_PORTS) \
   CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER))
 GRT_STAMP := $(call stamp,grt,flow/grt.tcl flow/tree_built.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) \
   HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_TNS=$(REPAIR_TNS) STATIC_PORTS=$(STATIC_PORTS) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT))
 ROUTE_STAMP := $(call stamp,route,flow/route.tcl flow/tree_built.tcl $(SESSION_FILES),$(SETTINGS))
+ECO_STAMP := $(call stamp,eco,flow/eco.tcl flow/tree_built.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) \
+  HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW))
 FINAL_STAMP := $(call stamp,final,flow/final.tcl flow/tree_built.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS))
 GDS_STAMP := $(call stamp,gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt,$(SETTINGS))
 VIEWS_STAMP := $(call stamp,views,flow/views.tcl flow/tree_built.tcl $(SESSION_FILES),$(SETTINGS) VIEW_CORNERS=$(VIEW_CORNERS))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global place cts grt route final gds views image cells \
+.PHONY: synth floorplan global place cts grt route eco final gds views early-views image cells \
   slice-synth slice-place slice-views top-synth top-place ci-place ci signoff bumps clean-level
 
 synth: $(BUILD)/1_synth.v
@@ -71,6 +76,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/$(DESIGN).lef
@@ -105,7 +111,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_1_global.odb $(PLACE_STAMP)
 
 # Clock tree and repair
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(CTS_STAMP)
-	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -n 30 $(LOGS)/4_cts.log; exit 1)
+	$(OPENROAD) -exit -no_init -threads $(THREADS) $(CTS_SCRIPT) > $(LOGS)/4_cts.log 2>&1 || (tail -n 30 $(LOGS)/4_cts.log; exit 1)
 	@cat $(BUILD)/reports/cts_summary.txt
 
 # Global and detailed routing
@@ -116,8 +122,14 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(GRT_STAMP)
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_STAMP)
 	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 || (tail -n 30 $(LOGS)/5_2_route.log; exit 1)
 
+# Timing ECO on the routed database: clock slew, setup and hold against
+# extracted wires, then incremental routing
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ECO_STAMP)
+	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -n 30 $(LOGS)/5_3_eco.log; exit 1)
+	@cat $(BUILD)/reports/eco_before_summary.txt
+
 # Fill, netlist, extraction and final timing
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(FINAL_STAMP)
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(FINAL_STAMP)
 	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -n 30 $(LOGS)/6_final.log; exit 1)
 	@cat $(BUILD)/reports/final_summary.txt
 
@@ -148,6 +160,20 @@ $(BUILD)/$(DESIGN).lef: $(BUILD)/6_final.odb $(VIEWS_STAMP)
 	done
 
 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(DESIGN)_$(corner).lib): $(BUILD)/$(DESIGN).lef
+
+# Early views from the clock tree stage, with estimated wires, for a top
+# placed before the slice is routed (its clock latency runs ahead of the
+# routed slice's, so the top's own sign-off uses the routed views)
+EARLY_DIR := $(BUILD)/early
+$(EARLY_DIR)/$(DESIGN).lef: $(BUILD)/4_cts.odb $(VIEWS_STAMP)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "early views: $$corner"; \
+	  VIEW_STAGE=4_cts VIEW_DIR=$(EARLY_DIR) VIEW_CORNER=$$corner ALL_CORNERS="$(VIEW_CORNERS)" \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl > $(LOGS)/4_early_views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/4_early_views_$$corner.log; rm -f $@; exit 1; }; \
+	done
+
+early-views: $(EARLY_DIR)/$(DESIGN).lef
 
 # Placement picture
 IMAGE_WIDTH ?= 500

@@ -171,3 +171,8 @@ mbist    core_clk, axi_clk       0          0        1
 In test mode the clock muxes at the roots of both trees select ``scan_clk``, the reset synchronizers are bypassed so that the reset pins act directly, and every SRAM wrapper drives its read data from a bypass register of scan flops that captures the SRAM's write data. No SRAM output reaches a scan flop, which is the X-bounding practice of the reference "X-Handling & X-Bounding in LBIST", section 4. We add the ``capture`` mode to the three of the plan because scan capture (``test_mode`` 1 with ``scan_en`` 0) is otherwise never timed, for example the path from an SRAM bypass register through the read-data multiplexer to a prefetch flop.
 
 In ``mbist`` mode the SRAM wrappers take their address, data and enables from the BIST collar, the functional logic is held as during a BIST run, and the ingress and C-plane ports stay closed.
+
+RTL freeze
+----------
+
+The RTL of both levels was frozen at commit 2f5c8e9. From then on an RTL change needs a reason from a report, a review finding or a failing test, and its commit message gives that reason.

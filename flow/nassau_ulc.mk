@@ -4,6 +4,7 @@ BLACKBOXES = ulc_slice fakeram_256x64
 BLOCKS = ulc_slice
 BLOCK_DIR = build/ulc_slice
 FLOORPLAN_SCRIPT = flow/floorplan_top.tcl
+CTS_SCRIPT = flow/cts_top.tcl
 PDN_SCRIPT = flow/pdn_top.tcl
 TOP_LAYER = M7
 CORNERS = ss ff

@@ -3,6 +3,7 @@
 BLACKBOXES = fakeram_256x64
 BLOCKS =
 FLOORPLAN_SCRIPT = flow/floorplan_slice.tcl
+CTS_SCRIPT = flow/cts.tcl
 PDN_SCRIPT = flow/pdn_slice.tcl
 TOP_LAYER = M6
 CORNERS = ss ff

@@ -37,6 +37,24 @@ if [ "$only" != checks ]; then
   step signoff-nassau_ulc signoff run signoff/nassau_ulc.toml -j "$jobs"
 fi
 
+# IR maps of both rails under the virus load, drawn from the voltages that
+# the sign-off runs wrote. The top's map marks the keep-out.
+if [ "$only" != checks ]; then
+  keepout=$(printf '%s\n' 'read_db build/nassau_ulc/6_final.odb' \
+    'foreach blockage [[ord::get_db_block] getBlockages] { set box [$blockage getBBox]; puts "KEEPOUT [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]" }' \
+    | openroad -no_init -exit 2>/dev/null | sed -n 's/^KEEPOUT //p' | head -n 1)
+  for level in ulc_slice nassau_ulc; do
+    for net in VDD VSS; do
+      ground=""
+      [ "$net" = VSS ] && ground=--ground
+      box=""
+      [ "$level" = nassau_ulc ] && [ -n "$keepout" ] && box="--keepout $keepout"
+      step "ir_map-$level-$net" python3 scripts/ir_map.py "build/signoff/$level/ir/$net.voltage.csv" \
+        "$out/ir_$level-$net.png" --supply 0.7 $ground $box
+    done
+  done
+fi
+
 if [ "$only" != signoff ]; then
   for level in ulc_slice nassau_ulc; do
     step "floorplan-$level" env LEVEL=$level ODB=build/$level/6_final.odb \

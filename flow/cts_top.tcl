@@ -1,0 +1,238 @@
+# Clock trees of the top, then timing repair against the built trees
+
+set checkpoint $::env(OUT)/3_place.odb
+source [file dirname [info script]]/load.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+
+proc driver_of {net_name} {
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "$net_name has no driver"
+}
+
+# An instance by its name as the netlist writes it, without escapes
+proc find_inst {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string map {\\ ""} [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+proc location_of {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Clock roots
+# Each clock mux is taken one size up, so that it drives the wire to the
+# tree's root buffer in good time.
+foreach root {core_clk_root axi_clk_root} {
+  set mux [[driver_of $root] getInst]
+  set master [[$mux getMaster] getName]
+  set larger [regsub {x1_} $master {x2_}]
+  if {$larger ne $master && [$db findMaster $larger] ne "NULL"} {
+    replace_cell [$mux getName] $larger
+    puts "clock root: [$mux getName] $master -> $larger"
+  }
+}
+
+# Reset synchronizers
+# The placer leaves their flops at the reset pins on the south edge, far
+# from every other register of their clock, where the tree reaches them
+# 150 to 250 ps late. They go beside the register that they release.
+foreach {sync register} {u_reset_ctrl.u_core_reset_sync u_reset_ctrl.core_delay[0]_reg
+                         u_reset_ctrl.u_axi_reset_sync axi_logic_rst_n_reg} {
+  set target [find_inst $register]
+  if {$target eq "NULL"} {
+    error "no register $register"
+  }
+  foreach stage {0 1} {
+    set flop [find_inst $sync.stage\[$stage\]_reg]
+    if {$flop eq "NULL"} {
+      error "no flop $sync.stage\[$stage\]_reg"
+    }
+    $flop setLocation {*}[$target getLocation]
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# The slices' clock pins leave the net for a tree of their own, built below.
+# Their registers sit about 200 ps under the pin, so the pins are reached
+# that much ahead of the top's registers.
+set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == ulc_slice" *] -filter "name == core_clk"]
+if {[llength $slice_pins] != 6} {
+  error "[llength $slice_pins] slice clock pins found, 6 expected"
+}
+foreach pin $slice_pins {
+  [sta::sta_to_db_pin $pin] disconnect
+}
+
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -repair_clock_nets -no_insertion_delay
+
+# The slices' clock net hangs on a twin of the core clock mux, with the
+# same inputs, added once the registers' tree is built. Its long wires get
+# buffers, and the pins are balanced by delay buffers below.
+set core_mux [[driver_of core_clk_root] getInst]
+set slice_mux [odb::dbInst_create $block [$core_mux getMaster] core_clk_slice_mux]
+foreach iterm [$core_mux getITerms] {
+  if {[$iterm isInputSignal]} {
+    [$slice_mux findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+}
+set slice_net [odb::dbNet_create $block core_clk_slices]
+$slice_net setSigType CLOCK
+[$slice_mux findITerm [[[driver_of core_clk_root] getMTerm] getName]] connect $slice_net
+foreach pin $slice_pins {
+  [sta::sta_to_db_pin $pin] connect $slice_net
+}
+$slice_mux setLocation {*}[$core_mux getLocation]
+$slice_mux setPlacementStatus PLACED
+global_connect
+repair_clock_nets -max_wire_length 60
+
+# Constraints against the built tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_count 0
+
+# Latency balance
+# The slice's internal latency is the mean of its view's shortest and
+# longest clock tree paths at SS. A delay buffer at the root of the earlier
+# branch is added until the branches are within one buffer of each other.
+set slice_lib [open $block_dir/ulc_slice_ss.lib]
+set slice_text [read $slice_lib]
+close $slice_lib
+set tree_paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $slice_text]
+if {[llength $tree_paths] != 4} {
+  error "the slice's SS view has no min and max clock tree path"
+}
+set slice_internal [expr {([lindex $tree_paths 1] + [lindex $tree_paths 3]) / 2.0}]
+puts [format "slice internal clock latency at SS: %.1f ps" $slice_internal]
+
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $rising core_clk ss]]
+}
+
+proc slice_arrival {} {
+  set total 0.0
+  foreach pin $::slice_pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  return [expr {$total / [llength $::slice_pins] + $::slice_internal}]
+}
+
+proc add_delay {net_var} {
+  upvar #0 $net_var net
+  set driver [[driver_of $net] getInst]
+  incr ::delay_count
+  insert_buffer -buffer_cell $::delay_buffer -net [get_nets $net] -location [location_of $driver] \
+    -buffer_name clock_delay_$::delay_count
+  # The buffer goes in between the driver and the net, so the net stays
+  # the branch's root
+  set new_driver [[driver_of $net] getInst]
+  if {![string match clock_delay_* [$new_driver getName]]} {
+    error "$net is driven by [$new_driver getName] after a delay buffer was inserted"
+  }
+}
+
+# The slice pins are brought within 12 ps of the latest one by a delay
+# buffer in front of each early pin
+for {set step 0} {$step < 10} {incr step} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin $slice_pins {
+    lappend arrivals [pin_arrival $pin]
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts "slice pins $step: [lmap arrival $arrivals {format %.1f $arrival}] ps"
+  set early {}
+  foreach pin $slice_pins arrival $arrivals {
+    if {$arrival < $latest - 12.0} {
+      lappend early $pin
+    }
+  }
+  if {![llength $early]} break
+  foreach pin $early {
+    incr delay_count
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list $pin] \
+      -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]] \
+      -buffer_name clock_delay_$delay_count
+  }
+}
+
+set slice_branch core_clk_slices
+set register_branch core_clk_root
+set axi_branch axi_clk_root
+set last_sign 0
+for {set step 0} {$step < 30} {incr step} {
+  estimate_parasitics -placement
+  set top_mean [mean_clock_arrival core_clk ss]
+  set slice_mean [slice_arrival]
+  set gap [expr {$top_mean - $slice_mean}]
+  puts [format "balance %d: top registers %.1f ps, slice registers %.1f ps" $step $top_mean $slice_mean]
+  set sign [expr {$gap > 0 ? 1 : -1}]
+  if {abs($gap) <= 8.0 || ($last_sign != 0 && $sign != $last_sign)} break
+  set last_sign $sign
+  add_delay [expr {$gap > 0 ? "slice_branch" : "register_branch"}]
+}
+
+# axi_clk rises with every other core_clk edge, so its registers are
+# clocked with the core's
+for {set step 0} {$step < 30} {incr step} {
+  estimate_parasitics -placement
+  set core_mean [mean_clock_arrival core_clk ss]
+  set axi_mean [mean_clock_arrival axi_clk ss]
+  puts [format "axi balance %d: core registers %.1f ps, axi registers %.1f ps" $step $core_mean $axi_mean]
+  if {$core_mean - $axi_mean <= 8.0} break
+  add_delay axi_branch
+}
+puts "clock delay buffers: $delay_count"
+
+# Budgets again from the balanced tree
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+set static_ports [get_ports [split $::env(STATIC_PORTS)]]
+repair_timing -setup -repair_tns $::env(REPAIR_TNS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+unset_case_analysis $static_ports
+repair_design -slew_margin 20 -verbose
+set_case_analysis 0 $static_ports
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Reports
+set stage cts
+source [file dirname [info script]]/stage_reports.tcl
+
+write_db $out/4_cts.odb
