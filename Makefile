@@ -33,8 +33,10 @@ BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BLOCK_DIR)/$(block).lef $(foreach cor
 
 # Clock slew at TT, in ps, at which the ECO upsizes a leaf driver (the limit is 60)
 ECO_CLOCK_SLEW ?= 57
+# 0 skips the ECO's edits and second routing
+ECO_ROUTE ?= 1
 
-export FLOW_HOME THREADS DESIGN RTL_FILES PARAMS BLACKBOXES CLOCK_PERIOD_PS SDC CORNERS ECO_CLOCK_SLEW \
+export FLOW_HOME THREADS DESIGN RTL_FILES PARAMS BLACKBOXES CLOCK_PERIOD_PS SDC CORNERS ECO_CLOCK_SLEW ECO_ROUTE \
   BLOCKS BLOCK_DIR TOP_LAYER PLACE_DENSITY HOLD_MARGIN REPAIR_TNS SCAN_CHAINS STATIC_PORTS \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER ROUTE_ADJUSTMENT
 export OUT := $(BUILD)
@@ -60,7 +62,7 @@ GRT_STAMP := $(call stamp,grt,flow/grt.tcl flow/tree_built.tcl flow/stage_report
   HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_TNS=$(REPAIR_TNS) STATIC_PORTS=$(STATIC_PORTS) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT))
 ROUTE_STAMP := $(call stamp,route,flow/route.tcl flow/tree_built.tcl $(SESSION_FILES),$(SETTINGS))
 ECO_STAMP := $(call stamp,eco,flow/eco.tcl flow/tree_built.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) \
-  HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW))
+  HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE=$(ECO_ROUTE))
 FINAL_STAMP := $(call stamp,final,flow/final.tcl flow/tree_built.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS))
 GDS_STAMP := $(call stamp,gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt,$(SETTINGS))
 VIEWS_STAMP := $(call stamp,views,flow/views.tcl flow/tree_built.tcl $(SESSION_FILES),$(SETTINGS) VIEW_CORNERS=$(VIEW_CORNERS))

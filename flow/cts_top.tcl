@@ -68,26 +68,16 @@ foreach {sync register} {u_reset_ctrl.u_core_reset_sync u_reset_ctrl.core_delay[
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-# The slices' clock pins leave the net for a tree of their own, built below.
-# Their registers sit about 200 ps under the pin, so the pins are reached
-# that much ahead of the top's registers.
+# The slices' clock pins move to a twin of the core clock mux, with the same
+# inputs, so that they get a tree of their own. Their registers sit about
+# 200 ps below the pin, so the pins are reached that much ahead of the top's
+# registers. Left on the register net, with the slices' Liberty insertion
+# delay, the tree builder put a chain of delay buffers in front of every
+# register and clocked them 100 ps after the slices' own.
 set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == ulc_slice" *] -filter "name == core_clk"]
 if {[llength $slice_pins] != 6} {
   error "[llength $slice_pins] slice clock pins found, 6 expected"
 }
-foreach pin $slice_pins {
-  [sta::sta_to_db_pin $pin] disconnect
-}
-
-repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -repair_clock_nets -no_insertion_delay
-
-# The slices' clock net hangs on a twin of the core clock mux, with the
-# same inputs, added once the registers' tree is built. Its long wires get
-# buffers, and the pins are balanced by delay buffers below.
 set core_mux [[driver_of core_clk_root] getInst]
 set slice_mux [odb::dbInst_create $block [$core_mux getMaster] core_clk_slice_mux]
 foreach iterm [$core_mux getITerms] {
@@ -99,12 +89,19 @@ set slice_net [odb::dbNet_create $block core_clk_slices]
 $slice_net setSigType CLOCK
 [$slice_mux findITerm [[[driver_of core_clk_root] getMTerm] getName]] connect $slice_net
 foreach pin $slice_pins {
-  [sta::sta_to_db_pin $pin] connect $slice_net
+  set iterm [sta::sta_to_db_pin $pin]
+  $iterm disconnect
+  $iterm connect $slice_net
 }
 $slice_mux setLocation {*}[$core_mux getLocation]
 $slice_mux setPlacementStatus PLACED
 global_connect
-repair_clock_nets -max_wire_length 60
+
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -repair_clock_nets -no_insertion_delay
 
 # Constraints against the built tree
 set_propagated_clock [all_clocks]
@@ -157,9 +154,11 @@ proc add_delay {net_var} {
   }
 }
 
-# The slice pins are brought within 12 ps of the latest one by a delay
-# buffer in front of each early pin
-for {set step 0} {$step < 10} {incr step} {
+# The slice pins are brought within 18 ps of the latest one by delay
+# buffers in front of each early pin. One buffer adds about 24 ps, so a
+# narrower band would chase the pins past each other.
+set pin_step 24.0
+for {set step 0} {$step < 6} {incr step} {
   estimate_parasitics -placement
   set arrivals {}
   foreach pin $slice_pins {
@@ -167,21 +166,20 @@ for {set step 0} {$step < 10} {incr step} {
   }
   set latest [tcl::mathfunc::max {*}$arrivals]
   puts "slice pins $step: [lmap arrival $arrivals {format %.1f $arrival}] ps"
-  set early {}
+  set added 0
   foreach pin $slice_pins arrival $arrivals {
-    if {$arrival < $latest - 12.0} {
-      lappend early $pin
+    if {$arrival >= $latest - 18.0} continue
+    set count [expr {max(1, round(($latest - $arrival) / $pin_step))}]
+    set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
+    for {set i 0} {$i < $count} {incr i} {
+      incr delay_count
+      insert_buffer -buffer_cell $delay_buffer -load_pins [list $pin] -location $location \
+        -buffer_name clock_delay_$delay_count
+      incr added
     }
   }
-  if {![llength $early]} break
-  foreach pin $early {
-    incr delay_count
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    set pin_box [[sta::sta_to_db_pin $pin] getBBox]
-    insert_buffer -buffer_cell $delay_buffer -load_pins [list $pin] \
-      -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]] \
-      -buffer_name clock_delay_$delay_count
-  }
+  if {!$added} break
 }
 
 set slice_branch core_clk_slices
@@ -222,7 +220,10 @@ estimate_parasitics -placement
 
 set static_ports [get_ports [split $::env(STATIC_PORTS)]]
 repair_timing -setup -repair_tns $::env(REPAIR_TNS) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+# The top's registers spread over about 250 ps behind their clock gates,
+# and the ports' hold budgets count from their mean, so hold repair needs
+# more buffers than the default cap of 20% of the instances.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -verbose
 unset_case_analysis $static_ports
 repair_design -slew_margin 20 -verbose
 set_case_analysis 0 $static_ports

@@ -19,6 +19,14 @@ foreach corner $corners {
 set stage eco_before
 source [file dirname [info script]]/stage_reports.tcl
 
+# ECO_ROUTE = 0 reports the extracted timing and passes the routed database
+# through unchanged
+if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
+  puts "ECO: skipped (ECO_ROUTE = 0)"
+  write_db $out/5_3_eco.odb
+  exit
+}
+
 # Masters and places before the edits
 set before {}
 foreach inst [$block getInsts] {
@@ -58,6 +66,17 @@ dict for {name slew} $slow_drivers {
   set larger [lindex $clock_buffers [expr {$step + 1}]]
   puts "ECO: $name $master -> $larger, clock slew [format %.1f $slew] ps at TT"
   replace_cell $name $larger
+}
+
+# Nothing to mend: the routed database passes through unchanged
+set setup_worst [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -corner $corner -max}]]
+set hold_worst [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -corner $corner -min}]]
+puts [format "ECO: extracted setup WNS %.1f ps, hold WNS %.1f ps, %d clock drivers upsized" \
+  $setup_worst $hold_worst [dict size $slow_drivers]]
+if {$setup_worst >= 0 && $hold_worst >= 0 && [dict size $slow_drivers] == 0} {
+  puts "ECO: no edit needed"
+  write_db $out/5_3_eco.odb
+  exit
 }
 
 # Every signal wire is taken up and the level is routed again. The router,

@@ -997,6 +997,10 @@ module nassau_ulc_tb;
     check_counters();
     refill_scenarios(18040);
     check_counters();
+    early_read_scenarios(18070);
+    check_counters();
+    long_walk_scenarios(18120);
+    check_counters();
   endtask
 
   // Random lists and sections on every slice, timed by the model. Starts and ends
@@ -1246,6 +1250,70 @@ module nassau_ulc_tb;
         wait_idle(1000, "in a refill scenario");
         number++;
       end
+  endtask
+
+  // Early walk reads that no walk follows. Stream A side-walks to PRB 20 and retires, and
+  // entries 0 to 19 then leave one per cycle while the window advances. Stream B sends two
+  // sections on PRB 12 back to back. Each arrives while an entry below the mark leaves and
+  // another one there ends at or above PRB 12, so the slice reads for a behind walk that
+  // does not come, and the advances of the next two cycles find no refill read. A's next
+  // section needs entries past the window and is timed with one advance per cycle, since
+  // the queue refills one entry per cycle. B's delay is swept over the run of departures,
+  // and each delay is played in both banks.
+  task automatic early_read_scenarios(int first_number);
+    int number;
+    number = first_number;
+    for (int delay = 8; delay < 28; delay++)
+      for (int bank = 0; bank < 2; bank++) begin
+        bit [63:0] words[$];
+        words.push_back(make_header(number, 0));
+        for (int i = 0; i < 40; i++)
+          words.push_back(make_entry(i == 39, i, i, SLOT_BEAM, 100 + i, 14'h3FFF));
+        for (int s = 0; s < 6; s++) begin
+          words[0] = make_header(number, 8 + s);
+          send_words(words);
+        end
+        wait_cplane(2000, "for an early read list");
+        wait_cycles(40);
+        for (int s = 0; s < 6; s++) begin
+          send_desc(s, make_desc(number, 4 * s, 1, 20, 1, SLOT_BEAM));
+          send_desc(s, make_desc(number, 4 * s + 1, 2, 12, 1, SLOT_BEAM), delay);
+          send_desc(s, make_desc(number, 4 * s + 1, 3, 12, 1, SLOT_BEAM));
+          send_desc(s, make_desc(number, 4 * s, 4, 34, 1, SLOT_BEAM));
+        end
+        wait_idle(1000, "in an early read scenario");
+        number++;
+      end
+  endtask
+
+  // Behind walks that stop below a window entry. Stream A jumps to PRB 128, so entries 0
+  // to 31 leave and the window holds entries 32 to 43. Stream B then sends twelve sections
+  // from PRB 0, and section j ends just below entry 32 + j, the lowest window entry past
+  // its end, which sits in window slot j. Each walk reads entries 0 to 31 + j, and the
+  // window serves the j entries in its range. Both banks are played.
+  task automatic long_walk_scenarios(int first_number);
+    for (int number = first_number; number < first_number + 2; number++) begin
+      bit [63:0] words[$];
+      words.push_back(make_header(number, 0));
+      for (int i = 0; i < 48; i++)
+        words.push_back(make_entry(i == 47, 4 * i, 4 * i + 3, SLOT_BEAM, 200 + i, 14'h3FFF));
+      for (int s = 0; s < 6; s++) begin
+        words[0] = make_header(number, 8 + s);
+        send_words(words);
+      end
+      wait_cplane(2000, "for a long walk list");
+      wait_cycles(40);
+      for (int s = 0; s < 6; s++) begin
+        send_desc(s, make_desc(number, 4 * s, 1, 128, 1, SLOT_BEAM));
+        for (int j = 0; j < WINDOW_DEPTH; j++)
+          send_desc(s, make_desc(number, 4 * s + 1, 10 + j, 0, 4 * (32 + j), SLOT_BEAM), j == 0 ? 100 : 0);
+      end
+      wait_idle(2000, "in a long walk scenario");
+      for (int s = 0; s < 6; s++)
+        for (int j = 0; j < WINDOW_DEPTH; j++)
+          expect_cost(s, 10 + j, (j > 1 ? j : 1) + 2 + 32 + j,
+                      $sformatf("slice %0d, behind walk below window slot %0d", s, j));
+    end
   endtask
 
   //--------------------------------------------------------------------------
