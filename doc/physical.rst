@@ -97,7 +97,7 @@ Clocking
 
 ``core_clk`` and ``axi_clk`` enter on the south edge, and each passes a clock mux (``ulc_clock_mux``) at the root of its tree. In test mode both muxes select ``scan_clk``. Each tree runs up a channel into the spine. The core tree reaches the six slice ``core_clk`` pins and the top's own registers, and each slice has its own tree behind its pin.
 
-The top builds its trees in ``flow/cts_top.tcl``. A slice's registers sit about 200 ps below its clock pin, so the six pins must be reached that much before the top's registers. The tree builder, asked to balance the pins against the registers through the slices' Liberty insertion delay, put a chain of delay buffers in front of every register and clocked the top's registers at 617 ps on average, 100 ps after the slices' own. The pins therefore come off the register net before the tree is built, and once the register tree stands they hang on a twin of the core clock mux with the same inputs, whose net gets buffers on its long wires. A delay buffer goes in front of each pin that is reached more than 12 ps before the latest one. Delay buffers at the root of the earlier branch then bring the mean arrival of the top's registers and that of the slices' registers (pin arrival plus the mean of the view's shortest and longest clock tree path) within one buffer of each other, and the AXI tree is delayed until its registers' mean reaches the core registers'. The clock muxes are one size up (``AO21x2``), and the reset synchronizers are moved beside the register that they release, because the placer left them at the reset pins, where the tree reached them 150 to 250 ps late.
+The top builds its trees in ``flow/cts_top.tcl``. A slice's registers sit about 200 ps below its clock pin, so the six pins must be reached that much before the top's registers. The tree builder, asked to balance the pins against the registers through the slices' Liberty insertion delay, put a chain of delay buffers in front of every register and clocked the top's registers at 617 ps on average, 100 ps after the slices' own. The pins therefore move to a twin of the core clock mux with the same inputs before the tree is built, so that the tree builder gives them a tree of their own. Delay buffers go in front of each pin that is reached more than 18 ps before the latest one (one buffer adds about 24 ps). Delay buffers at the root of the earlier branch then bring the mean arrival of the top's registers and that of the slices' registers (pin arrival plus the mean of the view's shortest and longest clock tree path) within one buffer of each other, and the AXI tree is delayed until its registers' mean reaches the core registers'. The clock muxes are one size up (``AO21x2``), and the reset synchronizers are moved beside the register that they release, because the placer left them at the reset pins, where the tree reached them 150 to 250 ps late.
 
 The two clocks are timed together, so every path between them gets one core period. The AXI tree is therefore built to the same insertion delay as the core tree's registers, because any skew between the trees comes out of that period.
 
