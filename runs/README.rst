@@ -1,7 +1,7 @@
 Implementation runs
 ===================
 
-Every run here was made with the Makefile at the repository root, eight threads, from a clean build folder or from the stage whose inputs changed. The place step of top run 2 was run by hand, as its record explains. Figures at placement use ideal clocks and the parasitic estimates of placement, with the build constraints of the level (``constraints/LEVEL/flow.sdc``) unless the record says otherwise. Setup is at SS and hold the worse of SS and FF. Only slice run 8 is routed, so the DRC count is open for the others.
+Every run here was made with the Makefile at the repository root, eight threads, from a clean build folder or from the stage whose inputs changed. The place step of top run 2 was run by hand, as its record explains. Figures at placement use ideal clocks and the parasitic estimates of placement, with the build constraints of the level (``constraints/LEVEL/flow.sdc``) unless the record says otherwise. Setup is at SS and hold the worse of SS and FF. Slice runs 8 and 10 are signed off as routed; the DRC count is open for the others. Figures marked sign-off are the command's own, with the sign-off constraints.
 
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 Run                 Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC   Area
@@ -20,6 +20,11 @@ top run 4           placement  +0.4      0           +1.9       0.0992    open  
 slice run 7         global rt  -2.0      -5.1        +5.6       0         open  5,445 um2 (67%)
 slice run 8         routed     -0.5      -0.7        +2.8       0         0     5,451 um2 (67%)
 top run 5           global rt  -101.2    -1,260.5    +0.8       0         open  57,175 um2 (67%)
+slice run 9         routed     -2.9      -12.1       +2.8       0         open  (rebuild of run 8)
+slice run 9 ECO     routed     +6.1      0           +2.4       0         open  (trial of the ECO)
+top run 6           global rt  -29.4     --          +0.7       0         open  --
+top run 7           global rt  -56.0     -111.0      -7.3       0         open  58,200 um2 (67%)
+slice run 10        sign-off   +2.8      0           +2.7       0         0     5,560 um2 (67%)
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 
 The overflow is that of global placement at its end. The area is the design area with SRAMs, slices and taps, and the share of the die it covers.
@@ -30,8 +35,9 @@ Records:
 - ``slice_place.rst``: the first three placements of the slice and their worst paths.
 - ``top_floorplan.rst``: the first floorplan, power grid and placement of the top.
 - ``slice_flatten.rst``: the slice synthesized flat, placed on three RTL revisions (runs 4 to 6).
-- ``slice_route.rst``: the slice's clock tree, routing and GDS (runs 7 and 8). Run 7 stopped in detailed routing on SRAM pins off their tracks. Run 8's routed figures are those of its first whole sign-off run.
-- ``top_route.rst``: the top's clock tree and global route on the views of slice run 8 (run 5).
+- ``slice_route.rst``: the slice's clock tree, routing and GDS (runs 7 and 8), and run 10 on the frozen RTL with its whole sign-off run. Run 7 stopped in detailed routing on SRAM pins off their tracks. Run 8's routed figures are those of its first whole sign-off run.
+- ``top_route.rst``: the top's clock tree and global route on the views of slice run 8 (run 5), and the top's own trees on early slice views (runs 6 and 7).
+- ``slice_eco.rst``: the ECO stage written on a rebuild of run 8 (run 9).
 - ``top_place.rst``: the top synthesized flat, with 11.988 um channels and repaired ``scan_en`` and ``test_mode`` trees (runs 3 and 4).
 
-The routed slice is ``ulc_slice_route.png`` (slice run 8). Pictures of the placed levels are ``ulc_slice_place.png`` (slice run 6) and ``nassau_ulc_place.png`` (top run 4).
+The routed slice is ``ulc_slice_route.png`` (slice run 10), with its IR maps ``ulc_slice_ir_VDD.png`` and ``ulc_slice_ir_VSS.png``. Pictures of the placed levels are ``ulc_slice_place.png`` (slice run 6) and ``nassau_ulc_place.png`` (top run 4).

@@ -46,3 +46,44 @@ The worst path after extraction is the same kind as at placement, a descriptor i
 The layout picture is ``ulc_slice_route.png`` (cells coloured by kind, fill not drawn).
 
 Not checked here: sign-off timing in every mode (these figures use the build constraints), DRC and LVS, IR drop and the flat clock figures. They are in the sign-off record.
+
+Slice run 10: the RTL of commit 2f5c8e9
+---------------------------------------
+
+Slice run 10 builds the slice from synthesis on the RTL frozen at commit 2f5c8e9, which holds the window moves in every cycle of a behind walk and bounds a walk at the lowest window entry past the head. Synthesis gave 25,899 cells (3,853 flops), 1,074 more than run 8, so the outline that the floorplan derives from the 53% starting utilization grew from 75.708 x 110.160 um to 76.572 x 111.240 um (8,517.9 um2): cells 3,649.9 um2 / 0.53 + SRAMs 1,404.5 um2 = 8,291.1 um2 of core, rounded to sites and rows. Eight threads throughout.
+
+==========================  ==========  ==========  ============  ==========
+Figure (build constraints)  Placement   Clock tree  Global route  Routed
+==========================  ==========  ==========  ============  ==========
+Setup WNS at SS             -4.7 ps     -13.1 ps    -6.1 ps       -5.3 ps
+Setup TNS at SS             -43.4 ps    -149.7 ps   -37.7 ps      -25.8 ps
+Hold WNS at FF              +6.2 ps     +6.0 ps     +5.6 ps       +2.6 ps
+==========================  ==========  ==========  ============  ==========
+
+The routed figures are the extracted ones that the ECO stage reports before its edits. The tree and global routing added 1,420 and 74 hold buffers, and the design area at global route is 5,560 um2 (67% of the core). Detailed routing took 31 minutes. Before the ECO one leaf buffer (``clkbuf_leaf_0_core_clk_regs``) gave 66.3 ps of clock slew at TT, against the limit of 60.
+
+The first ECO run routed the level again in 29 minutes and then stopped on ``[ERROR STA-0341] incomplete command at end of file``, because ``flow/eco.tcl`` was edited while the run read it. It was run again unchanged.
+
+The ECO run upsized that buffer to ``BUFx12f``, repaired setup against global routes (setup margin 5 ps) and hold (6 ps), changed 248 instances and routed the level again (29 minutes, no violations left). The final extracted timing with the build constraints is -0.2 ps at SS and +3.6 ps of hold at FF: the 5 ps margin against global routes did not survive the new routing in full, unlike run 9's trial.
+
+Whole sign-off run of slice run 10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ulc_slice.toml -j 8 --record`` on commit b07eb39 with the slice built from 2f5c8e9 ended ``SIGNOFF FAIL``: 21 checks passed, ``gatesim`` failed, and ``slack``, ``clocks`` and ``record`` failed only because their pending rows had nothing left to cover (the rows were removed). Bench, coverage and mutants are open on the ``far_streams`` failure.
+
+====================================  ==========================================
+Figure                                Slice run 10, sign-off
+====================================  ==========================================
+Setup slack, worst mode and corner    +2.8 ps (func, SS); mbist +3.8 ps
+Hold slack, worst mode and corner     +2.7 ps (FF)
+Clock slew at registers, TT           55.2 ps (limit 60)
+Clock latency and skew, SS            230.4 ps and 44.4 ps
+DRC, LVS, antenna                     0 violations, LVS passes, antenna N/A
+Routed wire                           176,834 um, 0 router violations
+Power, virus workload, TT             21.1 mW (SRAMs 12.0 mW, clock 2.4 mW)
+Static IR drop                        0.348% (2.44 mV) on VDD at u_sram0
+Die, core utilization                 76.572 x 111.240 um, 66.9%
+Cells placed (with fill and taps)     30,291
+====================================  ==========================================
+
+``gatesim`` fails ``far_streams`` on the synthesized and final netlists exactly as the RTL does (156 errors, seeds 1 to 3 and all-ones); its other 22 items pass, the memory BIST run on the final netlist among them. The IR maps of both rails are ``runs/ulc_slice_ir_VDD.png`` and ``runs/ulc_slice_ir_VSS.png`` (bins of about 1 um, red at the worst drop). The worst drops, 2.44 mV on VDD and 2.38 mV on VSS, sit at the two SRAMs' supply pins. The standard cells' own worst drop was not read out separately.

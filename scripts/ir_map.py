@@ -47,7 +47,8 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--supply", type=float, required=True, help="rail voltage in V")
     parser.add_argument("--ground", action="store_true", help="the rail is a ground: drop is the rise above 0 V")
-    parser.add_argument("--width", type=int, default=400)
+    parser.add_argument("--width", type=int, default=400, help="picture width in pixels")
+    parser.add_argument("--bin", type=float, default=1.0, help="bin size in um; rails lie 0.54 um apart")
     parser.add_argument("--keepout", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"))
     args = parser.parse_args()
 
@@ -71,7 +72,10 @@ def main():
     x_high = max(p[0] for p in points)
     y_low = min(p[1] for p in points)
     y_high = max(p[1] for p in points)
-    width = args.width
+    # Bins of about a micron, drawn as blocks of pixels
+    columns = max(1, round((x_high - x_low) / args.bin))
+    zoom = max(1, args.width // columns)
+    width = columns
     height = max(1, round(width * (y_high - y_low) / max(x_high - x_low, 1e-9)))
     worst = max(points, key=lambda p: p[2])
     scale = worst[2] if worst[2] > 0 else 1.0
@@ -102,6 +106,14 @@ def main():
             for column in (c0, c1):
                 pixels[(r * width + column) * 3:(r * width + column) * 3 + 3] = b"\x00\x00\x00"
 
+    if zoom > 1:
+        scaled = bytearray()
+        for row in range(height):
+            line = bytearray()
+            for column in range(width):
+                line.extend(pixels[(row * width + column) * 3:(row * width + column) * 3 + 3] * zoom)
+            scaled.extend(bytes(line) * zoom)
+        pixels, width, height = scaled, width * zoom, height * zoom
     write_png(args.png, pixels, width, height)
     print(f"pins {len(points)}, worst drop {worst[2] * 1e3:.3f} mV ({100 * worst[2] / args.supply:.3f}%) "
           f"at {worst[3]} ({worst[0]:.2f}, {worst[1]:.2f}); map {width} x {height}, full red = worst")

@@ -175,6 +175,8 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each of build and run")
     arguments = parser.parse_args()
+    # The simulation runs in the output folder
+    arguments.out = os.path.abspath(arguments.out)
     os.makedirs(arguments.out, exist_ok=True)
     level = arguments.level
 
