@@ -85,3 +85,11 @@ Global route overflow                                           0
 ==============================  ==============  ==============  ==============
 
 At global route the worst paths are ``cp_req[21]`` to ``u_cplane_dist.word[21]_reg`` (-56.0 ps, 3 endpoints) and ``ing_desc[358]`` to ``u_ingress.g_port[3].key[4]_reg`` (-32.5 ps). The design area is 58,200 um2 (67%) with 1,213 more hold buffers. The spread of the top's tree is the open cause: the clock gates sit at the leaves of the register tree, so their registers come one gate and two buffer levels later.
+
+Run 7's detailed routing started at 03:03 on eight threads. At the stop it was in its fourth pass (third optimization iteration) after 1 h 42 min::
+
+    [INFO DRT-0199]   Number of violations = 21683.   (first pass)
+    [INFO DRT-0199]   Number of violations = 4664.    (first optimization iteration)
+    [INFO DRT-0199]   Number of violations = 3189.    (second optimization iteration)
+
+Not checked: the routed top, its extraction, GDS and every sign-off figure of the top. The plan is to finish it on the routed slice's views with ``make gds LEVEL=nassau_ulc BUILD=build/nassau_ulc_early BLOCK_DIR=build/ulc_slice ECO_ROUTE=0 -o build/nassau_ulc_early/2_1_floorplan.odb``, then run its sign-off and the own checks.
