@@ -70,7 +70,7 @@ VIEWS_STAMP := $(call stamp,views,flow/views.tcl flow/tree_built.tcl $(SESSION_F
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan global place cts grt route eco swap final gds views early-views image cells \
-  slice-synth slice-place slice-views top-synth top-place ci-place ci signoff bumps clean-level
+  slice-synth slice-place slice-views top-synth top-place ci-place ci signoff formal bumps clean-level
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -219,6 +219,10 @@ signoff:
 	$(MAKE) gds views LEVEL=ulc_slice
 	$(MAKE) gds LEVEL=nassau_ulc
 	bash scripts/signoff.sh
+
+# Formal check of the list reader in the slice's environment, outside CI
+formal:
+	cd tests/formal && sby -f -d $(CURDIR)/build/formal/refill_prove refill.sby prove
 
 # IR feed points of the top's bumps, from its power grid
 bumps: build/nassau_ulc/2_floorplan.odb
