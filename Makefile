@@ -220,8 +220,12 @@ signoff:
 	$(MAKE) gds LEVEL=nassau_ulc
 	bash scripts/signoff.sh
 
-# Formal check of the list reader in the slice's environment, outside CI
+# Formal check of the list reader in the slice's environment, outside CI.
+# The spoiled task loosens one assumption and must fail (sby's status 2);
+# the proof stops after 20 minutes, and an undecided proof fails the target.
 formal:
+	cd tests/formal && sby -f -d $(CURDIR)/build/formal/refill_bmc refill.sby bmc
+	cd tests/formal && { sby -f -d $(CURDIR)/build/formal/refill_spoiled refill.sby spoiled; test $$? -eq 2; }
 	cd tests/formal && sby -f -d $(CURDIR)/build/formal/refill_prove refill.sby prove
 
 # IR feed points of the top's bumps, from its power grid

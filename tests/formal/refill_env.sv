@@ -202,8 +202,13 @@ module refill_env (
 
   assign moves = state == READY && (walk_state == IDLE || walk_stop);
 
+  // Spoiled run: an advance may be held back, which the slice never does
   always_comb begin
+`ifdef LOOSE_ADVANCE
+    assume (!advance || (moves && occupancy < 5'(DEPTH) && queue0_valid));
+`else
     assume (advance == (moves && occupancy < 5'(DEPTH) && queue0_valid));
+`endif
     assume (!departure || (moves && ready_before && occupancy != 0));
     assume (!early_read || (walk_read && state == READY && (departed || departure) &&
                             (walk_state == IDLE || walk_stop || side_stop)));
