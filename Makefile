@@ -70,7 +70,7 @@ VIEWS_STAMP := $(call stamp,views,flow/views.tcl flow/tree_built.tcl $(SESSION_F
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan global place cts grt route eco swap final gds views early-views image cells \
-  slice-synth slice-place slice-views top-synth top-place ci-place ci signoff bumps clean-level
+  slice-synth slice-place slice-views top-synth top-place ci-place ci signoff formal bumps clean-level
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -219,6 +219,14 @@ signoff:
 	$(MAKE) gds views LEVEL=ulc_slice
 	$(MAKE) gds LEVEL=nassau_ulc
 	bash scripts/signoff.sh
+
+# Formal check of the list reader in the slice's environment, outside CI.
+# The spoiled task loosens one assumption and must fail (sby's status 2);
+# the proof stops after 20 minutes, and an undecided proof fails the target.
+formal:
+	cd tests/formal && sby -f -d $(CURDIR)/build/formal/refill_bmc refill.sby bmc
+	cd tests/formal && { sby -f -d $(CURDIR)/build/formal/refill_spoiled refill.sby spoiled; test $$? -eq 2; }
+	cd tests/formal && sby -f -d $(CURDIR)/build/formal/refill_prove refill.sby prove
 
 # IR feed points of the top's bumps, from its power grid
 bumps: build/nassau_ulc/2_floorplan.odb
