@@ -177,3 +177,15 @@ Bench, coverage, mutants              every run passes; mutants 27 of 30 and 15 
 ====================================  ==========================================
 
 The IR maps ``runs/ulc_slice_ir_VDD.png`` and ``runs/ulc_slice_ir_VSS.png`` are now those of run 13 (VSS: 2.27 mV at u_sram1). The top run of this session (top run 10) was started on run 12's views before run 13 existed, so the top does not yet use run 13; the two differ in the flavour of 14 cells.
+
+Run 13 rebuilt on a new build machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder was lost with the machine, so ``make gds views LEVEL=ulc_slice THREADS=8`` rebuilt the slice from synthesis in an empty folder on commit 53b6bb3 (RTL of 97a15e3). Every stage repeated run 11's, run 12's and run 13's figures::
+
+    grt    ss  setup WNS     -1.7 ps  TNS       -5.2 ps  hold WNS     14.3 ps
+    eco    ss  setup WNS     -5.3 ps  TNS       -5.3 ps  (before its edits)
+    vt swap round 0: 14 swaps, setup WNS 2.6 ps at ss, hold WNS 6.2 ps at ff
+    final  ss  setup WNS      2.6 ps  TNS        0.0 ps  ff  hold WNS      6.2 ps
+
+The whole flow took 1 h 27 min (detailed routing 33 min, the ECO's second routing 33 min). ``signoff run signoff/ulc_slice.toml -j 4`` on the rebuilt slice ended ``SIGNOFF PASS ulc_slice: 28 passed`` (the command's ``record`` check is new) in 24 minutes, with every figure of ``runs/signoff.csv`` unchanged (setup +5.8 ps, hold +6.2 ps, 21.488 mW, 188,010 um of wire).
