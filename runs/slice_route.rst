@@ -188,4 +188,4 @@ The build folder was lost with the machine, so ``make gds views LEVEL=ulc_slice 
     vt swap round 0: 14 swaps, setup WNS 2.6 ps at ss, hold WNS 6.2 ps at ff
     final  ss  setup WNS      2.6 ps  TNS        0.0 ps  ff  hold WNS      6.2 ps
 
-The whole flow took 1 h 27 min (detailed routing 33 min, the ECO's second routing 33 min). ``signoff run signoff/ulc_slice.toml -j 4`` on the rebuilt slice ended ``SIGNOFF PASS ulc_slice: 28 passed`` (the command's ``record`` check is new) in 24 minutes, with every figure of ``runs/signoff.csv`` unchanged (setup +5.8 ps, hold +6.2 ps, 21.488 mW, 188,010 um of wire).
+The whole flow took 1 h 27 min (detailed routing 33 min, the ECO's second routing 33 min). ``signoff run signoff/ulc_slice.toml -j 4`` on the rebuilt slice ended ``SIGNOFF PASS ulc_slice: 28 passed`` (the command's ``record`` check is new) in 31 minutes, with every figure of ``runs/signoff.csv`` unchanged (setup +5.8 ps, hold +6.2 ps, 21.488 mW, 188,010 um of wire).
