@@ -307,6 +307,30 @@ Hold WNS at SS                  +21.4 ps        +5.4 ps         +9.9 ps
 Hold buffers added              703             8,547           1,125
 ==============================  ==============  ==============  ==============
 
-At global route the worst paths are ``u_ingress.g_queue[31].filled_reg`` into ``u_xbar.g_slice[5].select_data`` (-13.2 ps, 4 endpoints) and ``cp_req[39]`` into ``u_cplane_dist.word_cell[1]_reg`` (-10.7 ps, 4 endpoints); no scan input and no reset pin is among the failing paths (run 10 at global route: -18.7 ps). The hold margin of 5 ps and the reset removal cost 2,500 more hold buffers at the tree than in run 10. Detailed routing started at 21:13 on eight threads.
+At global route the worst paths are ``u_ingress.g_queue[31].filled_reg`` into ``u_xbar.g_slice[5].select_data`` (-13.2 ps, 4 endpoints) and ``cp_req[39]`` into ``u_cplane_dist.word_cell[1]_reg`` (-10.7 ps, 4 endpoints); no scan input and no reset pin is among the failing paths (run 10 at global route: -18.7 ps). The hold margin of 5 ps and the reset removal cost 2,500 more hold buffers at the tree than in run 10. Detailed routing started at 21:13 on eight threads and was stopped in its fourth pass (3,035 violations after the third), when the build machine was replaced with its build folder.
 
-The comment on the north pins in ``flow/floorplan_top.tcl`` was corrected after run 11's floorplan was built, so the next ``make`` of the top starts again from its floorplan.
+Run 11 routed
+~~~~~~~~~~~~~
+
+The top was then built again from synthesis with ``make gds LEVEL=nassau_ulc THREADS=12`` on commit 53b6bb3, on the views of slice run 13 rebuilt in the same empty folder (``runs/slice_route.rst``). Placement, the tree and global route repeated the fourth try's figures exactly at twelve threads, and detailed routing repeated the stopped run's counts (20,975, 4,130 and 3,035 violations after the first three passes, then 150, 5 and 2). It ended with no violations after the 54th pass, in 1 h 53 min, with 482,458 um of wire.
+
+The routed figures are the ECO stage's report, which only extracts at the top. The swap stage then made 767 swaps in three rounds (557 to R, 105 to L and 105 to SL; 595 of them ``SDFHx1`` on hold paths)::
+
+    vt swap round 0: 746 swaps, setup WNS -1299.0 ps at ss, hold WNS 1.5 ps at ff
+    vt swap round 1: 33 swaps, setup WNS -1290.9 ps at ss, hold WNS 1.5 ps at ff
+    vt swap round 2: 9 swaps, setup WNS -42.3 ps at ss, hold WNS 1.5 ps at ff
+
+The in-session setup figures of the first two rounds are wrong in the same way as run 10's, and the final stage, in a fresh session, confirms -42.3 ps.
+
+==============================  ==============  ==============  ==============  ==============  ==============
+Figure (build constraints)      Placement       Clock tree      Global route    Routed          Final (swaps)
+==============================  ==============  ==============  ==============  ==============  ==============
+Setup WNS at SS                 +7.2 ps         -4.3 ps         -13.2 ps        -72.7 ps        -42.3 ps
+Setup TNS at SS                 0               -4.6 ps         -45.7 ps        -1,512.2 ps     -115.4 ps
+Hold WNS at FF                  +5.0 ps         +4.6 ps         +4.3 ps         -5.0 ps         +1.5 ps
+Hold WNS at SS                  +21.4 ps        +5.4 ps         +9.9 ps         -6.1 ps         +0.9 ps
+==============================  ==============  ==============  ==============  ==============  ==============
+
+Routing cost 60 ps of setup again (run 10: from -18.7 to -74.7 ps). The worst routed paths were ``cp_req[39]`` into ``u_cplane_dist`` (-72.7 ps, 31 endpoints), whose port net carries 35.8 fF and 123.7 ps of delay, ``cp_valid`` to ``cp_ready_reg`` (-49.8 ps), and ``u_ingress.g_queue[31].filled_reg`` into ``u_xbar.g_slice[5].select_data`` (-33.2 ps, 13 endpoints). After the swaps only the two port paths fail with the build constraints: ``cp_req[40]`` into ``u_cplane_dist.word[40]_reg`` (-42.3 ps, 6 endpoints) and ``cp_valid`` (-24.7 ps). Every path between registers meets setup, and hold is met at both corners.
+
+The north inputs' slew got worse rather than better. The AXI inputs reach their port buffers at up to 530.9 ps at SS (``s_axil_awvalid`` at ``input601/A``, a ``BUFx2`` at the spine; run 10: 398 ps), so the wide pins alone do not help a net that stays at the minimum width over 116 um of M7.
