@@ -312,7 +312,7 @@ At global route the worst paths are ``u_ingress.g_queue[31].filled_reg`` into ``
 Run 11 routed
 ~~~~~~~~~~~~~
 
-The top was then built again from synthesis with ``make gds LEVEL=nassau_ulc THREADS=12`` on commit 53b6bb3, on the views of slice run 13 rebuilt in the same empty folder (``runs/slice_route.rst``). Placement, the tree and global route repeated the fourth try's figures exactly at twelve threads, and detailed routing repeated the stopped run's counts (20,975, 4,130 and 3,035 violations after the first three passes, then 150, 5 and 2). It ended with no violations after the 54th pass, in 1 h 53 min, with 482,458 um of wire.
+The top was then built again from synthesis with ``make gds LEVEL=nassau_ulc THREADS=12`` on commit 53b6bb3, on the views of slice run 13 rebuilt in the same empty folder (``runs/slice_route.rst``). Placement, the tree and global route repeated the fourth try's figures exactly at twelve threads, and detailed routing repeated the stopped run's counts (20,975, 4,130 and 3,035 violations after the first three passes, then 150, 5 and 2). It ended with no violations after the 54th pass, in 1 h 53 min, with 511,357 um of wire and 482,458 vias.
 
 The routed figures are the ECO stage's report, which only extracts at the top. The swap stage then made 767 swaps in three rounds (557 to R, 105 to L and 105 to SL; 595 of them ``SDFHx1`` on hold paths)::
 
@@ -334,3 +334,47 @@ Hold WNS at SS                  +21.4 ps        +5.4 ps         +9.9 ps         
 Routing cost 60 ps of setup again (run 10: from -18.7 to -74.7 ps). The worst routed paths were ``cp_req[39]`` into ``u_cplane_dist`` (-72.7 ps, 31 endpoints), whose port net carries 35.8 fF and 123.7 ps of delay, ``cp_valid`` to ``cp_ready_reg`` (-49.8 ps), and ``u_ingress.g_queue[31].filled_reg`` into ``u_xbar.g_slice[5].select_data`` (-33.2 ps, 13 endpoints). After the swaps only the two port paths fail with the build constraints: ``cp_req[40]`` into ``u_cplane_dist.word[40]_reg`` (-42.3 ps, 6 endpoints) and ``cp_valid`` (-24.7 ps). Every path between registers meets setup, and hold is met at both corners.
 
 The north inputs' slew got worse rather than better. The AXI inputs reach their port buffers at up to 530.9 ps at SS (``s_axil_awvalid`` at ``input601/A``, a ``BUFx2`` at the spine; run 10: 398 ps), so the wide pins alone do not help a net that stays at the minimum width over 116 um of M7.
+
+Whole sign-off run of top run 11
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/nassau_ulc.toml -j 8 --record`` on commit f88af4a ended ``SIGNOFF FAIL nassau_ulc (not signed off): 25 passed; failed: levels; open: slack, clocks, electrical`` in about 50 minutes. ``levels`` failed only on its pending row, which had nothing left to cover and was then removed: the top is now built on the views of slice run 13, whose sign-off run passes. Open:
+
+* ``slack``: setup -31.3 ps at SS in func and mbist on ``cp_req[40]`` into ``u_cplane_dist.word[40]_reg`` (3 endpoints), and -0.5 ps from ``u_slice0/scan_out[0]`` to its port. Hold -10.7 ps at SS in shift and capture, and -1.8 to -5.2 ps in func, on ``scan_in[24]`` into ``u_ingress.rest_identity[15]_reg/SI`` (one or two endpoints). That top chain's input runs through two ``BUFx12f`` buffers, which the swap stage took to SL, to a flop whose clock arrives after the earliest register that sets the port's budget. No removal check fails any longer (run 10: -89.8 ps).
+* ``clocks``: 61.4 ps of clock slew at TT at ``u_reset_ctrl.u_axi_reset_sync.stage[0]_reg/CLK``, 3 of 10,376 register pins over 60 ps (run 10: 102.4 ps, 10 pins).
+* ``electrical``: 41 pins over the 320 ps slew limit at SS (21 at TT, 12 at FF), up to 530.9 ps at ``input601/A`` (``s_axil_awvalid``), all on the north input buffers at the spine.
+
+====================================  ==========================================
+Figure                                Top run 11, sign-off
+====================================  ==========================================
+Setup slack, worst mode and corner    -31.3 ps (func and mbist, SS)
+Hold slack, worst mode and corner     -10.7 ps (shift and capture, SS)
+Clock slew at registers, TT           61.4 ps, 3 pins over 60 ps
+Clock latency and skew                523.5 ps (scan_clk, SS) and 88.4 ps
+Port skew, core_clk at SS             33.2 ps (limit 47.15 ps; run 10: 46.7 ps)
+DRC, LVS                              0 violations, LVS passes
+Routed wire                           511,357 um, 0 router violations
+Power, virus workload, TT             148.3 mW (slices 126.6 mW)
+Static IR drop                        1.233% (8.63 mV) on VSS at u_slice1, 1.113% on VDD at u_slice4
+Die, core utilization                 320.976 x 279.720 um (89,783 um2), 67.1%
+Mutants (general, control)            90% and 85%
+====================================  ==========================================
+
+The IR maps ``runs/nassau_ulc_ir_VDD.png`` and ``runs/nassau_ulc_ir_VSS.png`` are now run 11's. Within 10 um of the keep-out the worst drop is 3.66 mV (0.52%) on VDD, at ``clkbuf_leaf_15_core_clk_root`` beside its south-east corner. The routed picture ``runs/nassau_ulc_route.png`` is run 11's.
+
+Own checks on top run 11
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SIGNOFF_ONLY=checks bash scripts/signoff.sh`` on the same databases passed 11 of 12 steps: the floorplan check, scan shift at both levels, the four-state reset run, the SLVT share (7.80% of cells) and every spoiled-input test pass. The flat clock check passes (insertion 501.1 ps and skew 90.0 ps at SS). Flat timing fails in 10 of its 12 sessions::
+
+    mode     corner   setup ps       tns ps  fails    hold ps       tns ps  fails  time s
+    func     ss         -47.16      -184.14     11       0.85         0.00      0     262
+    func     ff         107.25         0.00      0      -5.90        -5.90      1     267
+    shift    ff        4522.46         0.00      0     -20.75       -35.19      3     157
+    capture  ff        4518.89         0.00      0     -18.31      -160.61     59     246
+
+Flat setup is the same ``cp_req`` path as sign-off's (-47.2 ps, run 10: -141.1 ps), and no scan input into a slice fails any longer. The worst flat hold is ``scan_in[24]`` into ``u_ingress.rest_identity[15]_reg/SI`` again (-20.8 ps at FF in shift, run 10: -113.1 ps), then ``u_mbist_ctrl.pin_sample_reg/D`` (-14.4 ps); the 59 endpoints at FF in capture were not read out one by one.
+
+The swap stage's in-session figures were probed on run 11's database. A copy of its find phase that reads the stage's SPEF without extracting printed the same -1,299.0 ps after round 0, so the extraction is not the cause. In that session, after round 0, ``report_checks`` gave -45.4 ps for the worst path, and ``worst_slack`` gave -45.4 ps as well once every delay was invalidated (``sta::delays_invalid``). The wrong figure is therefore ``worst_slack``'s own incremental state after ``replace_cell``.
+
+For the next run: a hold repair under the scan modes' input delays for the top's own chains (or ``BUFx12f`` only on the chains that run to a slice), the AXI input nets' slew, and the ``cp_req`` wire.
