@@ -342,7 +342,7 @@ Whole sign-off run of top run 11
 
 * ``slack``: setup -31.3 ps at SS in func and mbist on ``cp_req[40]`` into ``u_cplane_dist.word[40]_reg`` (3 endpoints), and -0.5 ps from ``u_slice0/scan_out[0]`` to its port. Hold -10.7 ps at SS in shift and capture, and -1.8 to -5.2 ps in func, on ``scan_in[24]`` into ``u_ingress.rest_identity[15]_reg/SI`` (one or two endpoints). That top chain's input runs through two ``BUFx12f`` buffers, which the swap stage took to SL, to a flop whose clock arrives after the earliest register that sets the port's budget. No removal check fails any longer (run 10: -89.8 ps).
 * ``clocks``: 61.4 ps of clock slew at TT at ``u_reset_ctrl.u_axi_reset_sync.stage[0]_reg/CLK``, 3 of 10,376 register pins over 60 ps (run 10: 102.4 ps, 10 pins).
-* ``electrical``: 41 pins over the 320 ps slew limit at SS (21 at TT, 12 at FF), up to 530.9 ps at ``input601/A`` (``s_axil_awvalid``), all on the north input buffers at the spine.
+* ``electrical``: 41 pins over the 320 ps slew limit at SS (21 at TT, 12 at FF), up to 530.9 ps at ``input601/A`` (``s_axil_awvalid``). 38 are north input buffers at the spine; the others are the driver of ``s_axil_bresp[0]`` (a ``BUFx2`` from synthesis, not a port buffer that the tree stage resized), the input of ``scan_out[2]``'s output buffer and one crossbar register's output.
 
 ====================================  ==========================================
 Figure                                Top run 11, sign-off
