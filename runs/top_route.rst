@@ -338,7 +338,7 @@ The north inputs' slew got worse rather than better. The AXI inputs reach their 
 Whole sign-off run of top run 11
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/nassau_ulc.toml -j 8 --record`` on commit f88af4a ended ``SIGNOFF FAIL nassau_ulc (not signed off): 25 passed; failed: levels; open: slack, clocks, electrical`` in about 50 minutes. ``levels`` failed only on its pending row, which had nothing left to cover and was then removed: the top is now built on the views of slice run 13, whose sign-off run passes. Open:
+``signoff run signoff/nassau_ulc.toml -j 8 --record`` on commit f88af4a ended ``SIGNOFF FAIL nassau_ulc (not signed off): 25 passed; failed: levels; open: slack, clocks, electrical`` in about 50 minutes. ``levels`` failed only on its pending row, which had nothing left to cover and was then removed: the top is now built on the views of slice run 13, whose sign-off run passes. ``signoff run --only levels`` with the row removed passed (1 of 1 items). Open:
 
 * ``slack``: setup -31.3 ps at SS in func and mbist on ``cp_req[40]`` into ``u_cplane_dist.word[40]_reg`` (3 endpoints), and -0.5 ps from ``u_slice0/scan_out[0]`` to its port. Hold -10.7 ps at SS in shift and capture, and -1.8 to -5.2 ps in func, on ``scan_in[24]`` into ``u_ingress.rest_identity[15]_reg/SI`` (one or two endpoints). That top chain's input runs through two ``BUFx12f`` buffers, which the swap stage took to SL, to a flop whose clock arrives after the earliest register that sets the port's budget. No removal check fails any longer (run 10: -89.8 ps).
 * ``clocks``: 61.4 ps of clock slew at TT at ``u_reset_ctrl.u_axi_reset_sync.stage[0]_reg/CLK``, 3 of 10,376 register pins over 60 ps (run 10: 102.4 ps, 10 pins).
