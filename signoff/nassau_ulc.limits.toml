@@ -65,3 +65,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_descriptors_per_cycle"
 min = 6.0
+
+# Outline from six slices at 53% starting utilization, the spine and 12 um channels,
+# fixed at RTL freeze (320.976 x 279.720 um, 1.147:1)
+[[goal]]
+figure = "die_area_um2"
+max = 89784

@@ -24,3 +24,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at the 53% starting utilization, fixed at RTL freeze (77.436 x 113.400 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8782
