@@ -29,6 +29,9 @@ CLOCK_PERIOD_PS := $(shell $(PYTHON) -c 'import json, sys; print(round(1000 * js
 SDC := constraints/$(LEVEL)/flow.sdc
 SDC_FILES := $(SDC) constraints/$(LEVEL)/common.tcl $(wildcard constraints/$(LEVEL)/functional.tcl constraints/$(LEVEL)/test.tcl) /opt/signoff/sdc.tcl
 VIEW_CORNERS ?= $(CORNERS)
+# Sign-off modes, each read in turn by the swap stage's guard
+MODES := func shift capture mbist
+MODE_SDC_FILES := $(foreach mode,$(MODES),constraints/$(LEVEL)/$(mode).sdc)
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BLOCK_DIR)/$(block).lef $(foreach corner,$(CORNERS),$(BLOCK_DIR)/$(block)_$(corner).lib))
 
 # Clock slew at TT, in ps, at which the ECO upsizes a leaf driver (the limit is 60)
@@ -63,7 +66,8 @@ GRT_STAMP := $(call stamp,grt,flow/grt.tcl flow/tree_built.tcl flow/stage_report
 ROUTE_STAMP := $(call stamp,route,flow/route.tcl flow/tree_built.tcl $(SESSION_FILES),$(SETTINGS))
 ECO_STAMP := $(call stamp,eco,flow/eco.tcl flow/tree_built.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) \
   HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE=$(ECO_ROUTE))
-SWAP_STAMP := $(call stamp,swap,flow/vt_swap.tcl flow/tree_built.tcl $(SESSION_FILES),$(SETTINGS) HOLD_MARGIN=$(HOLD_MARGIN))
+SWAP_STAMP := $(call stamp,swap,flow/vt_swap.tcl flow/tree_built.tcl $(SESSION_FILES) $(MODE_SDC_FILES),$(SETTINGS) HOLD_MARGIN=$(HOLD_MARGIN) \
+  MODES=$(MODES))
 FINAL_STAMP := $(call stamp,final,flow/final.tcl flow/tree_built.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS))
 GDS_STAMP := $(call stamp,gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt,$(SETTINGS))
 VIEWS_STAMP := $(call stamp,views,flow/views.tcl flow/tree_built.tcl $(SESSION_FILES),$(SETTINGS) VIEW_CORNERS=$(VIEW_CORNERS))
@@ -135,8 +139,13 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ECO_STAMP)
 # Threshold-voltage swaps against extracted wires, which need no routing
 $(BUILD)/5_4_swap.odb: $(BUILD)/5_3_eco.odb $(SWAP_STAMP)
 	SWAP_PHASE=find $(OPENROAD) -exit -no_init -threads $(THREADS) flow/vt_swap.tcl > $(LOGS)/5_4_swap_find.log 2>&1 || (tail -n 30 $(LOGS)/5_4_swap_find.log; exit 1)
+	@for mode in $(MODES); do \
+	  SWAP_PHASE=guard SDC=constraints/$(LEVEL)/$$mode.sdc $(OPENROAD) -exit -no_init -threads $(THREADS) flow/vt_swap.tcl \
+	    > $(LOGS)/5_4_swap_guard_$$mode.log 2>&1 || { tail -n 30 $(LOGS)/5_4_swap_guard_$$mode.log; exit 1; }; \
+	  grep 'vt swap guard' $(LOGS)/5_4_swap_guard_$$mode.log; \
+	done
 	SWAP_PHASE=apply $(OPENROAD) -exit -no_init -threads $(THREADS) flow/vt_swap.tcl > $(LOGS)/5_4_swap.log 2>&1 || (tail -n 30 $(LOGS)/5_4_swap.log; exit 1)
-	@grep 'vt swap' $(LOGS)/5_4_swap_find.log
+	@grep 'vt swap' $(LOGS)/5_4_swap_find.log $(LOGS)/5_4_swap.log
 
 # Fill, netlist, extraction and final timing
 $(BUILD)/6_final.odb: $(BUILD)/5_4_swap.odb $(FINAL_STAMP)

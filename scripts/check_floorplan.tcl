@@ -166,6 +166,31 @@ foreach bterm [signal_ports] {
 report pin_sides [expr {$count > 0 && ![llength $wrong]}] \
   [expr {[llength $wrong] ? "[llength $wrong] of $count wrong: [lrange $wrong 0 9]" : "$count signal ports on their edges"}]
 
+# North pins beside rows
+# Every C-plane and AXI pin has a row within 5 um, so that its buffer can
+# stand beside it (a bare wire over a slice gave 531 ps of slew in top run 11)
+if {$level eq "nassau_ulc"} {
+  set far {}
+  set count 0
+  foreach bterm [signal_ports] {
+    if {![regexp {^(cp_|s_axil_)} [$bterm getName]]} continue
+    incr count
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set nearest 1e12
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set dx [expr {max(0, max([$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax]))}]
+      set dy [expr {max(0, max([$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax]))}]
+      set nearest [expr {min($nearest, hypot($dx, $dy))}]
+    }
+    if {$nearest > 5.0 * $dbu} {
+      lappend far "[$bterm getName] [um $nearest] um"
+    }
+  }
+  report north_pin_rows [expr {$count > 0 && ![llength $far]}] \
+    [expr {[llength $far] ? "[llength $far] of $count north pins more than 5 um from a row: [lrange $far 0 4]" : "$count north pins within 5 um of a row"}]
+}
+
 # Macros
 if {$level eq "ulc_slice"} {
   set srams [instances_of fakeram_256x64]
