@@ -53,6 +53,11 @@ if [ "$only" != checks ]; then
         "$out/ir_$level-$net.png" --supply 0.7 $ground $box
     done
   done
+
+  # Static drop through the hierarchy at 1.25 times the virus load
+  step ir_hier python3 scripts/ir_hier.py --top build/signoff/nassau_ulc --slice build/signoff/ulc_slice \
+    --odb build/nassau_ulc/6_final.odb
+  step ir_hier-spoiled env OUT="$out/ir_hier_spoiled" bash tests/ir_hier/run_bad.sh
 fi
 
 if [ "$only" != signoff ]; then
@@ -73,6 +78,11 @@ if [ "$only" != signoff ]; then
 
   step reset_x bash scripts/reset_x.sh "$out/reset_x" rtl build/nassau_ulc/6_final.v build/ulc_slice/6_final.v
   step reset_x-spoiled bash tests/reset_x/run_bad.sh "$out/reset_x_bad"
+
+  # Memory BIST of all twelve SRAMs on the final netlists of both levels
+  step bist_netlist bash scripts/bist_netlist.sh "$out/bist_netlist" build/nassau_ulc/6_final.v build/ulc_slice/6_final.v
+  step bist_netlist-spoiled bash tests/bist_netlist/run_bad.sh "$out/bist_netlist_bad" build/nassau_ulc/6_final.v \
+    build/ulc_slice/6_final.v
 
   step flat_sta python3 scripts/flat_sta.py --top build/nassau_ulc --slice build/ulc_slice --out "$out/flat_sta"
   step flat_sta-spoiled env OUT="$out/flat_sta_spoiled" bash tests/flat_sta/run_bad.sh
