@@ -243,3 +243,6 @@ bumps: build/nassau_ulc/2_floorplan.odb
 
 clean-level:
 	rm -rf $(BUILD)/*
+
+# Hand-off views and other fragments
+-include $(wildcard mk/*.mk)
