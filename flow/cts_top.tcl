@@ -66,19 +66,14 @@ foreach {sync register} {u_reset_ctrl.u_core_reset_sync u_reset_ctrl.core_delay[
   }
 }
 # North-edge port buffers
-# The C-plane and AXI pins stand on M7 above the upper middle slice. The
-# placer leaves their port buffers at the tops of the channels beside it,
-# and the wire to the spine then runs down a channel. Each buffer goes to the
-# spine's edge straight below its pin, so that the long wire is the pin's
-# own, on M7 over the slice.
-set spine_top 1e12
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {u_slice[0-2]$} [$inst getName]]} {
-    set spine_top [expr {min($spine_top, [[$inst getBBox] yMin])}]
-  }
-}
+# The C-plane and AXI pins stand over the upper channels (floorplan_top.tcl),
+# with rows just below them. The placer leaves a port buffer anywhere between
+# its pin and its logic, and the port's own net is left to the chip's driver.
+# Each buffer goes beside its pin, so that the long wire is the buffer's,
+# which repair can break with repeaters down the channel.
+set core_top [[$block getCoreArea] yMax]
 set row_box [[lindex [$block getRows] 0] getBBox]
-set below_spine_top [expr {6 * ([$row_box yMax] - [$row_box yMin])}]
+set row_height_dbu [expr {[$row_box yMax] - [$row_box yMin]}]
 set moved 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^(cp_|s_axil_)} [$bterm getName]]} continue
@@ -88,35 +83,11 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
-    $inst setLocation [$pin_box xMin] [expr {$spine_top - $below_spine_top}]
+    $inst setLocation [$pin_box xMin] [expr {$core_top - 2 * $row_height_dbu}]
     incr moved
   }
 }
-puts "north port buffers moved below their pins: $moved"
-
-# The north nets run about 116 um on M7 over the slice. At M7's minimum
-# width such a wire had about 5 kOhm and 37 fF (top run 10's extraction),
-# and the pins' slew reached 398 ps at SS against 320. The output buffers,
-# which drive the wire and the port's load, are taken up to BUFx6f.
-# A non-default rule at M7's next legal width (0.16 um) was tried in top
-# run 11 and is not used: global routing gave such a net no capacity in any
-# cell over the slice (about 200 overflows a net), ran 50 extra iterations
-# again and again and dropped the rule net by net. The pins stay 0.16 um
-# wide (floorplan_top.tcl).
-set upsized 0
-foreach bterm [$block getBTerms] {
-  if {![regexp {^(cp_|s_axil_)} [$bterm getName]]} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^output[0-9]+$} [$inst getName]] && [[$inst getMaster] getName] ne "BUFx6f_ASAP7_75t_L"} {
-      replace_cell [$inst getName] BUFx6f_ASAP7_75t_L
-      incr upsized
-    }
-  }
-}
-puts "north output buffers taken to BUFx6f: $upsized"
+puts "north port buffers moved beside their pins: $moved"
 
 # Scan lockup latches
 # The placer pulls a chain's last lockup latch towards its scan_out pin on
@@ -328,6 +299,208 @@ proc register_groups {} {
   return $groups
 }
 
+# Scan chains again, by clock leaf
+# Global placement stitched the chains by location, so a link often joined
+# registers on different leaves or gates. Of top run 11's 10,376 hold
+# buffers, 7,368 stood on 5,503 such links, and none on a link within one
+# leaf. The top's chains are cut and joined again here: registers are
+# ordered by clock tree, then leaf by leaf along a serpentine of the
+# leaves' centres, and along a serpentine within each leaf. The repair
+# buffers on the old links go, and each chain keeps its ports, its input
+# buffers and its output buffer.
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} { return [lindex $loads 0] }
+  return ""
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc clock_tree_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return [$net getName] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+      set iterm [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    } else {
+      return [$inst getName]
+    }
+  }
+  error "no clock root within 64 stages of [[$iterm getInst] getName]"
+}
+
+set chain_ports [split $::env(SCAN_CHAINS)]
+set protected {}
+set heads {}
+foreach port $chain_ports {
+  set net [[$block findBTerm scan_in\[$port\]] getNet]
+  while {1} {
+    set load [single_load $net]
+    if {$load eq "" || ![string match BUF* [[[$load getInst] getMaster] getName]]} break
+    dict set protected [[$load getInst] getName] 1
+    set net [[output_iterm [$load getInst]] getNet]
+  }
+  dict set heads $port $net
+}
+
+# Old links: buffers between a register and the next scan input, lockup
+# latches, and the nets that only they used
+set link_buffers {}
+set scan_inputs {}
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  lappend flops $inst
+  lappend scan_inputs [$inst findITerm SI]
+}
+foreach port $chain_ports {
+  lappend scan_inputs [[$block findInst scan_out_buffer_$port] findITerm A]
+}
+set lockups {}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    lappend lockups $inst
+    lappend scan_inputs [$inst findITerm D]
+  }
+}
+foreach iterm $scan_inputs {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [dict exists $protected [$inst getName]] ||
+        [single_load $net] eq "" || [string match scan_out_buffer_* [$inst getName]]} break
+    dict set link_buffers [$inst getName] 1
+    set net [[$inst findITerm A] getNet]
+  }
+}
+foreach iterm $scan_inputs {
+  $iterm disconnect
+}
+set touched {}
+set removed_buffers 0
+foreach inst [concat [lmap name [dict keys $link_buffers] {$block findInst $name}] $lockups] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend touched [$iterm getNet] }
+  }
+  if {[dict exists $link_buffers [$inst getName]]} { incr removed_buffers }
+  odb::dbInst_destroy $inst
+}
+foreach net [lsort -unique $touched] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Order: clock tree, then leaves along a serpentine of their centres, then
+# registers along a serpentine within the leaf
+set leaves {}
+foreach inst $flops {
+  set clock [$inst findITerm CLK]
+  set key [list [clock_tree_root $clock] [[$clock getNet] getName]]
+  lassign [$inst getLocation] x y
+  dict lappend leaves $key [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+set root_counts {}
+dict for {key members} $leaves {
+  dict incr root_counts [lindex $key 0] [llength $members]
+}
+set root_order [lmap entry [lsort -integer -decreasing -index 1 [lmap {root count} $root_counts {list $root $count}]] {lindex $entry 0}]
+set band 20.0
+set keyed {}
+dict for {key members} $leaves {
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 1]}]
+    set y [expr {$y + [lindex $member 2]}]
+  }
+  set x [expr {$x / [llength $members]}]
+  set y [expr {$y / [llength $members]}]
+  set row [expr {int($y / $band)}]
+  lappend keyed [list [lsearch $root_order [lindex $key 0]] $row [expr {$row % 2 ? -$x : $x}] $key]
+}
+set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]]
+set ordered {}
+foreach entry $keyed {
+  set key [lindex $entry 3]
+  set members {}
+  foreach member [dict get $leaves $key] {
+    lassign $member inst x y
+    set row [expr {int($y / 2.0)}]
+    lappend members [list $row [expr {$row % 2 ? -$x : $x}] $inst [lindex $key 0]]
+  }
+  foreach member [lsort -integer -index 0 [lsort -real -index 1 $members]] {
+    lappend ordered [lrange $member 2 3]
+  }
+}
+
+# Stitching
+set flop_count [llength $ordered]
+set chain_count [llength $chain_ports]
+set report [open $out/scan_chains.txt w]
+puts $report [format "%-6s %6s %8s  %-40s %s" chain length lockups first last]
+set start 0
+set cross_leaf 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set end [expr {($chain + 1) * $flop_count / $chain_count}]
+  set members [lrange $ordered $start [expr {$end - 1}]]
+  set start $end
+  set port [lindex $chain_ports $chain]
+  set previous_net [dict get $heads $port]
+  set previous_root ""
+  set previous_clock ""
+  set latches 0
+  foreach member $members {
+    lassign $member inst root
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$previous_root ne "" && $root ne $previous_root} {
+      # A lockup latch holds the data for half a cycle where the chain
+      # crosses from one clock tree to another
+      set latch [odb::dbInst_create $block [$db findMaster $lockup_master] scan_lockup_${port}_$latches]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect $previous_clock
+      set previous_net [odb::dbNet_create $block scan_lockup_${port}_${latches}_q]
+      [$latch findITerm Q] connect $previous_net
+      $latch setLocation {*}[$inst getLocation]
+      $latch setPlacementStatus PLACED
+      incr latches
+    }
+    if {$previous_clock ne "" && $clock_net ne $previous_clock} { incr cross_leaf }
+    [$inst findITerm SI] connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    set previous_root $root
+    set previous_clock $clock_net
+  }
+  set buffer [$block findInst scan_out_buffer_$port]
+  [$buffer findITerm A] connect $previous_net
+  $buffer setLocation {*}[[lindex $members end 0] getLocation]
+  puts $report [format "%-6s %6d %8d  %-40s %s" $port [llength $members] $latches \
+    [[lindex $members 0 0] getName] [[lindex $members end 0] getName]]
+}
+close $report
+puts "scan chains again: $flop_count registers on [dict size $leaves] leaves, $cross_leaf links between leaves, $removed_buffers link buffers and [llength $lockups] lockup latches removed"
+
 for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -473,6 +646,70 @@ for {set round 0} {$round < 3} {incr round} {
   if {$changed == 0} break
 }
 
+# Spread leaves
+# A leaf whose sinks lie far apart keeps a slow edge at its far end however
+# strong its driver. In top run 11 one BUFx16f drove the AXI reset
+# synchronizer at y = 105 um and five AXI registers at y = 226 to 243 um,
+# and the synchronizer's clock pins read 61.4 ps at TT against 60. A leaf
+# whose sinks span more than 60 um is split at the widest gap between them,
+# and the part away from the driver gets a buffer of its own at its centre,
+# up to three times.
+set split_leaves 0
+for {set pass 0} {$pass < 3} {incr pass} {
+foreach net [$block getNets] {
+  set driver ""
+  set sinks {}
+  set clock_sinks 0
+  set other_sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr clock_sinks
+      } elseif {![string match clock_delay_* [[$iterm getInst] getName]]} {
+        incr other_sinks
+      }
+    }
+  }
+  if {$driver eq "" || $clock_sinks < 1 || $other_sinks || [llength $sinks] < 2 ||
+      ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  set points [lmap iterm $sinks {
+    set box [$iterm getBBox]
+    list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $iterm
+  }]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= 60.0} continue
+  set axis [expr {$dx > $dy ? 0 : 1}]
+  set points [lsort -real -index $axis $points]
+  set gap 0.0
+  set cut 0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set step [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $i
+    }
+  }
+  set low [lrange $points 0 [expr {$cut - 1}]]
+  set high [lrange $points $cut end]
+  set driver_box [$driver getBBox]
+  set driver_at [expr {double($axis == 0 ? [$driver_box xMin] : [$driver_box yMin]) / $dbu}]
+  set far [expr {abs($driver_at - [lindex $low 0 $axis]) > abs($driver_at - [lindex $high end $axis]) ? $low : $high}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 0}]] / [llength $far]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / [llength $far]}]
+  incr split_leaves
+  incr delay_count
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap point $far {sta_pin [lindex $point 2]}] \
+    -location [list $x $y] -buffer_name clock_delay_$delay_count
+}
+}
+puts "clock leaves split: $split_leaves"
+
 # Budgets again from the balanced tree
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -482,22 +719,52 @@ detailed_placement
 estimate_parasitics -placement
 
 set static_ports [get_ports [split $::env(STATIC_PORTS)]]
-# The north nets take no repeater: over the slice there are no rows, and a
-# repeater on cp_valid's net was legalized at the spine beside the port
-# buffer, which put 47 ps more on the path (top run 11, second try:
-# cp_valid to cp_ready_reg -41.6 ps after the tree, where run 10 met it).
-# The mark stays in the database, so later stages leave these nets alone.
+# The north port nets are the few um from a pin to its buffer, and the
+# mark keeps every later stage from buffering them.
 foreach bterm [$block getBTerms] {
   if {[regexp {^(cp_|s_axil_)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
     [$bterm getNet] setDoNotTouch 1
   }
 }
+# Slice outputs with far loads
+# A slice's output pin drives its net with the view's output stage, which
+# repair does not resize. scan_out[2] ran about 120 um from u_slice0 to its
+# south pin and read 372 ps of slew at its port buffer (top run 11). A
+# buffer beside the slice pin takes the long wire.
+set slice_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ulc_slice"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set pin_box [$iterm getBBox]
+    set far 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      set box [$load getBBox]
+      if {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]) > 50 * $dbu} { set far 1 }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      if {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]) > 50 * $dbu} { set far 1 }
+    }
+    if {!$far} continue
+    incr slice_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]] \
+      -buffer_name slice_out_buffer_$slice_buffers
+  }
+}
+puts "slice outputs with a buffer beside the pin: $slice_buffers"
+
 # Scan input chains
 # A scan input has about 161 ps at SS from its south pin to its slice pin,
 # about 200 um away, and repair after the tree left the chains' BUFx2 and
 # BUFx3 in place (second try: scan_in[0] -29.5 ps, scan_in[8] -21.8 ps).
 # Every buffer on a chain from a scan_in port, up to its first load that is
-# not a single buffer, becomes a BUFx12f.
+# not a single buffer, becomes a BUFx12f. They stay LVT: as SLVT they left
+# scan_in[24] 10.7 ps short of hold at SS in the scan modes (top run 11),
+# which the build constraints do not time.
 set scan_buffers 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
@@ -512,7 +779,7 @@ foreach bterm [$block getBTerms] {
     set master [[$inst getMaster] getName]
     if {![string match BUF* $master]} break
     if {![string match BUFx12f_* $master]} {
-      replace_cell [$inst getName] BUFx12f_ASAP7_75t_SL
+      replace_cell [$inst getName] BUFx12f_ASAP7_75t_L
       incr scan_buffers
     }
     set net "NULL"

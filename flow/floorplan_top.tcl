@@ -106,13 +106,19 @@ foreach row [$block getRows] {
   }
 }
 
-# No rows above the upper slices. The C-plane and AXI pins stand there, and
-# buffers placed in that strip sent their nets along it and down a channel
-# on M2 to M4 (top run 9: cp_ready 608 ps of wire). With no cells there, a
-# pin's buffer stands at the spine's edge below it, and the wire runs on M7
-# over the slice, as the plan has it. Rows of the west column stay.
+# Rows above the upper slices only over the two upper channels and 4.5 um
+# either side, where the C-plane and AXI pins stand. Each north port's
+# buffer then stands beside its pin, and its net runs down a channel, which
+# has rows for repeaters. Over the rest of the strip a buffer would send its
+# net along the strip (top run 9: cp_ready 608 ps of wire). Rows of the west
+# column stay.
+set channel_1 [expr {$first_column + $slice_width}]
+set channel_2 [expr {$first_column + $slice_pitch_x + $slice_width}]
+set north_reach 4.5
 set strip_bottom [expr {round(($upper_row + $slice_height) * $dbu)}]
 set strip_west [expr {round($first_column * $dbu)}]
+set strip_keep [list [list [expr {round(($channel_1 - $north_reach) * $dbu)}] [expr {round(($channel_1 + $channel + $north_reach) * $dbu)}]] \
+                     [list [expr {round(($channel_2 - $north_reach) * $dbu)}] [expr {round(($channel_2 + $channel + $north_reach) * $dbu)}]]]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $strip_bottom || [$box xMax] <= $strip_west} continue
@@ -123,9 +129,16 @@ foreach row [$block getRows] {
   set y [$box yMin]
   set start [$box xMin]
   odb::dbRow_destroy $row
-  set sites [expr {($strip_west - $start) / $site_width}]
-  if {$sites * $site_width < $shortest_piece} continue
-  odb::dbRow_create $block ${name}_west $site $start $y $orient HORIZONTAL $sites $site_width
+  set pieces [concat [list [list $start $strip_west]] $strip_keep]
+  set piece_index 0
+  foreach piece $pieces {
+    lassign $piece piece_start piece_end
+    set piece_start [expr {$start + int(ceil(double($piece_start - $start) / $site_width)) * $site_width}]
+    set sites [expr {($piece_end - $piece_start) / $site_width}]
+    if {$sites * $site_width < $shortest_piece} continue
+    odb::dbRow_create $block ${name}_north_$piece_index $site $piece_start $y $orient HORIZONTAL $sites $site_width
+    incr piece_index
+  }
 }
 
 # Rows and taps around the slices and the keep-out
@@ -163,11 +176,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set channel_1 [expr {$first_column + $slice_width}]
-set channel_2 [expr {$first_column + $slice_pitch_x + $slice_width}]
-set upper_middle [expr {$first_column + $slice_pitch_x}]
+set axi [ports_matching {s_axil_*}]
+set cplane [ports_matching {cp_*}]
+set axi_stretch [list [expr {$channel_1 - $north_reach + 0.5}] [expr {$channel_1 + $channel + $north_reach - 0.5}]]
+set cplane_stretch [list [expr {$channel_2 - $north_reach + 0.5}] [expr {$channel_2 + $channel + $north_reach - 0.5}]]
 set_io_pin_constraint -pin_names $ingress -region left:[expr {$lower_row}]-[expr {$upper_row - 1.0}]
-set_io_pin_constraint -pin_names $control -region top:[expr {$upper_middle + 2.0}]-[expr {$upper_middle + $slice_width - 2.0}]
+set_io_pin_constraint -pin_names $axi -region top:[join $axi_stretch -]
+set_io_pin_constraint -pin_names $cplane -region top:[join $cplane_stretch -]
 set_io_pin_constraint -pin_names $command -region right:[expr {$lower_row}]-[expr {$height - $margin}]
 # A slice's scan pins stand about 47 um from its west edge, so the chains of
 # slice columns 1 and 2 (u_slice1, u_slice2, u_slice4, u_slice5) take the
@@ -198,66 +213,53 @@ set_io_pin_constraint -pin_names $south_2 \
 puts "south pins: [llength $south_1] at the first channel, [llength $south_2] at the second"
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 -corner_avoidance 3.0
 
-# The C-plane and AXI pins move to M7, in the order that place_pins gave
-# them, spread evenly over their stretch of the north edge on M7 tracks
-# clear of the M7 supply straps (pdn_top.tcl: 0.544 um wide, VSS then VDD
-# 0.128 um apart, from 1.0 um past the core's corner every 10.8 um). The
-# router then takes them straight down over the slice on M7.
+# The AXI pins stand over the first upper channel, beside the AXI slave,
+# and the C-plane pins over the second, beside the distributor and loader.
+# They move to M7 in the order that place_pins gave them, spread evenly over
+# their stretch on M7 tracks clear of the M7 supply straps (pdn_top.tcl:
+# 0.544 um wide, VSS then VDD 0.128 um apart, from 1.0 um past the core's
+# corner every 10.8 um). The wire from a pin to its buffer is a few um, so
+# the pins take M7's minimum width.
 set m7 [$tech findLayer M7]
 set m7_grid [$block findTrackGrid $m7]
 lassign [$m7_grid getGridPatternX 0] track_origin track_count track_step
 set strap_first [expr {$core_margin + 1.0}]
 set strap_span [expr {2 * 0.544 + 0.128}]
 set strap_clear 0.3
-set region_west [expr {$upper_middle + 2.0}]
-set region_east [expr {$upper_middle + $slice_width - 2.0}]
-set tracks {}
-for {set i 0} {$i < $track_count} {incr i} {
-  set x [expr {double($track_origin + $i * $track_step) / $dbu}]
-  if {$x < $region_west || $x > $region_east} continue
-  set phase [expr {fmod($x - $strap_first, 10.8)}]
-  if {$phase < 0} { set phase [expr {$phase + 10.8}] }
-  if {$phase > 10.8 - $strap_clear || $phase < $strap_span + $strap_clear} continue
-  lappend tracks $x
-}
-set ordered {}
-foreach name $control {
-  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes]
-  lappend ordered [list $name [[lindex $box 0] xMin]]
-}
-set ordered [lsort -integer -index 1 $ordered]
-set pin_count [llength $ordered]
-if {[llength $tracks] < 2 * $pin_count} {
-  error "[llength $tracks] free M7 tracks for $pin_count north pins"
-}
-# The pins take M7's second legal width (0.16 um in the layer's width
-# table), at least five tracks apart, for wires of that width: at the
-# minimum width of 0.032 um a wire over the slice had about 5 kOhm (top run
-# 10: up to 398 ps of slew at SS). Top run 11 was built with these pins, but
-# its wires are at the minimum width, because global routing gave a wide
-# net no capacity over the slice (cts_top.tcl).
-set pin_width 0.16
+set pin_width [expr {double([$m7 getWidth]) / $dbu}]
 set pin_length [expr {max(4 * $pin_width, double([$m7 getArea]) / $pin_width)}]
-set used {}
-for {set i 0} {$i < $pin_count} {incr i} {
-  set track [expr {int(($i + 0.5) * [llength $tracks] / $pin_count)}]
-  set x [lindex $tracks $track]
-  lappend used $track
-  place_pin -pin_name [lindex $ordered $i 0] -layer M7 -location [list $x [expr {$height - $pin_length / 2}]] \
-    -pin_size [list $pin_width $pin_length] -force_to_die_boundary
-}
-if {[llength [lsort -unique $used]] != $pin_count} {
-  error "two north pins share an M7 track"
-}
-# Wide M7 wires need 0.072 um between them (the layer's spacing table)
-set previous {}
-foreach track $used {
-  set x [lindex $tracks $track]
-  if {$previous ne {} && $x - $previous < $pin_width + 0.072} {
-    error [format "north pins at %.3f and %.3f um are too close for their wide wires" $previous $x]
+foreach {group stretch} [list $axi $axi_stretch $cplane $cplane_stretch] {
+  lassign $stretch region_west region_east
+  set tracks {}
+  for {set i 0} {$i < $track_count} {incr i} {
+    set x [expr {double($track_origin + $i * $track_step) / $dbu}]
+    if {$x < $region_west || $x > $region_east} continue
+    set phase [expr {fmod($x - $strap_first, 10.8)}]
+    if {$phase < 0} { set phase [expr {$phase + 10.8}] }
+    if {$phase > 10.8 - $strap_clear || $phase < $strap_span + $strap_clear} continue
+    lappend tracks $x
   }
-  set previous $x
+  set ordered {}
+  foreach name $group {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes]
+    lappend ordered [list $name [[lindex $box 0] xMin]]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set pin_count [llength $ordered]
+  if {[llength $tracks] < 2 * $pin_count} {
+    error "[llength $tracks] free M7 tracks for $pin_count north pins"
+  }
+  set used {}
+  for {set i 0} {$i < $pin_count} {incr i} {
+    set track [expr {int(($i + 0.5) * [llength $tracks] / $pin_count)}]
+    lappend used $track
+    place_pin -pin_name [lindex $ordered $i 0] -layer M7 -location [list [lindex $tracks $track] [expr {$height - $pin_length / 2}]] \
+      -pin_size [list $pin_width $pin_length] -force_to_die_boundary
+  }
+  if {[llength [lsort -unique $used]] != $pin_count} {
+    error "two north pins share an M7 track"
+  }
+  puts [format "north pins: %d on M7, %d free tracks from %.3f to %.3f um" $pin_count [llength $tracks] $region_west $region_east]
 }
-puts [format "north pins: %d on M7, %d free tracks from %.3f to %.3f um" $pin_count [llength $tracks] $region_west $region_east]
 
 write_db $out/2_1_floorplan.odb
