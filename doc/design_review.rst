@@ -1,7 +1,7 @@
 Nassau-ULC design review
 ========================
 
-Before design work started, the plan was reviewed by working concrete cases through it and recomputing its budgets. Findings R1 to R13 come from that review. C1 to C6 were found later by a second reading of the plan, and their fixes changed the architecture as well. T1 was found after RTL freeze by a failing bench test, and its fix deepens the prefetch queue of the plan from two entries to three. T2 to T6 come from a review of that change, worked from the requirements, the plan and the specification's text, and each became a bench scenario. Every fix below is the one that the specification and the interface specification now carry. A layout run that has not been made yet is marked as not run.
+Before design work started, the plan was reviewed by working concrete cases through it and recomputing its budgets. Findings R1 to R13 come from that review, and R14 to R17 from a reading of top run 11. C1 to C6 were found later by a second reading of the plan, and their fixes changed the architecture as well. T1 was found after RTL freeze by a failing bench test, and its fix deepens the prefetch queue of the plan from two entries to three. T2 to T6 come from a review of that change, worked from the requirements, the plan and the specification's text, and each became a bench scenario. Every fix below is the one that the specification and the interface specification now carry. A layout run that has not been made yet is marked as not run.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ Before design work started, the plan was reviewed by working concrete cases thro
      - A recount of the signals between slice columns 0 and 1 gave 808 to 1,032 instead of 620, which needed a spine of 47 to 60 um.
      - Medium
      - The steering table is copied into the ingress unit, one load bus serves all slices with a valid per slice, slice registers use a narrow port, and C-plane and AXI enter over the middle slice. The spine is 46 um. The count with the final ports is in the physical design chapter, section "Spine".
-     - The top global route overflow and congestion map (not run yet)
+     - The top's global route (top run 11: no overflow after one cycle of extra iterations, routed clean in detailed routing)
    * - R11
      - Core-domain signal on an AXI output
      - The core-reset status gated an ``s_axil_`` ready signal. It was launched on a core edge one core period (943 ps) before the capturing AXI edge and then met 943 ps of output delay, which left about -240 ps of slack.
@@ -84,13 +84,37 @@ Before design work started, the plan was reviewed by working concrete cases thro
      - At an estimated 2.2 W/mm2 in a slice, the top's grid would use all of a 1.8% share and exceed it in the hot band near the SRAMs, while a slice would use about 0.3% of its 0.6%.
      - Medium (estimate)
      - 2.0% for the top and 0.4% inside a slice, at the virus load. The split is checked against the first placed power maps, and each slice's hot band gets denser M8 and M9 straps.
-     - The IR maps of both levels under the virus load (not run yet)
+     - The IR maps of both levels under the virus load (top run 11 on slice run 13: 1.233% on VSS and 1.113% on VDD at the top), and the own check of the drop through the hierarchy at 1.25 times the virus load (1.975% on VSS, 1.852% on VDD, against 3%)
    * - R13
      - Memory BIST under live traffic
      - The ports stayed open during a BIST run, so the loader marked lists complete that never reached the SRAMs. After the run, sections were matched against March patterns.
      - Medium
      - A start lowers ``ing_ready`` and ``cp_ready``, waits until the slices and the top's queues are idle and holds the functional logic in reset for the run. The banks come out free, and the loader drops requests until the next header.
      - ``+test=mbist``
+   * - R14
+     - North ports with no cell near their pins
+     - The C-plane and AXI pins stood on M7 over the middle of ``u_slice1``, about 116 um from the nearest row. Each port net was a bare minimum-width wire down to a buffer at the spine. In top run 11, 38 input buffers saw up to 531 ps of slew at SS, and ``cp_req[40]`` missed setup by 31.3 ps (47.2 ps flat). Most of those nets ran along the strip above the slices and down a channel at the minimum width, 128 to 226 um long (finding N6).
+     - High
+     - The AXI pins stand over the first upper channel and the C-plane pins over the second, each over the channel and 4.5 um either side, where rows now reach the north edge. Each port's buffer is moved beside its pin, and its net down the channel is left to repair. The floorplan check holds every north pin within 5 um of a row.
+     - Floorplan check ``north_pin_rows`` (fails on top run 11, 174 of 178 pins, and passes on top run 12's floorplan). Electrical and slack of top run 12 at SS (not run yet)
+   * - R15
+     - No stage repaired or guarded hold in the scan modes
+     - The tree stage took each scan input chain's buffers to SLVT under the build constraints, and the shift and capture modes then missed hold by 10.7 ps at SS on ``scan_in[24]``. Flat timing also showed 59 endpoints at FF in capture. Flat timing counts the port budgets from the mean clock arrival of every register, the slices' included, which came out about 16 ps later at SS than the top's own registers, so a path that lies wholly in the top reads differently.
+     - High
+     - The scan input buffers stay LVT, and the swap stage reads its list under each mode's constraints in turn and drops every swap that breaks a mode. The installed OpenSTA's multi-mode analysis aborts on the constraints' reference-pin input delays, so the modes are read one session each.
+     - Swap stage on top run 11's database (no swap lies on a shift-mode miss), and sign-off and flat timing of top run 12 in every mode (not run yet)
+   * - R16
+     - Hold buffers as many as the top's flops
+     - Top run 11 had 10,376 hold buffers for 10,375 flops. 7,512 stood on scan shift links, 7,368 of them on links between registers of different clock gates or roots, and none on a link within one clock leaf. 2,012 stood on port inputs.
+     - Medium
+     - The top's chains are stitched again after the tree, leaf by leaf, so that nearly every link stays within one leaf.
+     - Hold buffers by class (``scripts/hold_classes.py``) before and after, top run 11 against top run 12
+   * - R17
+     - Memory BIST had not run on the whole final netlist
+     - The sign-off command simulates the top's netlist with the slice as RTL, and the slice's netlist alone. Neither is the block's final netlist.
+     - Medium
+     - A Verilator run of the top's final netlist with six copies of the slice's final netlist runs the bench's BIST test on all twelve SRAMs, and a stuck bit in one SRAM must fail and be named in ``BIST_FAIL``.
+     - ``bist_netlist`` and its spoiled run in ``make signoff`` (top run 11 and slice run 13: both BIST runs pass; a stuck bit in ``u_slice4.u_sram1`` is named)
    * - C1
      - A late stream missed departed intervals
      - A list holds 40 intervals of 5 PRBs for one beam. Stream 0 has reached PRB 100, so intervals 0 to 19 have left the window. Stream 1's first section, on PRBs 0 to 4, found nothing in the window and got no command.
@@ -163,3 +187,55 @@ Before design work started, the plan was reviewed by working concrete cases thro
      - High
      - None needed. The refill neither reads nor holds an index at or past the list length.
      - ``shorter_list_scenarios`` in ``+test=far_streams``, lengths 0, 1 and 11 to 18
+
+Review of the north-interface change
+------------------------------------
+
+The fix of R14 was reviewed against the requirements and the changed plan by working cases through it on top run 11's database and on top run 12's floorplan. The review ran while top run 12's first stages were built, so its fixes wait for the next rebuild of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 32 7 30 12
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - AXI inputs lose the wire that held them in the scan modes
+     - In the scan modes scan_clk reaches the AXI tree through the AXI clock mux, about 45 ps later than in func. On top run 11's database an AXI input needs about 111 ps of path for hold in shift at SS (func 61.6 ps). Run 11's paths were 300 to 470 ps long. With the pin, its buffer and the AXI slave within about 30 um, the path is 55 to 75 ps, and the build repairs hold only to func plus 5 ps, so about 60 inputs would miss by up to about 45 ps at SS.
+     - High
+     - The AXI inputs get a minimum input delay about 60 ps early in the build constraints, with its reason, as the reset pins have, or hold is repaired under each mode's constraints.
+     - Sign-off hold in shift and capture at SS and FF (top run 12, not run yet)
+   * - N2
+     - VSS reaches the strip's outer rows only along the rails
+     - The strip's VSS rails over the slice edges are fed only by the channels' M5 straps, since the strip has no VSS strap on M6 and the M7 VSS straps end above it unconnected. An estimate at the virus load gives about 9 mV (1.3%) at the C-plane buffers farthest from a strap, before the grid's own drop. VDD has a full M6 strap there.
+     - Medium (estimate)
+     - An M6 pair for VSS and VDD in the strip over both stretches, joining the M5 pieces and the M7 straps.
+     - The top's IR map at the strip's cells (top run 12, not run yet)
+   * - N3
+     - Long C-plane nets may keep no repeater
+     - A model calibrated on seven of run 11's north nets gives 256 ps at 161 um from a BUFx2, and sign-off read about 1.35 times the flow's figure, so a net of 150 to 160 um that repair leaves alone would reach 300 to 370 ps. The farthest distributor registers lie about 206 um from their pins.
+     - Low
+     - A buffer at the foot of the second channel on each C-plane net whose loads lie more than about 40 um along the spine.
+     - Sign-off electrical check at SS (top run 12, not run yet)
+   * - N4
+     - The buffer move skips port nets driven by synthesis buffers
+     - ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are driven by buffers from synthesis fed by a tie cell, whose names the move does not match, and their nets are then marked do-not-touch. In run 11 the driver of ``s_axil_bresp[0]`` stood 118 um below its pin at 360 ps of slew.
+     - Low
+     - Move the port net's only other cell whatever its name, and stop the stage if a north port net keeps a cell more than 5 um from its pin.
+     - That stage check, and the sign-off electrical check
+   * - N5
+     - The pin placement models the M7 straps half a strap off
+     - The straps are centred at 1.54 + 10.8k um, so the pin exclusion starts 0.028 um from a VSS strap's edge, not 0.3 um. The pins end 1.15 um above the straps, so no short results now.
+     - Low
+     - Read the strap positions from the database.
+     - DRC of the routed top
+   * - N6
+     - Run 11's slew was put down to the wrong wire
+     - The routed DEF of run 11 shows that only 33 of the 167 north nets carried more than 50 um of M7. The rest ran along the strip on M2, M4 and M6 and down a channel on M3 and M5, 128 to 226 um long. The slew came from those minimum-width wires.
+     - Low
+     - The text of R14 and of the physical design chapter names the real route.
+     - None needed

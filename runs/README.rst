@@ -34,6 +34,7 @@ top run 10          sign-off   -40.7     -192.3      -89.8      --        0     
 top run 11          global rt  -13.2     -45.7       +4.3       0         open  59,817 um2 (67%)
 slice run 13 again  sign-off   +5.8      0           +6.2       --        0     (rebuild of run 13)
 top run 11          sign-off   -31.3     -69.1       -10.7      --        0     59,817 um2 (67%)
+top run 12          global rt  -10.0     -15.9       -0.6       0         open  59,356 um2 (67%)
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 
 The overflow is that of global placement at its end. The area is the design area with SRAMs, slices and taps, and the share of the die it covers.
@@ -46,7 +47,9 @@ Records:
 - ``slice_flatten.rst``: the slice synthesized flat, placed on three RTL revisions (runs 4 to 6).
 - ``slice_route.rst``: the slice's clock tree, routing and GDS (runs 7 and 8), run 10 on the frozen RTL, run 11 on the three-entry prefetch queue, and runs 12 and 13 (the ECO's port buffer and the threshold-voltage swaps; run 13 passes sign-off), each with its whole sign-off run, and run 13 rebuilt from synthesis on a new build machine. Run 7 stopped in detailed routing on SRAM pins off their tracks. Run 8's routed figures are those of its first whole sign-off run.
 - ``top_route.rst``: the top's clock tree and global route on the views of slice run 8 (run 5), the top's own trees on early slice views (runs 6 and 7), run 8, routed to GDS on the views of slice run 10 with its whole sign-off run and the own checks, run 9, a trial of the group balance on slice run 11 to global route, and run 10, routed to GDS on the views of slice run 12 with the north pins on M7, the new grid and the threshold-voltage swaps, with its whole sign-off run and the own checks, and run 11 on the views of slice run 13, with its four tries, routed to GDS after the build machine was replaced, with its whole sign-off run and the own checks.
+- ``top_swap_guard.rst``: the swap stage with a full timing update and a guard per sign-off mode, run again on top run 11's database.
+- ``top_run12.rst``: top run 12, with the north pins over the upper channels and the chains stitched by clock leaf, to global route, with the hold buffers by class before and after.
 - ``slice_eco.rst``: the ECO stage written on a rebuild of run 8 (run 9).
 - ``top_place.rst``: the top synthesized flat, with 11.988 um channels and repaired ``scan_en`` and ``test_mode`` trees (runs 3 and 4).
 
-The routed slice is ``ulc_slice_route.png`` (slice run 11), with its IR maps ``ulc_slice_ir_VDD.png`` and ``ulc_slice_ir_VSS.png``. The routed top is ``nassau_ulc_route.png`` (top run 11, cells only), with its IR maps ``nassau_ulc_ir_VDD.png`` and ``nassau_ulc_ir_VSS.png``. Pictures of the placed levels are ``ulc_slice_place.png`` (slice run 6) and ``nassau_ulc_place.png`` (top run 4).
+The routed slice is ``ulc_slice_route.png`` (slice run 11), with its IR maps ``ulc_slice_ir_VDD.png`` and ``ulc_slice_ir_VSS.png``. The routed top is ``nassau_ulc_route.png`` (top run 11, cells only), with its IR maps ``nassau_ulc_ir_VDD.png`` and ``nassau_ulc_ir_VSS.png``. Pictures of the placed levels are ``ulc_slice_place.png`` (slice run 6) and ``nassau_ulc_place.png`` (top run 12 at global route).

@@ -1,0 +1,66 @@
+Top run 12: north pins over the channels, chains by clock leaf
+==============================================================
+
+Top run 12 rebuilds the top from its floorplan on the views of slice run 13 (``make grt`` and ``make gds LEVEL=nassau_ulc THREADS=12``, with the flow of commit 6b40ae7). It takes up findings R14 to R16 of the design review at once. This record covers the stages to global route, which were judged before detailed routing was started. The routed figures and the sign-off run follow in this record when they exist.
+
+Changes
+-------
+
+* North pins (R14). The 112 AXI pins stand on M7 over the first upper channel and 4.5 um either side of it (x = 134.78 to 154.77 um), and the 66 C-plane pins over the second (x = 224.20 to 244.19 um), on free tracks between the M7 straps at M7's minimum width. The rows of the strip above the upper slices are kept over those two stretches. The tree stage moves each port buffer beside its pin, and the buffer's own net to the logic is repaired like any other. The north output buffers are no longer taken to ``BUFx6f``.
+* Scan chains by clock leaf (R16). After the tree, the top's four chains are cut and joined again leaf by leaf, along a serpentine of the leaves' centres and along a serpentine within each leaf (``flow/cts_top.tcl``). The floorplan log reports ``scan chains again: 10371 registers on 1174 leaves, 1172 links between leaves, 64 link buffers and 1 lockup latches removed``.
+* Scan input buffers stay LVT (R15). In run 11 the tree stage took them to ``BUFx12f_ASAP7_75t_SL`` under the build constraints, and the shift and capture modes missed hold by 10.7 ps on ``scan_in[24]``.
+* Spread clock leaves. A leaf whose sinks span more than 60 um is split at the widest gap between them, and the far part gets a ``BUFx8`` at its centre, up to three times (9 leaves). The AXI reset synchronizer's leaf spanned 137 um in run 11 and gave 61.4 ps of clock slew at TT.
+* Slice outputs whose loads lie more than 50 um away get a ``BUFx4`` beside the slice pin (180 pins). In run 11 ``scan_out[2]`` ran about 120 um from ``u_slice0`` and read 372 ps of slew at its port buffer.
+
+The first try split leaves only where every sink was a clock pin, which caught one leaf, and five leaf drivers stayed over 65 ps at SS at their largest size. It was stopped after the tree and started again from the tree with the split counting the group delay buffers as sinks. Its global route (on the first try's tree) had read -7.7 ps at SS.
+
+Figures to global route
+-----------------------
+
+================================  =====================  =====================
+Figure                            Top run 11             Top run 12
+================================  =====================  =====================
+Setup after the tree, SS          -4.3 ps                -34.9 ps (TNS -80.1)
+Setup at global route, SS         -13.2 ps (TNS -45.7)   -10.0 ps (TNS -15.9)
+Hold at global route, SS and FF   +4.3 ps                +6.1 ps and -0.6 ps
+Global route overflow             0                      0
+Global route wire                 --                     585,660 um
+Electrical misses at global rt    --                     0
+Design area at global route       59,817 um2 (67%)       59,356 um2 (67%)
+Hold buffers                      10,376 (routed)        4,131 (global route)
+================================  =====================  =====================
+
+After the tree the worst paths were the new chain ends: ``u_axil_slave.w_data[26]_reg`` to ``scan_out[27]`` (-34.9 ps) and ``u_slice1/scan_out[0]`` to ``scan_out[4]`` (-18.3 ps), because chain 27 now ends in the AXI slave at the top of the first channel. Repair at global route met both. The worst path at global route is ``scan_in[8]`` into ``u_slice2/scan_in[0]`` (-10.0 ps), then an ICG enable in ``u_ingress`` (-5.8 ps).
+
+Hold buffers by class (``scripts/hold_classes.py``), on run 11's final database and on run 12's global route:
+
+======================================  ===========  ===========
+Class                                   Run 11       Run 12
+======================================  ===========  ===========
+Scan shift links                        7,512        618
+Port inputs                             2,012        2,420
+Between registers, functional           346          725
+Slice outputs                           384          341
+Functional and scan on one net          122          27
+All                                     10,376       4,131
+======================================  ===========  ===========
+
+======================================  ==================  ==================
+Scan links                              Run 11              Run 12
+======================================  ==================  ==================
+Within one leaf                         1,818 (0 buffers)   9,184 (0 buffers)
+Same gate or root, another leaf         1,217 (264)         164 (17)
+Another gate or root                    7,215 (7,368)       1,005 (627)
+======================================  ==================  ==================
+
+The largest class is now the port inputs. Their budgets count from the mean clock arrival, and about 2,400 buffers go to registers clocked after the mean. Area at global route fell by 461 um2, and the global route's use of M3 and M4 is 21% and 23%. Routing time, power and the spine's congestion after routing are recorded when the run ends.
+
+Review of the change
+--------------------
+
+The north-interface change was reviewed against the requirements and the changed plan while the run's first stages were built, not before, so its findings go into the next rebuild. The findings are in the design review, section "Review of the north-interface change". The one of high severity is that the AXI inputs lose the long wire that held them in the scan modes. In shift at SS they need about 111 ps of path for hold (61.6 ps in func), and the build repairs hold only to func plus 5 ps, so about 60 AXI inputs are expected to miss hold by up to about 45 ps at SS in shift and capture.
+
+Not run
+-------
+
+Detailed routing, the swap stage with its mode guards, the final stage, the sign-off run and the own checks on this run had not ended when this record was written.
