@@ -74,18 +74,32 @@ foreach {sync register} {u_reset_ctrl.u_core_reset_sync u_reset_ctrl.core_delay[
 set core_top [[$block getCoreArea] yMax]
 set row_box [[lindex [$block getRows] 0] getBBox]
 set row_height_dbu [expr {[$row_box yMax] - [$row_box yMin]}]
+# A port's one cell moves whatever its name, since two AXI outputs are
+# driven by buffers from synthesis, each fed by a tie cell that moves too.
+# The unread AXI address and protection inputs have no cell.
 set moved 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^(cp_|s_axil_)} [$bterm getName]]} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
   set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
-    $inst setLocation [$pin_box xMin] [expr {$core_top - 2 * $row_height_dbu}]
-    incr moved
+  set cells [lsort -unique [lmap iterm [$net getITerms] {$iterm getInst}]]
+  if {![llength $cells]} continue
+  if {[llength $cells] != 1} {
+    error "north port [$bterm getName] reaches [llength $cells] cells, not one buffer"
   }
+  set inst [lindex $cells 0]
+  set location [list [$pin_box xMin] [expr {$core_top - 2 * $row_height_dbu}]]
+  $inst setLocation {*}$location
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal] && [regexp {^TIE} [[[$source getInst] getMaster] getName]]} {
+        [$source getInst] setLocation {*}$location
+      }
+    }
+  }
+  incr moved
 }
 puts "north port buffers moved beside their pins: $moved"
 
@@ -809,6 +823,24 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+
+# Every north port's cell must stand within 5 um of its pin
+set strays {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(cp_|s_axil_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set dx [expr {max(0, max([$box xMin] - [$pin_box xMax], [$pin_box xMin] - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - [$pin_box yMax], [$pin_box yMin] - [$box yMax]))}]
+    if {hypot($dx, $dy) > 5.0 * $dbu} {
+      lappend strays "[$bterm getName] ([[$iterm getInst] getName], [format %.1f [expr {hypot($dx, $dy) / $dbu}]] um)"
+    }
+  }
+}
+if {[llength $strays]} {
+  error "[llength $strays] north port cells more than 5 um from their pins: [lrange $strays 0 9]"
+}
 
 # Reports
 set stage cts
