@@ -99,7 +99,7 @@ Before design work started, the plan was reviewed by working concrete cases thro
      - Floorplan check ``north_pin_rows`` (fails on top run 11, 174 of 178 pins, and passes on top run 12's floorplan). Electrical and slack of top run 12 at SS (not run yet)
    * - R15
      - No stage repaired or guarded hold in the scan modes
-     - The tree stage took each scan input chain's buffers to SLVT under the build constraints, and the shift and capture modes then missed hold by 10.7 ps at SS on ``scan_in[24]``. Flat timing also showed 59 endpoints at FF in capture. Flat timing counts the port budgets from the mean clock arrival of every register, the slices' included, which came out about 16 ps later at SS than the top's own registers, so a path that lies wholly in the top reads differently.
+     - The tree stage took each scan input chain's buffers to SLVT under the build constraints, and the shift and capture modes then missed hold by 10.7 ps at SS on ``scan_in[24]``. Flat timing also showed 59 endpoints at FF in capture. Flat timing counts the port budgets from the register nearest the mean clock arrival of every register, the slices' included, which was 15.8 ps later at SS than the top's own reference (493.8 against 478.0 ps), so ``cp_req[40]``, wholly in the top, read -47.2 ps flat and -31.3 ps at sign-off.
      - High
      - The scan input buffers stay LVT, and the swap stage reads its list under each mode's constraints in turn and drops every swap that breaks a mode. The installed OpenSTA's multi-mode analysis aborts on the constraints' reference-pin input delays, so the modes are read one session each.
      - Swap stage on top run 11's database (no swap lies on a shift-mode miss), and sign-off and flat timing of top run 12 in every mode (not run yet)

@@ -55,6 +55,11 @@ Another gate or root                    7,215 (7,368)       1,005 (627)
 
 The largest class is now the port inputs. Their budgets count from the mean clock arrival, and about 2,400 buffers go to registers clocked after the mean. Area at global route fell by 461 um2, and the global route's use of M3 and M4 is 21% and 23%. Routing time, power and the spine's congestion after routing are recorded when the run ends.
 
+Flat timing against sign-off on a path in the top
+-------------------------------------------------
+
+In top run 11, ``cp_req[40]`` into ``u_cplane_dist.word[40]_reg`` read -31.3 ps at SS in the sign-off run and -47.2 ps in flat timing, although the path lies wholly in the top. Both count the port's budget from the register nearest the mean clock arrival (``at_mean_arrival``). At the top alone the slices are macros and their registers are not sinks, so the reference was a top register clocked at 478.0 ps (``u_ingress.g_queue[17].g_entry[0].value_n[55]_reg``). Flat timing averages over all 33,926 registers, and the slices' registers arrive later at SS (438.9 to 501.1 ps, the top's 411.0 to 470.5 ps), so its reference was ``steer_table[55]_reg`` at 493.8 ps. The 15.8 ps between the two references is the difference between the two slacks. At FF the two ranges nearly coincide, and the references differ by a few ps. The same shift makes a port's hold easier in flat timing and its setup harder, so flat timing binds setup on input ports and sign-off binds their hold. Balancing the top's registers closer to the slices' arrival at SS would close the gap.
+
 Review of the change
 --------------------
 
