@@ -58,7 +58,7 @@ The largest class is now the port inputs. Their budgets count from the mean cloc
 Flat timing against sign-off on a path in the top
 -------------------------------------------------
 
-In top run 11, ``cp_req[40]`` into ``u_cplane_dist.word[40]_reg`` read -31.3 ps at SS in the sign-off run and -47.2 ps in flat timing, although the path lies wholly in the top. Both count the port's budget from the register nearest the mean clock arrival (``at_mean_arrival``). At the top alone the slices are macros and their registers are not sinks, so the reference was a top register clocked at 478.0 ps (``u_ingress.g_queue[17].g_entry[0].value_n[55]_reg``). Flat timing averages over all 33,926 registers, and the slices' registers arrive later at SS (438.9 to 501.1 ps, the top's 411.0 to 470.5 ps), so its reference was ``steer_table[55]_reg`` at 493.8 ps. The 15.8 ps between the two references is the difference between the two slacks. At FF the two ranges nearly coincide, and the references differ by a few ps. The same shift makes a port's hold easier in flat timing and its setup harder, so flat timing binds setup on input ports and sign-off binds their hold. Balancing the top's registers closer to the slices' arrival at SS would close the gap.
+In top run 11, ``cp_req[40]`` into ``u_cplane_dist.word[40]_reg`` read -31.3 ps at SS in the sign-off run and -47.2 ps in flat timing, although the path lies wholly in the top. Both count the port's budget from the register nearest the mean clock arrival (``at_mean_arrival``). At the top alone the slices are macros and their registers are not sinks, so the reference was a top register clocked at 478.0 ps (``u_ingress.g_queue[17].g_entry[0].value_n[55]_reg``). Flat timing averages over all 33,926 registers, and the slices' registers arrive later at SS (438.9 to 501.1 ps, the top's 411.0 to 470.5 ps), so its reference was ``steer_table[55]_reg`` at 493.8 ps. The 15.8 ps between the two references is the difference between the two slacks. At FF the shift goes the other way. In capture the top alone took ``u_ingress.g_queue[28].g_entry[1].value_n[34]_reg`` at 300.0 ps and flat timing ``steer_table[209]_reg`` at 290.8 ps, so ``scan_in[24]`` read -9.1 ps at sign-off and -18.3 ps flat. That is why the 59 capture endpoints at FF, all behind input ports (``scan_in[24]``, ``mbist_start`` at -12.0 ps, the reset pins and ingress inputs at -5.9 ps and less), were seen only flat. A port's budget thus moves by up to 16 ps between the two analyses, and the build must repair both the setup and the hold of input ports with that much margin, or balance the top's registers to the slices' arrival at every corner.
 
 Review of the change
 --------------------
