@@ -55,6 +55,21 @@ Another gate or root                    7,215 (7,368)       1,005 (627)
 
 The largest class is now the port inputs. Their budgets count from the mean clock arrival, and about 2,400 buffers go to registers clocked after the mean. Area at global route fell by 461 um2, and the global route's use of M3 and M4 is 21% and 23%. Routing time, power and the spine's congestion after routing are recorded when the run ends.
 
+Modes at global route
+---------------------
+
+Each mode's constraints were read in turn on the global-route database, with the wires estimated from the global routes (``estimate_parasitics -global_routing``):
+
+=======  =================  =================  ===============================================
+Mode     Hold at SS (ps)    Hold at FF (ps)    Worst hold endpoints
+=======  =================  =================  ===============================================
+func     +6.1               -0.6               AXI slave registers, 5 to 7 ps at SS
+shift    +14.7              -5.8               --
+capture  -22.8              -27.2              ``u_axil_slave.aw_addr[3]_reg/D`` and other AXI inputs
+=======  =================  =================  ===============================================
+
+So finding N1 of the review shows as about -27 ps at FF in capture on the AXI inputs, less than the review's estimate of -45 ps at SS. A minimum input delay 60 ps early on the AXI inputs in the build constraints reads -55.7 ps on the tree database (``u_axil_slave.w_data[31]_reg/D``), so hold repair would give those inputs the delay that the scan modes need. The change was not put into run 12, whose later stages read the build constraints again.
+
 Flat timing against sign-off on a path in the top
 -------------------------------------------------
 
