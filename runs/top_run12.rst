@@ -53,6 +53,8 @@ Same gate or root, another leaf         1,217 (264)         164 (17)
 Another gate or root                    7,215 (7,368)       1,005 (627)
 ======================================  ==================  ==================
 
+Routed wire in the spine (``scripts/spine_wire.py`` on the routed DEF) was 208,440 um of top run 11's 511,357 um: 42,444 um on M2, 51,735 on M3, 60,293 on M4, 22,295 on M5, 30,572 on M6 and 1,101 on M7, over 14,906 um2. The same figure for run 12 needs its routed DEF.
+
 The largest class is now the port inputs. Their budgets count from the mean clock arrival, and about 2,400 buffers go to registers clocked after the mean. Area at global route fell by 461 um2, and the global route's use of M3 and M4 is 21% and 23%. Routing time, power and the spine's congestion after routing are recorded when the run ends.
 
 Modes at global route
