@@ -82,7 +82,24 @@ Review of the change
 
 The north-interface change was reviewed against the requirements and the changed plan while the run's first stages were built, not before, so its findings go into the next rebuild. The findings are in the design review, section "Review of the north-interface change". The one of high severity is that the AXI inputs lose the long wire that held them in the scan modes. In shift at SS they need about 111 ps of path for hold (61.6 ps in func), and the build repairs hold only to func plus 5 ps, so about 60 AXI inputs are expected to miss hold by up to about 45 ps at SS in shift and capture.
 
+Detailed routing
+----------------
+
+Detailed routing had run 2 h 13 min on twelve threads when this record was last written, longer than run 11's whole routing (1 h 53 min), and had not ended. Its violations after each optimization iteration:
+
+=========  ===========
+Iteration  Violations
+=========  ===========
+0          23,391
+1          4,847
+2          3,855
+3          235
+4 to 6     30, 16, 14
+=========  ===========
+
+The last 14 (metal spacing and shorts on M2 to M4) stayed through the later iterations. The wire was 511,320 um, against run 11's 511,357 um routed, so removing 6,000 hold buffers shortened neither the routing time nor the wire. The time goes to the first three iterations, which cleared M2 and M3 end-of-line and spacing markers in the dense west part of the spine.
+
 Not run
 -------
 
-Detailed routing, the swap stage with its mode guards, the final stage, the sign-off run and the own checks on this run had not ended when this record was written.
+The end of detailed routing, the swap stage with its mode guards, the final stage, the sign-off run and the own checks on this run. The session ended before them. The AXI inputs' earlier minimum input delay (finding N1) was put into the build constraints after this run's global route and is not in run 12.

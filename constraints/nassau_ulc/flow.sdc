@@ -38,3 +38,12 @@ set_false_path -setup -from [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports {core_rst_n axi_rst_n}]
 set_input_delay {*}$core_outside -max 0 [get_ports {core_rst_n axi_rst_n}]
 set_input_delay {*}$core_outside -min -60 [get_ports {core_rst_n axi_rst_n}]
+
+# AXI inputs in the scan modes
+# In shift and capture scan_clk reaches the AXI registers through the AXI clock mux, about 45 ps
+# later than the core mux that the reference register sits behind. With the AXI pins beside the AXI
+# slave an input's path is only 55 to 75 ps, and top run 12 read -27.2 ps of hold at FF in capture
+# on these inputs at global route, where func met. The build gives them a minimum input delay 60 ps
+# early against axi_clk's mean arrival, as it does for the reset pins, so that hold repair covers
+# the scan modes. The maximum delay of functional.tcl still bounds each input from above.
+set_input_delay {*}$axi_outside -min -60 $axi_inputs
