@@ -208,7 +208,7 @@ The fix of R14 was reviewed against the requirements and the changed plan by wor
      - In the scan modes scan_clk reaches the AXI tree through the AXI clock mux, about 45 ps later than in func. On top run 11's database an AXI input needs about 111 ps of path for hold in shift at SS (func 61.6 ps). Run 11's paths were 300 to 470 ps long. With the pin, its buffer and the AXI slave within about 30 um, the path is 55 to 75 ps, and the build repairs hold only to func plus 5 ps, so about 60 inputs would miss by up to about 45 ps at SS.
      - High
      - The AXI inputs get a minimum input delay about 60 ps early in the build constraints, with its reason, as the reset pins have, or hold is repaired under each mode's constraints.
-     - Sign-off hold in shift and capture at SS and FF (top run 12, not run yet)
+     - Top run 12's global route read under each mode: -27.2 ps at FF in capture on the AXI inputs. The early minimum input delay is in the build constraints and not yet built. Sign-off hold in shift and capture at SS and FF (not run yet)
    * - N2
      - VSS reaches the strip's outer rows only along the rails
      - The strip's VSS rails over the slice edges are fed only by the channels' M5 straps, since the strip has no VSS strap on M6 and the M7 VSS straps end above it unconnected. An estimate at the virus load gives about 9 mV (1.3%) at the C-plane buffers farthest from a strap, before the grid's own drop. VDD has a full M6 strap there.
