@@ -130,10 +130,12 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(GRT_STAMP)
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_STAMP)
 	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 || (tail -n 30 $(LOGS)/5_2_route.log; exit 1)
 
-# Timing ECO on the routed database: clock slew, setup and hold against
-# extracted wires, then incremental routing
+# Timing ECO on the routed database: extraction in a session of its own, then
+# clock slew, setup and hold against the extracted wires, and routing of the
+# touched nets only
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ECO_STAMP)
-	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -n 30 $(LOGS)/5_3_eco.log; exit 1)
+	ECO_PHASE=extract $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(LOGS)/5_3_eco_extract.log 2>&1 || (tail -n 30 $(LOGS)/5_3_eco_extract.log; exit 1)
+	ECO_PHASE=repair $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -n 30 $(LOGS)/5_3_eco.log; exit 1)
 	@cat $(BUILD)/reports/eco_before_summary.txt
 
 # Threshold-voltage swaps against extracted wires, which need no routing

@@ -162,6 +162,47 @@ clock_tree_synthesis -sink_clustering_enable \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -repair_clock_nets -no_insertion_delay
 
+# Far leaf drivers
+# Right after the tree is built, a leaf driver goes to the centre of its
+# sinks when it stands more than 20 um from it. In top run 12 the leaf
+# buffers of u_cplane_dist's gated clocks stood 50 um west of their
+# registers, at the tree builder's points between the registers' two
+# groups, and after routing their far pins read 62 to 97 ps at TT against
+# 60, which no larger buffer mends.
+set far_leaves 0
+foreach net [$block getNets] {
+  set driver ""
+  set points {}
+  set clock_sinks 0
+  set other_sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr clock_sinks
+    } elseif {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      incr other_sinks
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend points [list [expr {(([$box xMin] + [$box xMax]) / 2.0) / $dbu}] [expr {(([$box yMin] + [$box yMax]) / 2.0) / $dbu}]]
+  }
+  if {$driver eq "" || $clock_sinks < 1 || $other_sinks || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  set inst [$driver getInst]
+  if {[$inst getPlacementStatus] ni {PLACED}} continue
+  set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set box [$inst getBBox]
+  set distance [expr {abs((([$box xMin] + [$box xMax]) / 2.0) / $dbu - $cx) + abs((([$box yMin] + [$box yMax]) / 2.0) / $dbu - $cy)}]
+  if {$distance <= 20.0} continue
+  $inst setLocation [expr {round($cx * $dbu) - [[$inst getMaster] getWidth] / 2}] \
+    [expr {round($cy * $dbu) - [[$inst getMaster] getHeight] / 2}]
+  incr far_leaves
+  puts [format "far leaf driver %s moved %.1f um to the centre of its %d sinks" [$inst getName] $distance [llength $points]]
+}
+puts "far leaf drivers moved: $far_leaves"
+
 # Constraints against the built tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

@@ -9,10 +9,26 @@ set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
 
-# Extracted parasitics of the routed level
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_3_eco_before.spef
+# Extracted parasitics of the routed level. ECO_PHASE = extract writes them
+# in a session of its own and ends, because extraction drops the router's
+# patches from the database, which top run 8 lost that way (22,000 minimum
+# area and 23,000 via enclosure markers at sign-off). ECO_PHASE = repair reads
+# them into a fresh session.
+if {$::env(ECO_PHASE) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/5_3_eco_before.spef
+  exit
+}
+# The global router loads the routed guides and follows the edits, so that
+# only the nets that they touch are routed again. The extracted wires make
+# the resizer work from global routes as it repairs, and without the
+# router's routes loaded first it stopped in the router's callback
+# (segmentation fault in GRouteDbCbk, slice run 14).
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $::env(ROUTE_ADJUSTMENT)
+global_route -start_incremental
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $out/5_3_eco_before.spef
 }
@@ -20,9 +36,7 @@ set stage eco_before
 source [file dirname [info script]]/stage_reports.tcl
 
 # ECO_ROUTE = 0 reports the extracted timing and passes the routed database
-# through unchanged. It is copied, not written, because extraction drops the
-# router's patches, which top run 8 lost that way (22,000 minimum area and
-# 23,000 via enclosure markers at sign-off).
+# through unchanged, copied rather than written.
 if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
   puts "ECO: skipped (ECO_ROUTE = 0)"
   file copy -force $checkpoint $out/5_3_eco.odb
@@ -30,10 +44,42 @@ if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
   exit
 }
 
-# Masters and places before the edits
+# Masters and places, and each net's pins, before the edits
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Worst slack on the extracted wires before any edit
+set setup_worst [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -corner $corner -max}]]
+set hold_worst [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -corner $corner -min}]]
+
+# Setup, then hold, on the extracted wires of the routed level, which the
+# resizer re-estimates on each net that it changes. The repairs come before
+# the clock and port edits below, since the resizer refuses to start with
+# nets that other commands have changed (EST-0104). The margins stay those
+# of the rerouting ECO (setup 10 ps, hold HOLD_MARGIN + 3): slice run 11 lost
+# 2.9 ps of setup and 2.3 ps of hold in its second routing.
+# A loaded guide that does not join all its net's pins stops the resizer's
+# buffering (RSZ-0074 on slice run 14, a tree that reached 1 of 5 pins):
+# setup repair then goes on without new buffers.
+if {$setup_worst < 10} {
+  if {[catch {repair_timing -setup -setup_margin 10 -verbose} message]} {
+    puts "ECO: setup repair stopped ($message), repeated without buffering"
+    repair_timing -setup -setup_margin 10 -skip_buffering -verbose
+  }
+}
+if {$hold_worst < $::env(HOLD_MARGIN) + 3} {
+  repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 3}] -verbose
 }
 
 # Clock slew at the registers, typical corner. A leaf driver whose sinks
@@ -58,9 +104,79 @@ foreach pin [sta::all_registers -clock_pins] {
         [dict get $slow_drivers [get_full_name [get_cells -of_objects $driver]]] : 0)}]
   }
 }
+# A driver far from its sinks is moved to their centre: in top run 12 the
+# leaf buffers of u_cplane_dist's gated clocks stood 50 um west of their
+# registers, which had moved to the second channel's foot, and read 62 to
+# 97 ps at TT after routing. A driver beside its sinks whose sinks span
+# more than 60 um keeps a slow far end, and the part away from the driver
+# gets a buffer of its own at its centre. Any other goes one size up.
+proc sta_pin {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+set dbu [$block getDbUnitsPerMicron]
+set clock_moves 0
+set clock_splits 0
 dict for {name slew} $slow_drivers {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  set points {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend points [list [expr {(([$box xMin] + [$box xMax]) / 2.0) / $dbu}] [expr {(([$box yMin] + [$box yMax]) / 2.0) / $dbu}] $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set box [$inst getBBox]
+  set distance [expr {abs((([$box xMin] + [$box xMax]) / 2.0) / $dbu - $cx) + abs((([$box yMin] + [$box yMax]) / 2.0) / $dbu - $cy)}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$distance > 20.0} {
+    set width [expr {[[$inst getMaster] getWidth] / 2}]
+    set height [expr {[[$inst getMaster] getHeight] / 2}]
+    $inst setLocation [expr {round($cx * $dbu) - $width}] [expr {round($cy * $dbu) - $height}]
+    $inst setPlacementStatus PLACED
+    incr clock_moves
+    puts [format "ECO: %s (%s) moved %.1f um to the centre of its %d sinks, clock slew %.1f ps at TT" \
+      $name $master $distance [llength $points] $slew]
+    continue
+  }
+  if {$dx + $dy > 60.0 && [llength $points] > 1} {
+    set axis [expr {$dx > $dy ? 0 : 1}]
+    set points [lsort -real -index $axis $points]
+    set gap 0.0
+    set cut 1
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      set step [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set cut $i
+      }
+    }
+    set low [lrange $points 0 [expr {$cut - 1}]]
+    set high [lrange $points $cut end]
+    set at [expr {($axis == 0 ? ([$box xMin] + [$box xMax]) / 2.0 : ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
+    set far [expr {abs($at - [lindex $low 0 $axis]) > abs($at - [lindex $high end $axis]) ? $low : $high}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 0}]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / [llength $far]}]
+    incr clock_splits
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
+      -load_pins [lmap point $far {sta_pin [lindex $point 2]}] \
+      -location [list $x $y] -buffer_name eco_clock_split_$clock_splits -net_name eco_clock_split_${clock_splits}_net
+    puts [format "ECO: %s (%s) drives sinks over %.1f um, %d far sinks get eco_clock_split_%d, clock slew %.1f ps at TT" \
+      $name $master [expr {$dx + $dy}] [llength $far] $clock_splits $slew]
+    continue
+  }
   set step [lsearch $clock_buffers $master]
   if {$step < 0 || $step == [llength $clock_buffers] - 1} {
     puts "ECO: $name ($master) drives a clock slew of [format %.1f $slew] ps and has no larger step"
@@ -106,59 +222,72 @@ foreach bterm [$block getBTerms] {
 }
 
 # Nothing to mend: the routed database passes through unchanged
-set setup_worst [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -corner $corner -max}]]
-set hold_worst [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -corner $corner -min}]]
-puts [format "ECO: extracted setup WNS %.1f ps, hold WNS %.1f ps, %d clock drivers upsized, %d port buffers" \
-  $setup_worst $hold_worst [dict size $slow_drivers] $port_buffers]
-if {$setup_worst >= 0 && $hold_worst >= 0 && [dict size $slow_drivers] == 0 && $port_buffers == 0} {
+set edited 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr edited
+  }
+}
+puts [format "ECO: extracted setup WNS %.1f ps, hold WNS %.1f ps, %d slow clock drivers (%d moved, %d split), %d port buffers, %d instances edited" \
+  $setup_worst $hold_worst [dict size $slow_drivers] $clock_moves $clock_splits $port_buffers $edited]
+if {$edited == 0} {
   puts "ECO: no edit needed"
   file copy -force $checkpoint $out/5_3_eco.odb
   file mtime $out/5_3_eco.odb [clock seconds]
   exit
 }
 
-# Every signal wire is taken up and the level is routed again. The router,
-# given the old wires beside incremental guides, routed every net again on
-# top of them and ended with hundreds of thousands of shorts, and global
-# routing skips nets that still have wires, which leaves repair without
-# their parasitics.
+# Only new, resized and moved cells are legalized: every other cell is
+# locked while the placer runs, so that the routing around it stands.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Instances that the edits resized, moved or added, and the wires of every
+# net on their pins or whose pins changed (a removed buffer joins two nets),
+# which are taken up and routed again
+set changed 0
+set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $::env(ROUTE_ADJUSTMENT)
-global_route -congestion_iterations 50 -verbose
-estimate_parasitics -global_routing
+puts "ECO: $changed instances changed or added, [dict size $touched] nets routed again"
 
-# Setup, then hold, against global routes. Setup reads there about 6 ps
-# worse than on the extracted wires, but slice run 11 still lost 2.9 ps of
-# its 5 ps margin in the second routing and ended at -2.9 ps, so the margin
-# is 10 ps. Hold ended 2.3 ps under the level's margin (+3.7 ps at FF
-# against 6), so hold is repaired to 3 ps beyond it.
-set_placement_padding -global -left 1 -right 1
-repair_timing -setup -setup_margin 10 -verbose
-repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 3}] -verbose
-detailed_placement
-check_placement
-
-# Instances that the edits resized, moved or added
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    incr changed
-  }
-}
-puts "ECO: $changed instances changed or added"
-
-# Routing of the repaired level
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt -verbose
+# Routing of the touched nets beside the standing wires
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
 write_db $out/5_3_eco.odb

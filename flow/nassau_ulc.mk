@@ -25,7 +25,7 @@ CTS_CLUSTER_DIAMETER = 40
 # Global routing capacity taken off M2 and above
 ROUTE_ADJUSTMENT = 0.25
 
-# The ECO stage reports the routed top and passes it through. Its edits
-# would route the whole top again (about two hours), so the top's last
-# repairs are the threshold-voltage swaps, which need no routing.
-ECO_ROUTE = 0
+# The ECO stage routes only the nets that its edits touch, beside the
+# standing wires. (Until top run 12 it took up every wire and routed the
+# whole top again, about two hours, so the top skipped it.)
+ECO_ROUTE = 1
