@@ -1,7 +1,7 @@
 Implementation runs
 ===================
 
-Every run here was made with the Makefile at the repository root, eight threads, from a clean build folder or from the stage whose inputs changed. The place step of top run 2 was run by hand, as its record explains. Figures at placement use ideal clocks and the parasitic estimates of placement, with the build constraints of the level (``constraints/LEVEL/flow.sdc``) unless the record says otherwise. Setup is at SS and hold the worse of SS and FF. Slice runs 8 and 10 to 13 and top runs 8 and 10 went through whole sign-off runs as routed; the DRC count is open for the others. For a sign-off row, hold is the worst of every mode and corner. Figures marked sign-off are the command's own, with the sign-off constraints.
+Every run here was made with the Makefile at the repository root, eight threads, from a clean build folder or from the stage whose inputs changed. The place step of top run 2 was run by hand, as its record explains. Figures at placement use ideal clocks and the parasitic estimates of placement, with the build constraints of the level (``constraints/LEVEL/flow.sdc``) unless the record says otherwise. Setup is at SS and hold the worse of SS and FF. Slice runs 8 and 10 to 14 and top runs 8 and 10 went through whole sign-off runs as routed; the DRC count is open for the others. For a sign-off row, hold is the worst of every mode and corner. Figures marked sign-off are the command's own, with the sign-off constraints.
 
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 Run                 Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC   Area
@@ -35,6 +35,7 @@ top run 11          global rt  -13.2     -45.7       +4.3       0         open  
 slice run 13 again  sign-off   +5.8      0           +6.2       --        0     (rebuild of run 13)
 top run 11          sign-off   -31.3     -69.1       -10.7      --        0     59,817 um2 (67%)
 top run 12          global rt  -10.0     -15.9       -0.6       0         open  59,356 um2 (67%)
+slice run 14        sign-off   +3.6      0           +6.5       --        0     5,672 um2 (67%)
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 
 The overflow is that of global placement at its end. The area is the design area with SRAMs, slices and taps, and the share of the die it covers.
@@ -45,7 +46,7 @@ Records:
 - ``slice_place.rst``: the first three placements of the slice and their worst paths.
 - ``top_floorplan.rst``: the first floorplan, power grid and placement of the top.
 - ``slice_flatten.rst``: the slice synthesized flat, placed on three RTL revisions (runs 4 to 6).
-- ``slice_route.rst``: the slice's clock tree, routing and GDS (runs 7 and 8), run 10 on the frozen RTL, run 11 on the three-entry prefetch queue, and runs 12 and 13 (the ECO's port buffer and the threshold-voltage swaps; run 13 passes sign-off), each with its whole sign-off run, and run 13 rebuilt from synthesis on a new build machine. Run 7 stopped in detailed routing on SRAM pins off their tracks. Run 8's routed figures are those of its first whole sign-off run.
+- ``slice_route.rst``: the slice's clock tree, routing and GDS (runs 7 and 8), run 10 on the frozen RTL, run 11 on the three-entry prefetch queue, and runs 12 and 13 (the ECO's port buffer and the threshold-voltage swaps; run 13 passes sign-off), each with its whole sign-off run, run 13 rebuilt from synthesis on a new build machine, and run 14, whose ECO routes only the nets that it touched (passes sign-off). Run 7 stopped in detailed routing on SRAM pins off their tracks. Run 8's routed figures are those of its first whole sign-off run.
 - ``top_route.rst``: the top's clock tree and global route on the views of slice run 8 (run 5), the top's own trees on early slice views (runs 6 and 7), run 8, routed to GDS on the views of slice run 10 with its whole sign-off run and the own checks, run 9, a trial of the group balance on slice run 11 to global route, and run 10, routed to GDS on the views of slice run 12 with the north pins on M7, the new grid and the threshold-voltage swaps, with its whole sign-off run and the own checks, and run 11 on the views of slice run 13, with its four tries, routed to GDS after the build machine was replaced, with its whole sign-off run and the own checks.
 - ``top_swap_guard.rst``: the swap stage with a full timing update and a guard per sign-off mode, run again on top run 11's database.
 - ``top_run12.rst``: top run 12, with the north pins over the upper channels and the chains stitched by clock leaf, to global route, with the hold buffers by class before and after.

@@ -18,15 +18,15 @@ nassau_ulc,wire_length_um,511357
 ulc_slice,bench_cycles,4761
 ulc_slice,bench_descriptors_per_cycle,6
 ulc_slice,bench_mixed_descriptors_per_cycle,6
-ulc_slice,cell_area_um2,4268.64
-ulc_slice,core_area_um2,8576.31
-ulc_slice,die_area_um2,8781.24
+ulc_slice,cell_area_um2,4267.47852
+ulc_slice,core_area_um2,8576.30592
+ulc_slice,die_area_um2,8781.2424
 ulc_slice,excepted_endpoints,0
 ulc_slice,exceptions,12
-ulc_slice,hold_slack_ns,0.006191
+ulc_slice,hold_slack_ns,0.00645
 ulc_slice,period_ns,0.943
-ulc_slice,power_mw,21.4881
-ulc_slice,setup_slack_ns,0.005847
+ulc_slice,power_mw,21.460384
+ulc_slice,setup_slack_ns,0.003558
 ulc_slice,synth_cells,26913
 ulc_slice,timed_endpoints,32811
-ulc_slice,wire_length_um,188010
+ulc_slice,wire_length_um,186774.916

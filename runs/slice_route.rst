@@ -189,3 +189,25 @@ The build folder was lost with the machine, so ``make gds views LEVEL=ulc_slice 
     final  ss  setup WNS      2.6 ps  TNS        0.0 ps  ff  hold WNS      6.2 ps
 
 The whole flow took 1 h 27 min (detailed routing 33 min, the ECO's second routing 33 min). ``signoff run signoff/ulc_slice.toml -j 4`` on the rebuilt slice ended ``SIGNOFF PASS ulc_slice: 28 passed`` (the command's ``record`` check is new) in 31 minutes, with every figure of ``runs/signoff.csv`` unchanged (setup +5.8 ps, hold +6.2 ps, 21.488 mW, 188,010 um of wire).
+
+Run 14: the ECO routes only what it touched
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 14 is run 13's routed database (``5_2_route.odb``, unchanged) with the ECO stage of commit da065af, built by ``make gds views LEVEL=ulc_slice THREADS=8``. The stage now extracts in a session of its own (extraction drops the router's patches), loads the routed guides with ``global_route -start_incremental``, repairs setup and hold against the extracted wires, then moves or splits slow clock leaves and buffers bare input ports, legalizes only the cells it added, resized or moved (all others locked), takes up the wires of the nets on those cells or whose pins changed, and routes them beside the standing wires.
+
+Two tries failed on the way, both in the resizer:
+
+- With ``global_route -start_incremental`` before the repairs, setup repair stopped on ``[ERROR RSZ-0074] Failed to build tree from global routes for pin '_31040_/Y' and net '_09930_' ...: found route to 1 pins, expected 5``. The stage now repeats setup repair with ``-skip_buffering`` when that happens.
+- With the router started only after the repairs, setup repair ended in a segmentation fault in ``grt::GRouteDbCbk::instItermsDirty``: with extracted parasitics read, the resizer follows its edits through the router's callbacks, which need the routes loaded.
+
+The third try::
+
+    eco    ss  setup WNS     -5.3 ps  (before its edits); ff hold WNS 3.5 ps
+    ECO: setup repair stopped (RSZ-0074), repeated without buffering
+    [INFO RSZ-0032] Inserted 352 hold buffers.
+    ECO: 395 instances changed or added, 855 nets routed again
+    detailed routing: 1,373 / 317 / 289 / 6 / 0 violations, 28 min (run 13's full second routing: 33 min)
+    vt swap round 0: 2 swaps, setup 3.6 ps at ss; hold 6.5 ps at ff
+    final  ss  setup WNS      3.6 ps  ff  hold WNS      6.5 ps
+
+The detailed router still visits every tile in its first iterations, so routing 855 nets took 85% of the time of routing all of them. ``signoff run signoff/ulc_slice.toml -j 6`` ended ``SIGNOFF PASS ulc_slice: 29 passed`` in 27 minutes: setup +3.6 ps and hold +6.45 ps (run 13: +5.8 and +6.2), 21.46 mW, 186,775 um of wire, IR 2.44 mV (0.35%), clock slew 49.5 ps at TT. ``runs/signoff.csv`` now holds run 14's slice figures (``scripts/signoff_figures.py``).
