@@ -286,8 +286,67 @@ dict for {name net} $touched {
 }
 puts "ECO: $changed instances changed or added, [dict size $touched] nets routed again"
 
+# Pin access among the new cells: a pin left without an access point has
+# its net's wires taken up as well, so that the router does not meet it
+# under a standing wire
+pin_access
+set no_access 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$iterm getPrefAccessPoints]] > 0} continue
+    incr no_access
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] has no access point, its net [$net getName] is routed again"
+  }
+}
+puts "ECO: $no_access pins without access points"
+
 # Routing of the touched nets beside the standing wires
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# The router can stop on a pin of an untouched net that has no access point
+# among the new cells (DRT-1231; top run 12's ECO stopped so after 1 h 10 min,
+# on u_ingress.g_queue[1].read_pointer_reg/SI and a scan enable pin). The
+# wires of those pins' nets are taken up too and the routing is started
+# again, up to twice.
+proc no_access_nets {text} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: no net on $pin"
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  return $nets
+}
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set nets [no_access_nets "$text\n$message"]
+  if {$attempt == 2 || [dict size $nets] == 0} {
+    error "ECO: detailed routing failed: $message"
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: routing stopped on pins without access points; [dict size $nets] more nets taken up: [dict keys $nets]"
+}
 
 write_db $out/5_3_eco.odb
