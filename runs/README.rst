@@ -50,6 +50,7 @@ Records:
 - ``top_route.rst``: the top's clock tree and global route on the views of slice run 8 (run 5), the top's own trees on early slice views (runs 6 and 7), run 8, routed to GDS on the views of slice run 10 with its whole sign-off run and the own checks, run 9, a trial of the group balance on slice run 11 to global route, and run 10, routed to GDS on the views of slice run 12 with the north pins on M7, the new grid and the threshold-voltage swaps, with its whole sign-off run and the own checks, and run 11 on the views of slice run 13, with its four tries, routed to GDS after the build machine was replaced, with its whole sign-off run and the own checks.
 - ``top_swap_guard.rst``: the swap stage with a full timing update and a guard per sign-off mode, run again on top run 11's database.
 - ``top_run12.rst``: top run 12, with the north pins over the upper channels and the chains stitched by clock leaf, to global route, with the hold buffers by class before and after.
+- ``ir_hotspots.rst``: each IR hot spot found and cleared from the top's first grid on, with the drop and the sign-off timing on either side of each fix.
 - ``slice_eco.rst``: the ECO stage written on a rebuild of run 8 (run 9).
 - ``top_place.rst``: the top synthesized flat, with 11.988 um channels and repaired ``scan_en`` and ``test_mode`` trees (runs 3 and 4).
 
