@@ -286,26 +286,6 @@ dict for {name net} $touched {
 }
 puts "ECO: $changed instances changed or added, [dict size $touched] nets routed again"
 
-# Pin access among the new cells: a pin left without an access point has
-# its net's wires taken up as well, so that the router does not meet it
-# under a standing wire
-pin_access
-set no_access 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [llength [$iterm getPrefAccessPoints]] > 0} continue
-    incr no_access
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] has no access point, its net [$net getName] is routed again"
-  }
-}
-puts "ECO: $no_access pins without access points"
-
 # Routing of the touched nets beside the standing wires
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
