@@ -185,7 +185,7 @@ The sign-off power workload is the bench's ``workload`` run, the power virus. In
 Timing after routing
 --------------------
 
-Two stages follow detailed routing. The ECO stage reads the extracted wires, upsizes a leaf driver whose clock slew comes within 3 ps of the limit, buffers an input port that meets logic directly, and then repairs setup (10 ps margin) and hold (the level's margin plus 3 ps) against global routes and routes the whole level again. At the top it only reports, since a second routing of the top takes about two hours. The swap stage then changes the threshold-voltage flavour of single cells, which share one layout: cells of setup paths within 2 ps of failing go one step faster, cells of hold paths within the level's hold margin one step slower, and each swap stays only if the other check still holds at the cell. In slice run 13 fourteen swaps took setup from -3.7 to +2.6 ps, in top run 10 1,106 swaps took hold at FF from -3.8 to -0.4 ps and setup from -74.7 to -57.3 ps, and in top run 11 767 swaps took hold at FF from -5.0 to +1.5 ps and setup from -72.7 to -42.3 ps, all with the build constraints.
+Two stages follow detailed routing. The ECO stage extracts the routed level in a session of its own, and in a fresh session reads those parasitics, repairs setup (10 ps margin) and hold (the level's margin plus 3 ps) against them, then takes each clock leaf driver whose sinks come within 3 ps of the slew limit one size up, or moves it to its sinks' centre when it stands more than 20 um away, or splits a leaf that spans more than 60 um, and buffers an input port that meets logic directly. Only the cells it added, resized or moved are legalized, and only the nets on them are taken up and routed again beside the standing wires (slice run 14: 855 nets in 28 minutes). The swap stage then changes the threshold-voltage flavour of single cells, which share one layout: cells of setup paths within 2 ps of failing go one step faster, cells of hold paths within the level's hold margin one step slower, and each swap stays only if the other check still holds at the cell. In slice run 13 fourteen swaps took setup from -3.7 to +2.6 ps, in top run 10 1,106 swaps took hold at FF from -3.8 to -0.4 ps and setup from -74.7 to -57.3 ps, and in top run 11 767 swaps took hold at FF from -5.0 to +1.5 ps and setup from -72.7 to -42.3 ps, all with the build constraints.
 
 Test structure
 --------------
