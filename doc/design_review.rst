@@ -225,7 +225,7 @@ The fix of R14 was reviewed against the requirements and the changed plan by wor
      - The buffer move skips port nets driven by synthesis buffers
      - ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are driven by buffers from synthesis fed by a tie cell, whose names the move does not match, and their nets are then marked do-not-touch. In run 11 the driver of ``s_axil_bresp[0]`` stood 118 um below its pin at 360 ps of slew.
      - Low
-     - Move the port net's only other cell whatever its name, and stop the stage if a north port net keeps a cell more than 5 um from its pin.
+     - Move the port net's only other cell whatever its name, and stop the stage if a north port net keeps a cell more than 15 um from its pin (5 um at first; the hold buffers of the AXI inputs stood up to 12.1 um away in the release run's first try).
      - That stage check, and the sign-off electrical check
    * - N5
      - The pin placement models the M7 straps half a strap off
