@@ -172,13 +172,22 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(foreach block,$(BLOCKS),$(BLOCK_DIR
 	  || (tail -n 30 $(LOGS)/6_gds.log; rm -f $@; exit 1)
 	@grep -E 'ERROR|Error' $(LOGS)/6_gds.log && { rm -f $@; exit 1; } || true
 
-# Abstract and timing views of the routed level, one session a corner
+# Abstract and timing views of the routed level, one session a corner. They
+# are written beside the old ones and replace them only where the content
+# differs, so that a level built on them reruns only when they change.
 $(BUILD)/$(DESIGN).lef: $(BUILD)/6_final.odb $(VIEWS_STAMP)
+	@mkdir -p $(BUILD)/views_new
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "views: $$corner"; \
-	  VIEW_CORNER=$$corner ALL_CORNERS="$(VIEW_CORNERS)" $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl > $(LOGS)/4_views_$$corner.log 2>&1 \
+	  VIEW_DIR=$(BUILD)/views_new VIEW_CORNER=$$corner ALL_CORNERS="$(VIEW_CORNERS)" \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl > $(LOGS)/4_views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(LOGS)/4_views_$$corner.log; rm -f $@; exit 1; }; \
 	done
+	@for file in $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib); do \
+	  if cmp -s $(BUILD)/views_new/$$file $(BUILD)/$$file; then echo "views: $$file unchanged"; \
+	  else mv $(BUILD)/views_new/$$file $(BUILD)/$$file; echo "views: $$file written"; fi; \
+	done
+	@rm -rf $(BUILD)/views_new
 
 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(DESIGN)_$(corner).lib): $(BUILD)/$(DESIGN).lef
 

@@ -63,6 +63,15 @@ foreach net [$block getNets] {
 set setup_worst [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -corner $corner -max}]]
 set hold_worst [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -corner $corner -min}]]
 
+# Slew, capacitance and fanout against the extracted wires. In top run 12
+# routing made the net from u_slice0/scan_out[0] to its output buffer 46 fF,
+# and the buffer's input read 364.7 ps at SS against 320 after the ECO,
+# which did not run this repair. A repair that stops on a route loaded from
+# the guides (RSZ-0074) is reported and the stage goes on.
+if {[catch {repair_design -slew_margin 0 -cap_margin 0 -verbose} message]} {
+  puts "ECO: electrical repair stopped ($message)"
+}
+
 # Setup, then hold, on the extracted wires of the routed level, which the
 # resizer re-estimates on each net that it changes. The repairs come before
 # the clock and port edits below, since the resizer refuses to start with
