@@ -99,7 +99,45 @@ Iteration  Violations
 
 The last 14 (metal spacing and shorts on M2 to M4) stayed through the later iterations. The wire was 511,320 um, against run 11's 511,357 um routed, so removing 6,000 hold buffers shortened neither the routing time nor the wire. The time goes to the first three iterations, which cleared M2 and M3 end-of-line and spacing markers in the dense west part of the spine.
 
-Not run
--------
+Detailed routing, end
+---------------------
 
-The end of detailed routing, the swap stage with its mode guards, the final stage, the sign-off run and the own checks on this run. The session ended before them. The AXI inputs' earlier minimum input delay (finding N1) was put into the build constraints after this run's global route and is not in run 12.
+Detailed routing ended with no violations after 2 h 17 min (iteration 8, stubborn tiles), at 511,329 um of wire. Read with the build constraints on the extracted wires (top run 12's ECO session, before its edits): setup -61.1 ps at SS (``u_slice0/scan_out[0]`` to its port, then clock-gate enables and crossbar ``select_data`` registers, 53 endpoints), hold -54.7 ps at FF on the AXI inputs (the build constraints' early minimum delay of finding N1 was read here, though run 12's earlier stages were built without it), three pins over the slew limit at SS (``output1106/A``, ``scan_out[0]``'s output buffer, 359.8 ps). Under each mode's constraints, one session each on the routed database: func and mbist setup -61.1 ps at SS and hold -7.4 ps at FF; shift hold -13.7 ps at FF and capture -28.7 ps at FF, both on ``u_axil_slave`` AXI inputs (finding N1 as the review expected). At TT seven clock leaf drivers saw up to 97.4 ps of clock slew against 60: the leaves of ``u_cplane_dist``'s gated clocks stood 44 to 74 um from their registers, which had moved to the foot of the second channel with the C-plane pins, one ``u_regs.access_clk`` leaf spanned 135 um, and a repair buffer on a clock net stood 109 um from its two sinks.
+
+ECO on the routed database
+--------------------------
+
+The ECO stage of commit 7b91a3f (run by hand on a copy of the scripts in a scratch folder, twelve threads, with the build constraints of 436daf4, since the stamps of run 12's earlier stages no longer matched the build constraints) extracted the routed top in a session of its own and then:
+
+* repaired setup against the extracted wires (72 cells resized, 44 of them to a faster flavour; 0.45 ps short of the 10 ps margin on ``scan_out[0]``) and hold with the level's margin plus 3 ps (25 hold buffers, on the AXI inputs among others);
+* moved six clock leaf drivers to the centre of their sinks (44.0 to 108.6 um) and split the ``u_regs.access_clk`` leaf;
+* legalized only the 1,349 cells it added, resized or moved, and took up the wires of 2,314 nets.
+
+Two tries failed first. The first stopped on a script edit made while it ran. The second routed the touched nets for 1 h 10 min (5,537 and 1,454 violations after the first two iterations) and stopped on ``[ERROR DRT-1231] Pin u_ingress.g_queue\[1\].read_pointer_reg/SI does not have access point`` (and a scan enable pin of ``u_ingress.g_queue[2].g_entry[1].value_n[2]_reg``), on nets that the ECO had not touched. The stage now takes up such nets and routes again. The third try also ran OpenROAD's pin access ahead of routing as a check (no pin without an access point), and its first routing iteration then ended with 24,054 violations (the second try: 5,537), so that the router in effect routed the top again: 24,054, 5,099, 4,049, 319, 8, 5, ... 1, 0 violations in 1 h 56 min beside other runs on the machine. That check has been taken out of the stage.
+
+The swap stage (the same copy of the scripts) then listed 72 swaps against the extracted wires; the capture mode's guard dropped one (hold -4.3 ps at FF in capture, which no swap caused), and 71 were applied.
+
+==============================  ===================  =====================================
+Build constraints               Routed (before ECO)  Final (after ECO and swaps)
+==============================  ===================  =====================================
+Setup WNS at SS                 -61.1 ps             -6.3 ps (1 endpoint, ``scan_out[0]``)
+Setup TNS at SS                 -510.5 ps            -6.3 ps
+Hold WNS at FF                  -54.7 ps             +5.5 ps
+Hold WNS at SS                  -14.1 ps             +11.0 ps
+Pins over the slew limit at SS  3                    1 (``output1106/A``, 364.7 ps)
+Design area                     59,356 um2           59,416 um2
+==============================  ===================  =====================================
+
+Sign-off of run 12 after its ECO
+--------------------------------
+
+The final database, netlist, SPEF and GDS were copied into the top's build folder, and ``signoff run signoff/nassau_ulc.toml -j 8`` ran on commit e84ac8d's configuration, with the slice of slice run 14 (its views are those run 12 was built on apart from slice run 14's ECO edits inside the slice). First results:
+
+* ``slack``: every mode and corner meets setup and hold; the check fails only because the pending row ``nassau_ulc:slack`` has nothing left to cover, and the row is removed (run 11: -31.3 ps setup, -10.7 ps hold).
+* ``electrical``: one pin over the slew limit, ``output1106/A`` (``scan_out[0]``'s output buffer) at 364.7 ps at SS, 335.1 ps at TT and 320.7 ps at FF against 320 (run 11: 41 pins up to 531 ps). The north inputs' slew is gone. The net from ``u_slice0/scan_out[0]``'s buffer ``place6132`` (``BUFx3``) to the output buffer carries 46.4 fF. The ECO stage now runs ``repair_design`` on the extracted wires for this, which run 12 has not had.
+* ``ir``: passes (figures below), as do ``gatesim``, ``lvs``, ``grid``, ``power``, ``corners``, ``placement``, ``equiv``, ``crossings`` and the function checks.
+
+How run 12 was made
+-------------------
+
+Run 12's earlier stages (placement to global route) were built before the AXI inputs' earlier minimum input delay (finding N1) was put into the build constraints; its ECO stage read the new constraints. Run 12 is not a state that ``make`` reproduces from one commit: it is the record of the trial that led to the release run.
