@@ -96,13 +96,13 @@ Before design work started, the plan was reviewed by working concrete cases thro
      - The C-plane and AXI pins stood on M7 over the middle of ``u_slice1``, about 116 um from the nearest row. Each port net was a bare minimum-width wire down to a buffer at the spine. In top run 11, 38 input buffers saw up to 531 ps of slew at SS, and ``cp_req[40]`` missed setup by 31.3 ps (47.2 ps flat). Most of those nets ran along the strip above the slices and down a channel at the minimum width, 128 to 226 um long (finding N6).
      - High
      - The AXI pins stand over the first upper channel and the C-plane pins over the second, each over the channel and 4.5 um either side, where rows now reach the north edge. Each port's buffer is moved beside its pin, and its net down the channel is left to repair. The floorplan check holds every north pin within 5 um of a row.
-     - Floorplan check ``north_pin_rows`` (fails on top run 11, 174 of 178 pins, and passes on top run 12's floorplan). Electrical and slack of top run 12 at SS (not run yet)
+     - Floorplan check ``north_pin_rows`` (fails on top run 11, 174 of 178 pins, and passes on top run 12's floorplan). Sign-off of top run 12 after its ECO: no north pin over the slew limit (run 11: 38), and setup met in every mode (``runs/top_run12.rst``)
    * - R15
      - No stage repaired or guarded hold in the scan modes
      - The tree stage took each scan input chain's buffers to SLVT under the build constraints, and the shift and capture modes then missed hold by 10.7 ps at SS on ``scan_in[24]``. Flat timing also showed 59 endpoints at FF in capture. Flat timing counts the port budgets from the register nearest the mean clock arrival of every register, the slices' included, which was 15.8 ps later at SS than the top's own reference (493.8 against 478.0 ps), so ``cp_req[40]``, wholly in the top, read -47.2 ps flat and -31.3 ps at sign-off.
      - High
      - The scan input buffers stay LVT, and the swap stage reads its list under each mode's constraints in turn and drops every swap that breaks a mode. The installed OpenSTA's multi-mode analysis aborts on the constraints' reference-pin input delays, so the modes are read one session each.
-     - Swap stage on top run 11's database (no swap lies on a shift-mode miss), and sign-off and flat timing of top run 12 in every mode (not run yet)
+     - Swap stage on top run 11's database (no swap lies on a shift-mode miss). Sign-off of top run 12 after its ECO meets hold in every mode and corner; its flat timing reads -0.38 ps at FF in shift on ``ing_ready[3]_reg/D`` and meets hold in capture (run 11: 59 endpoints), so flat hold is still open by 0.38 ps
    * - R16
      - Hold buffers as many as the top's flops
      - Top run 11 had 10,376 hold buffers for 10,375 flops. 7,512 stood on scan shift links, 7,368 of them on links between registers of different clock gates or roots, and none on a link within one clock leaf. 2,012 stood on port inputs.
@@ -114,7 +114,7 @@ Before design work started, the plan was reviewed by working concrete cases thro
      - The sign-off command simulates the top's netlist with the slice as RTL, and the slice's netlist alone. Neither is the block's final netlist.
      - Medium
      - A Verilator run of the top's final netlist with six copies of the slice's final netlist runs the bench's BIST test on all twelve SRAMs, and a stuck bit in one SRAM must fail and be named in ``BIST_FAIL``.
-     - ``bist_netlist`` and its spoiled run in ``make signoff`` (top run 11 and slice run 13: both BIST runs pass; a stuck bit in ``u_slice4.u_sram1`` is named)
+     - ``bist_netlist`` and its spoiled run in ``make signoff`` (top run 11 and slice run 13, and top run 12 after its ECO with slice run 14: both BIST runs pass; a stuck bit in ``u_slice4.u_sram1`` is named)
    * - C1
      - A late stream missed departed intervals
      - A list holds 40 intervals of 5 PRBs for one beam. Stream 0 has reached PRB 100, so intervals 0 to 19 have left the window. Stream 1's first section, on PRBs 0 to 4, found nothing in the window and got no command.
@@ -208,19 +208,19 @@ The fix of R14 was reviewed against the requirements and the changed plan by wor
      - In the scan modes scan_clk reaches the AXI tree through the AXI clock mux, about 45 ps later than in func. On top run 11's database an AXI input needs about 111 ps of path for hold in shift at SS (func 61.6 ps). Run 11's paths were 300 to 470 ps long. With the pin, its buffer and the AXI slave within about 30 um, the path is 55 to 75 ps, and the build repairs hold only to func plus 5 ps, so about 60 inputs would miss by up to about 45 ps at SS.
      - High
      - The AXI inputs get a minimum input delay about 60 ps early in the build constraints, with its reason, as the reset pins have, or hold is repaired under each mode's constraints.
-     - Top run 12's global route read under each mode: -27.2 ps at FF in capture on the AXI inputs. The early minimum input delay is in the build constraints and not yet built. Sign-off hold in shift and capture at SS and FF (not run yet)
+     - Top run 12's global route read -27.2 ps at FF in capture on the AXI inputs, and its routed database -28.7 ps (shift -13.7 ps). Its ECO stage, under build constraints with the early minimum input delay, repaired them, and its sign-off run meets hold in shift and capture at SS, TT and FF (``runs/top_run12.rst``). The early delay is built from placement on only in the release run, which has not reached sign-off
    * - N2
      - VSS reaches the strip's outer rows only along the rails
      - The strip's VSS rails over the slice edges are fed only by the channels' M5 straps, since the strip has no VSS strap on M6 and the M7 VSS straps end above it unconnected. An estimate at the virus load gives about 9 mV (1.3%) at the C-plane buffers farthest from a strap, before the grid's own drop. VDD has a full M6 strap there.
      - Medium (estimate)
      - An M6 pair for VSS and VDD in the strip over both stretches, joining the M5 pieces and the M7 straps.
-     - The top's IR map at the strip's cells (top run 12, not run yet)
+     - Sign-off IR of top run 12 after its ECO: over the strip's rows the worst drop is 6.96 mV (0.99%) on VSS at x = 224.5 um, above the second channel, against 2.78 mV on VDD, so VSS is about 2.5 times weaker there, as the finding says; the die's worst is 8.65 mV on VSS at ``u_slice2``, within the top's 2.0%. No fix is built
    * - N3
      - Long C-plane nets may keep no repeater
      - A model calibrated on seven of run 11's north nets gives 256 ps at 161 um from a BUFx2, and sign-off read about 1.35 times the flow's figure, so a net of 150 to 160 um that repair leaves alone would reach 300 to 370 ps. The farthest distributor registers lie about 206 um from their pins.
      - Low
      - A buffer at the foot of the second channel on each C-plane net whose loads lie more than about 40 um along the spine.
-     - Sign-off electrical check at SS (top run 12, not run yet)
+     - Sign-off electrical check of top run 12 after its ECO: no C-plane net over the slew limit at any corner (the one pin over it is ``scan_out[0]``'s output buffer)
    * - N4
      - The buffer move skips port nets driven by synthesis buffers
      - ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are driven by buffers from synthesis fed by a tie cell, whose names the move does not match, and their nets are then marked do-not-touch. In run 11 the driver of ``s_axil_bresp[0]`` stood 118 um below its pin at 360 ps of slew.

@@ -135,7 +135,24 @@ The final database, netlist, SPEF and GDS were copied into the top's build folde
 
 * ``slack``: every mode and corner meets setup and hold; the check fails only because the pending row ``nassau_ulc:slack`` has nothing left to cover, and the row is removed (run 11: -31.3 ps setup, -10.7 ps hold).
 * ``electrical``: one pin over the slew limit, ``output1106/A`` (``scan_out[0]``'s output buffer) at 364.7 ps at SS, 335.1 ps at TT and 320.7 ps at FF against 320 (run 11: 41 pins up to 531 ps). The north inputs' slew is gone. The net from ``u_slice0/scan_out[0]``'s buffer ``place6132`` (``BUFx3``) to the output buffer carries 46.4 fF. The ECO stage now runs ``repair_design`` on the extracted wires for this, which run 12 has not had.
-* ``ir``: passes (figures below), as do ``gatesim``, ``lvs``, ``grid``, ``power``, ``corners``, ``placement``, ``equiv``, ``crossings`` and the function checks.
+* ``clocks``: passes; it fails only because the pending row ``nassau_ulc:clocks`` has nothing left to cover, and the row is removed (run 11: 61.4 ps at TT on 3 pins; run 12 before its ECO read up to 97.4 ps in the flow's own session).
+* ``routing`` and ``drc``: one place, at 60.38, 146.63 um beside ``u_slice0``'s east edge: an M4 end-of-line keep-out and spacing marker between VDD and ``net5540`` in the routing check, and two M4.S.1 markers (24 nm vertical spacing) in the deck, on 185 of 924 windows. The router had ended with none. Both stand in ``signoff/pending``.
+* ``ir``: passes. Worst drop 8.65 mV (1.236%) on VSS at ``u_slice2`` and 7.79 mV (1.112%) on VDD at ``u_slice4`` (``scripts/ir_map.py`` on the run's voltages; run 11: 1.233% and 1.113%). Over the strip's rows (y above 276.5 um) the worst is 6.96 mV on VSS above the second channel and 2.78 mV on VDD (design review N2).
+* ``gatesim``, ``lvs``, ``grid``, ``power``, ``corners``, ``placement``, ``equiv``, ``crossings``, ``rtl``, ``sdc``, ``constrained``, ``exceptions``, ``parasitics``, ``macros``, ``bench`` and ``coverage`` pass.
+
+Own checks (``SIGNOFF_ONLY=checks bash scripts/signoff.sh`` on the same databases): floorplan of both levels and its spoiled test, scan shift through every chain of both levels and its spoiled test, four-state reset and its spoiled test, memory BIST of all twelve SRAMs on both final netlists and its spoiled test, and the SLVT share and its spoiled test pass. Flat timing fails:
+
+=======  ======  ==========  =========
+Mode     Corner  Setup (ps)  Hold (ps)
+=======  ======  ==========  =========
+func     SS      -17.11      +11.01
+func     FF      +150.59     +5.52
+shift    FF      +4696.50    -0.38
+capture  FF      +4683.01    +0.52
+mbist    SS      -17.11      +11.01
+=======  ======  ==========  =========
+
+The setup misses are ``u_cmd_egress.g_slice[0].u_edge_gate.u_icg/ENA`` (-17.1 ps) and ``u_ingress.g_port[4].key[2]_reg/D`` (-6.0 ps), the hold miss ``ing_ready[3]_reg/D`` in shift at FF. Top run 11 read -47.2 ps and -20.8 ps. The flat clock check fails on skew: 146.2 ps at SS against 100 (insertion 532.5 ps against 595), between ``u_list_loader.ld_data_n[61]_reg`` at 386.3 ps and ``scan_lockup_27_0`` at 571.1 ps late arrival; run 11 read 90.0 ps. The ECO's moves of clock leaf drivers came after its timing repair and were not balanced, which is the first place to look.
 
 How run 12 was made
 -------------------
