@@ -214,7 +214,7 @@ The fix of R14 was reviewed against the requirements and the changed plan by wor
      - The strip's VSS rails over the slice edges are fed only by the channels' M5 straps, since the strip has no VSS strap on M6 and the M7 VSS straps end above it unconnected. An estimate at the virus load gives about 9 mV (1.3%) at the C-plane buffers farthest from a strap, before the grid's own drop. VDD has a full M6 strap there.
      - Medium (estimate)
      - An M6 pair for VSS and VDD in the strip over both stretches, joining the M5 pieces and the M7 straps.
-     - Sign-off IR of top run 12 after its ECO: over the strip's rows the worst drop is 6.96 mV (0.99%) on VSS at x = 224.5 um, above the second channel, against 2.78 mV on VDD, so VSS is about 2.5 times weaker there, as the finding says; the die's worst is 8.65 mV on VSS at ``u_slice2``, within the top's 2.0%. No fix is built
+     - Sign-off IR of top run 12 after its ECO: over the strip's rows the worst drop is 6.96 mV (0.99%) on VSS at x = 224.5 um, above the second channel, against 2.78 mV on VDD, so VSS is about 2.5 times weaker there, as the finding says; the die's worst is 8.65 mV on VSS at ``u_slice2``, within the top's 2.0%. At 1.25 times the load the strip holds the top's own worst VSS point (8.85 mV, ``scripts/ir_hier.py``). No fix is built
    * - N3
      - Long C-plane nets may keep no repeater
      - A model calibrated on seven of run 11's north nets gives 256 ps at 161 um from a BUFx2, and sign-off read about 1.35 times the flow's figure, so a net of 150 to 160 um that repair leaves alone would reach 300 to 370 ps. The farthest distributor registers lie about 206 um from their pins.

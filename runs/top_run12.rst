@@ -140,6 +140,10 @@ The final database, netlist, SPEF and GDS were copied into the top's build folde
 * ``ir``: passes. Worst drop 8.65 mV (1.236%) on VSS at ``u_slice2`` and 7.79 mV (1.112%) on VDD at ``u_slice4`` (``scripts/ir_map.py`` on the run's voltages; run 11: 1.233% and 1.113%). Over the strip's rows (y above 276.5 um) the worst is 6.96 mV on VSS above the second channel and 2.78 mV on VDD (design review N2).
 * ``gatesim``, ``lvs``, ``grid``, ``power``, ``corners``, ``placement``, ``equiv``, ``crossings``, ``rtl``, ``sdc``, ``constrained``, ``exceptions``, ``parasitics``, ``macros``, ``bench`` and ``coverage`` pass.
 
+The run ended ``SIGNOFF FAIL nassau_ulc (not signed off): 24 passed; failed: routing, drc, slack, clocks, record; open: electrical`` in 47 minutes. ``slack`` and ``clocks`` failed only on their emptied pending rows, and ``record`` on figures that moved since top run 11 (setup slack +2.45 ps against -31.3 ps recorded, cell area 6,466.9 um2 against 6,869.2 um2); ``runs/signoff.csv`` now holds this run's figures. Hold is +5.5 ps, power 148.5 mW, wire 512,600 um; ``mutants`` passes.
+
+The static drop through the hierarchy at 1.25 times the virus load (``scripts/ir_hier.py`` on this run and slice run 14) passes: 13.84 mV (1.977%) on VSS at ``u_slice2``'s SRAM corner against 21 mV, 4.07 mV within 10 um of the keep-out. The top's own worst VSS point is in the strip over the second channel (8.85 mV at 224.53, 278.64 um), which is design review N2's place. The IR maps ``runs/nassau_ulc_ir_VDD.png`` and ``runs/nassau_ulc_ir_VSS.png`` are this run's, and the slice's are slice run 14's.
+
 Own checks (``SIGNOFF_ONLY=checks bash scripts/signoff.sh`` on the same databases): floorplan of both levels and its spoiled test, scan shift through every chain of both levels and its spoiled test, four-state reset and its spoiled test, memory BIST of all twelve SRAMs on both final netlists and its spoiled test, and the SLVT share and its spoiled test pass. Flat timing fails:
 
 =======  ======  ==========  =========
