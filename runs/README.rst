@@ -36,6 +36,8 @@ slice run 13 again  sign-off   +5.8      0           +6.2       --        0     
 top run 11          sign-off   -31.3     -69.1       -10.7      --        0     59,817 um2 (67%)
 top run 12          global rt  -10.0     -15.9       -0.6       0         open  59,356 um2 (67%)
 slice run 14        sign-off   +3.6      0           +6.5       --        0     5,672 um2 (67%)
+top run 12          routed     -61.1     -510.5      -54.7      --        open  59,356 um2 (67%)
+top run 12 ECO      sign-off   +2.5      0           +5.5       --        2     59,416 um2 (67%)
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 
 The overflow is that of global placement at its end. The area is the design area with SRAMs, slices and taps, and the share of the die it covers.
@@ -49,7 +51,7 @@ Records:
 - ``slice_route.rst``: the slice's clock tree, routing and GDS (runs 7 and 8), run 10 on the frozen RTL, run 11 on the three-entry prefetch queue, and runs 12 and 13 (the ECO's port buffer and the threshold-voltage swaps; run 13 passes sign-off), each with its whole sign-off run, run 13 rebuilt from synthesis on a new build machine, and run 14, whose ECO routes only the nets that it touched (passes sign-off). Run 7 stopped in detailed routing on SRAM pins off their tracks. Run 8's routed figures are those of its first whole sign-off run.
 - ``top_route.rst``: the top's clock tree and global route on the views of slice run 8 (run 5), the top's own trees on early slice views (runs 6 and 7), run 8, routed to GDS on the views of slice run 10 with its whole sign-off run and the own checks, run 9, a trial of the group balance on slice run 11 to global route, and run 10, routed to GDS on the views of slice run 12 with the north pins on M7, the new grid and the threshold-voltage swaps, with its whole sign-off run and the own checks, and run 11 on the views of slice run 13, with its four tries, routed to GDS after the build machine was replaced, with its whole sign-off run and the own checks.
 - ``top_swap_guard.rst``: the swap stage with a full timing update and a guard per sign-off mode, run again on top run 11's database.
-- ``top_run12.rst``: top run 12, with the north pins over the upper channels and the chains stitched by clock leaf, to global route, with the hold buffers by class before and after.
+- ``top_run12.rst``: top run 12, with the north pins over the upper channels and the chains stitched by clock leaf, to global route, with the hold buffers by class before and after, its detailed routing, the new ECO stage on its routed database (clock leaves moved, only touched nets routed again), and its whole sign-off run and own checks. The routed figure of run 12 reads the build constraints with the AXI inputs' early minimum delay, which its earlier stages did not have.
 - ``ir_hotspots.rst``: each IR hot spot found and cleared from the top's first grid on, with the drop and the sign-off timing on either side of each fix.
 - ``slice_eco.rst``: the ECO stage written on a rebuild of run 8 (run 9).
 - ``top_place.rst``: the top synthesized flat, with 11.988 um channels and repaired ``scan_en`` and ``test_mode`` trees (runs 3 and 4).
