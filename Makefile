@@ -7,7 +7,6 @@
 # when the checkpoint before it was rewritten.
 
 LEVEL ?= ulc_slice
-THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -17,6 +16,12 @@ PYTHON ?= python3
 PARAMS ?=
 
 include flow/$(LEVEL).mk
+
+# Threads of every stage: the level's own count (LEVEL_THREADS, 8 unless the
+# level sets it). A count from the environment, as a parent make exports it,
+# is replaced; one on make's command line stands. Runs repeat exactly only
+# at one count, and the count enters the stage stamps.
+THREADS := $(or $(LEVEL_THREADS),8)
 
 # A sweep can build elsewhere, for example BUILD=/scratch/d12
 BUILD ?= build/$(LEVEL)
