@@ -2,7 +2,10 @@
 # Sign-off of both levels and the project's own checks, on the built final databases
 #
 # make signoff builds both levels to GDS first. SIGNOFF_ONLY=checks skips the
-# two signoff runs, SIGNOFF_ONLY=signoff the own checks.
+# two signoff runs, SIGNOFF_ONLY=signoff the own checks. The own checks read
+# only the final databases and netlists, so they run beside the two signoff
+# runs (about 37 minutes of the top's 47 in top run 12); the IR steps read the
+# signoff runs' voltages and come after them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -10,7 +13,7 @@ jobs=${SIGNOFF_JOBS:-8}
 only=${SIGNOFF_ONLY:-all}
 out=build/checks
 mkdir -p "$out"
-rm -f "$out/results"
+rm -f "$out/results" "$out/results.signoff" "$out/results.checks"
 
 # A step passes on exit status 0. A signoff run passes only on SIGNOFF PASS;
 # OPEN is reported as such, with its pending items.
@@ -22,45 +25,19 @@ step() {
   local started=$SECONDS
   "$@" >"$log" 2>&1 </dev/null || status=$?
   local verdict=PASS
+  local results=${RESULTS:-$out/results}
   if [ "$1" = signoff ]; then
     verdict=$(tail -n 1 "$log" | grep -Eo '^SIGNOFF [A-Z]+' | cut -d' ' -f2)
     [ -n "$verdict" ] || verdict=FAIL
   elif [ "$status" -ne 0 ]; then
     verdict=FAIL
   fi
-  echo "$verdict $name ($((SECONDS - started)) s, $log)" | tee -a "$out/results"
+  echo "$verdict $name ($((SECONDS - started)) s, $log)" | tee -a "$results"
   [ "$verdict" = PASS ] || tail -n 20 "$log" | sed 's/^/    /'
 }
 
-if [ "$only" != checks ]; then
-  step signoff-ulc_slice signoff run signoff/ulc_slice.toml -j "$jobs"
-  step signoff-nassau_ulc signoff run signoff/nassau_ulc.toml -j "$jobs"
-fi
-
-# IR maps of both rails under the virus load, drawn from the voltages that
-# the sign-off runs wrote. The top's map marks the keep-out.
-if [ "$only" != checks ]; then
-  keepout=$(printf '%s\n' 'read_db build/nassau_ulc/6_final.odb' \
-    'foreach blockage [[ord::get_db_block] getBlockages] { set box [$blockage getBBox]; puts "KEEPOUT [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]" }' \
-    | openroad -no_init -exit 2>/dev/null | sed -n 's/^KEEPOUT //p' | head -n 1)
-  for level in ulc_slice nassau_ulc; do
-    for net in VDD VSS; do
-      ground=""
-      [ "$net" = VSS ] && ground=--ground
-      box=""
-      [ "$level" = nassau_ulc ] && [ -n "$keepout" ] && box="--keepout $keepout"
-      step "ir_map-$level-$net" python3 scripts/ir_map.py "build/signoff/$level/ir/$net.voltage.csv" \
-        "$out/ir_$level-$net.png" --supply 0.7 $ground $box
-    done
-  done
-
-  # Static drop through the hierarchy at 1.25 times the virus load
-  step ir_hier python3 scripts/ir_hier.py --top build/signoff/nassau_ulc --slice build/signoff/ulc_slice \
-    --odb build/nassau_ulc/6_final.odb
-  step ir_hier-spoiled env OUT="$out/ir_hier_spoiled" bash tests/ir_hier/run_bad.sh
-fi
-
-if [ "$only" != signoff ]; then
+own_checks() {
+  local RESULTS=$out/results.checks
   for level in ulc_slice nassau_ulc; do
     step "floorplan-$level" env LEVEL=$level ODB=build/$level/6_final.odb \
       openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
@@ -89,9 +66,50 @@ if [ "$only" != signoff ]; then
 
   step vt_share python3 scripts/vt_share.py --top build/nassau_ulc/6_final.v --slice build/ulc_slice/6_final.v
   step vt_share-spoiled env OUT="$out/vt_share_spoiled" bash tests/vt_share/run_bad.sh
+}
+
+checks_pid=""
+if [ "$only" != signoff ]; then
+  own_checks > "$out/own_checks.log" 2>&1 &
+  checks_pid=$!
 fi
+
+RESULTS=$out/results.signoff
+if [ "$only" != checks ]; then
+  step signoff-ulc_slice signoff run signoff/ulc_slice.toml -j "$jobs"
+  step signoff-nassau_ulc signoff run signoff/nassau_ulc.toml -j "$jobs"
+fi
+
+# IR maps of both rails under the virus load, drawn from the voltages that
+# the sign-off runs wrote. The top's map marks the keep-out.
+if [ "$only" != checks ]; then
+  keepout=$(printf '%s\n' 'read_db build/nassau_ulc/6_final.odb' \
+    'foreach blockage [[ord::get_db_block] getBlockages] { set box [$blockage getBBox]; puts "KEEPOUT [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]" }' \
+    | openroad -no_init -exit 2>/dev/null | sed -n 's/^KEEPOUT //p' | head -n 1)
+  for level in ulc_slice nassau_ulc; do
+    for net in VDD VSS; do
+      ground=""
+      [ "$net" = VSS ] && ground=--ground
+      box=""
+      [ "$level" = nassau_ulc ] && [ -n "$keepout" ] && box="--keepout $keepout"
+      step "ir_map-$level-$net" python3 scripts/ir_map.py "build/signoff/$level/ir/$net.voltage.csv" \
+        "$out/ir_$level-$net.png" --supply 0.7 $ground $box
+    done
+  done
+
+  # Static drop through the hierarchy at 1.25 times the virus load
+  step ir_hier python3 scripts/ir_hier.py --top build/signoff/nassau_ulc --slice build/signoff/ulc_slice \
+    --odb build/nassau_ulc/6_final.odb
+  step ir_hier-spoiled env OUT="$out/ir_hier_spoiled" bash tests/ir_hier/run_bad.sh
+fi
+
+if [ -n "$checks_pid" ]; then
+  wait "$checks_pid"
+  cat "$out/own_checks.log"
+fi
+cat "$out/results.signoff" "$out/results.checks" 2>/dev/null > "$out/results"
 
 passed=$(grep -c '^PASS' "$out/results")
 total=$(wc -l < "$out/results")
 echo "$passed of $total steps passed"
-[ "$passed" -eq "$total" ]
+[ "$total" -gt 0 ] && [ "$passed" -eq "$total" ]
