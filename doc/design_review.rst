@@ -78,7 +78,7 @@ Before design work started, the plan was reviewed by working concrete cases thro
      - The core-reset status gated an ``s_axil_`` ready signal. It was launched on a core edge one core period (943 ps) before the capturing AXI edge and then met 943 ps of output delay, which left about -240 ps of slack.
      - Medium
      - No ``s_axil_`` port has a combinational path to or from a ``core_clk`` register. The status is registered on ``axi_clk`` before it gates a ready.
-     - Placed timing of the top at SS (top run 3, met with ideal clocks). The sign-off ``func`` timing has not been run yet
+     - Placed timing of the top at SS (top run 3, met with ideal clocks), and the sign-off ``func`` timing of top run 12 after its ECO, where every ``s_axil_`` path meets setup at SS (worst of the run +2.45 ps)
    * - R12
      - IR split left the top without margin
      - At an estimated 2.2 W/mm2 in a slice, the top's grid would use all of a 1.8% share and exceed it in the hot band near the SRAMs, while a slice would use about 0.3% of its 0.6%.
@@ -138,7 +138,7 @@ Before design work started, the plan was reviewed by working concrete cases thro
      - With ``test_mode`` 1 and ``scan_en`` 0 no mode timed the capture paths. The path from an SRAM bypass register through the read-data multiplexer into a prefetch flop, for example, could fail hold unseen.
      - Medium
      - A fourth mode, ``capture``, at both levels.
-     - ``capture`` timing of both levels. The mode is constrained and passes the early check, but no timing on a layout has been run yet, so the case stays open in the pending list
+     - ``capture`` timing of both levels on the routed layout: slice run 14's sign-off passes it, top run 12's sign-off after its ECO meets setup and hold in it at every corner, and flat timing of that run meets capture hold at FF (+0.52 ps)
    * - C5
      - Evicting a live entry made every section re-read the list
      - With ``WINDOW_DEPTH`` 16, 17 intervals on PRBs 0 to 272, each on its own beam, fill the window with live entries. Fetching entry 16 evicted one of them, so every later section re-read the list and took 17 cycles instead of 2.

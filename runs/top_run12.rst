@@ -156,7 +156,7 @@ capture  FF      +4683.01    +0.52
 mbist    SS      -17.11      +11.01
 =======  ======  ==========  =========
 
-The setup misses are ``u_cmd_egress.g_slice[0].u_edge_gate.u_icg/ENA`` (-17.1 ps) and ``u_ingress.g_port[4].key[2]_reg/D`` (-6.0 ps), the hold miss ``ing_ready[3]_reg/D`` in shift at FF. Top run 11 read -47.2 ps and -20.8 ps. The flat clock check fails on skew: 146.2 ps at SS against 100 (insertion 532.5 ps against 595), between ``u_list_loader.ld_data_n[61]_reg`` at 386.3 ps and ``scan_lockup_27_0`` at 571.1 ps late arrival; run 11 read 90.0 ps. The ECO's moves of clock leaf drivers came after its timing repair and were not balanced, which is the first place to look.
+The setup misses are ``u_cmd_egress.g_slice[0].u_edge_gate.u_icg/ENA`` (-17.1 ps) and ``u_ingress.g_port[4].key[2]_reg/D`` (-6.0 ps), the hold miss ``ing_ready[3]_reg/D`` in shift at FF. Top run 11 read -47.2 ps and -20.8 ps. The flat clock check fails on skew: 146.2 ps at SS against 100 (insertion 532.5 ps against 595), between ``u_list_loader.ld_data_n[61]_reg`` at 386.3 ps and ``scan_lockup_27_0`` at 571.1 ps late arrival; run 11 read 90.0 ps. The ECO's moves of clock leaf drivers came after its timing repair and were not balanced, which is the first place to look. Read out afterwards on the final database at SS: ``scan_lockup_27_0`` hangs on the ECO's split buffer ``eco_clock_split_1`` (79.1 ps of delay into a long wire), which the ECO gave it because it stood 135 um from the rest of its leaf (``clkbuf_2_2__f_u_regs.access_clk``, behind ``u_regs.u_access_gate``). Without the latch the spread is still 106.4 ps, from the slices' latest register (``u_slice4``, 492.7 ps) to ``u_ingress.g_queue[20]`` (386.3 ps). The setup miss on the clock-gate enable comes from ``cmd_ready[0]``, whose budget flat timing counts from a register in ``u_slice3`` clocked at 488.9 ps, while the gate's clock arrives at 318.1 ps, the reference effect of the paragraph above.
 
 How run 12 was made
 -------------------
