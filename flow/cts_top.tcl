@@ -525,19 +525,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous_net [dict get $heads $port]
   set previous_root ""
   set previous_clock ""
+  set previous_inst ""
   set latches 0
   foreach member $members {
     lassign $member inst root
     set clock_net [[$inst findITerm CLK] getNet]
     if {$previous_root ne "" && $root ne $previous_root} {
       # A lockup latch holds the data for half a cycle where the chain
-      # crosses from one clock tree to another
+      # crosses from one clock tree to another. It stands beside the
+      # register that feeds it, on that register's leaf. Placed at the next
+      # register, scan_lockup_27_0 stood 135 um from its leaf in top run 12,
+      # and the ECO's split buffer made it the latest sink of flat timing.
       set latch [odb::dbInst_create $block [$db findMaster $lockup_master] scan_lockup_${port}_$latches]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm CLK] connect $previous_clock
       set previous_net [odb::dbNet_create $block scan_lockup_${port}_${latches}_q]
       [$latch findITerm Q] connect $previous_net
-      $latch setLocation {*}[$inst getLocation]
+      $latch setLocation {*}[$previous_inst getLocation]
       $latch setPlacementStatus PLACED
       incr latches
     }
@@ -546,6 +550,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_net [[$inst findITerm QN] getNet]
     set previous_root $root
     set previous_clock $clock_net
+    set previous_inst $inst
   }
   set buffer [$block findInst scan_out_buffer_$port]
   [$buffer findITerm A] connect $previous_net
