@@ -49,8 +49,9 @@ Through the hierarchy
 ---------------------
 
 - Top run 11 with slice run 13, own check ``scripts/ir_hier.py`` at 1.25 times the virus load: 13.83 mV on VSS at ``u_slice1``'s SRAM corner and 12.96 mV on VDD, against 21 mV (3%); 4.66 mV within 10 um of the keep-out. Estimate at the SRAMs, as above.
+- Top run 12 after its ECO with slice run 14, same check: 13.84 mV (1.977%) on VSS at ``u_slice2``'s SRAM corner against 21 mV, and 4.07 mV within 10 um of the keep-out. The top's own worst VSS point is now in the strip above the second channel (8.85 mV at 224.53, 278.64 um), the place of design review N2.
 
 Open
 ----
 
-- Design review N2: the strip above the upper slices gets VSS only along its rails from the channels' M5 straps; an estimate gives about 9 mV (1.3%) at the C-plane buffers farthest from a strap at the virus load. No sign-off run has measured it yet, and no fix (an M6 pair in the strip) is built.
+- Design review N2: the strip above the upper slices gets VSS only along its rails from the channels' M5 straps. The review estimated about 9 mV (1.3%) at the C-plane buffers farthest from a strap at the virus load. Top run 12's sign-off after its ECO measured 6.96 mV (0.99%) on VSS over the strip's rows above the second channel, against 2.78 mV on VDD, and 8.85 mV at 1.25 times the load. That is within the top's 2.0%, and the hierarchy's total stays under 3%, so no fix (an M6 pair in the strip) is built. It stays the top's weakest VSS place.
