@@ -69,13 +69,13 @@ The die is 320.976 x 279.720 um, with the origin at its lower-left corner (top r
 Edge   Pins  Layer                 Ports                                                                       Place
 =====  ====  ====================  ==========================================================================  =====================================================================
 West   588   M4                    ``ing_``                                                                    y = 105.660 to 162.012 um, beside the spine and clear of the keep-out
-North  178   from the release run  ``cp_``, ``s_axil_``                                                        x range to be filled from the release run
+North  178   M7                    ``s_axil_`` (112), ``cp_`` (66)                                             x = 134.864 to 154.640 um over the first upper channel, and 224.272 to 244.112 um over the second
 East   396   M4                    ``cmd_``                                                                    y = 118.908 to 156.828 um, beside the spine
 South  34    M5                    clocks, resets, ``scan_en``, BIST, chains of slices 0 and 3 and of the top  x = 136.860 to 152.700 um, at the mouth of the first lower channel
 South  33    M5                    ``test_mode``, chains of slices 1, 2, 4 and 5                               x = 226.236 to 242.172 um, at the mouth of the second lower channel
 =====  ====  ====================  ==========================================================================  =====================================================================
 
-The C-plane and AXI pins stand on the north edge where standard-cell rows reach it, and each of these ports has its buffer beside its pin. Their places are being changed in the floorplan, so their layer and x range are taken from the release run's LEF.
+The C-plane and AXI pins stand on the north edge over the two upper channels, each group over its channel and 4.5 um either side, where standard-cell rows reach the edge, and each of these ports has its buffer beside its pin (north places from the release run's floorplan).
 
 A slice has 356 signal pins on its spine edge, on M5 (slice run 13). In the slice master they stand on the north edge between x = 2.03 and 58.91 um, grouped from west to east as descriptor, load, clock and reset, register and newest symbol, BIST and test, and command. The upper-row slices are mirrored about x, so every slice's pins face the spine.
 
