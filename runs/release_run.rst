@@ -1,0 +1,47 @@
+Release run
+===========
+
+The release run builds both levels from an empty build folder with ``make signoff``, then ``make handoff``, in a clean clone of the repository. It was started on commit da065af, and ``make signoff`` was run again in the same clone after each fix that the run called for. The content stamps then reran only the stages whose scripts, constraints or settings had changed, so every stage's inputs are those of the last commit below. The slice was built at 8 threads and the top at 12, each level's own count since a290943.
+
+Course of the run
+-----------------
+
+=========  ==================================================================================================================
+Commit     Change, and what ran again
+=========  ==================================================================================================================
+da065af    first start from an empty folder
+ec2aff0    ECO stage without its pin-access pre-check, which had given 24,000 violations in routing's first iteration; slice from its ECO
+f7deaf6    tree stage of the top: a north port's cells may stand 15 um from the pin (the first try stopped on 29 AXI hold buffers 5.4 to 12.1 um away)
+e84ac8d    global-route stage legalizes within 60 um (DPL-0036 on a repair buffer over a slice), ECO stage repairs slew first; slice from its global route, views unchanged
+a290943    each level's own thread count; top from its synthesis at 12 threads
+cbfc656    lockup latches of the top's chains beside their source register (top run 12's ``scan_lockup_27_0`` stood 135 um from its leaf); top from its global placement, which was running
+=========  ==================================================================================================================
+
+The slice
+---------
+
+The slice from the empty folder gave slice run 14's netlist and views byte for byte (setup +3.6 ps at SS, hold +6.5 ps at FF in the flow's final report).
+
+The top
+-------
+
+===============  ==========  ==========================================================================================================
+Stage            Time        Result
+===============  ==========  ==========================================================================================================
+Synthesis        2 min       24,425 cells, 10,375 flops, 179 clock gates
+Placement        10 min      setup -1.5 ps at SS, hold +4.8 ps at FF (build constraints, placement parasitics)
+Tree             7 min       setup +2.5 ps, hold +4.6 ps; 795 clock delay buffers, group means 448.0 to 484.4 ps at SS; nine far leaf drivers moved 22 to 65 um; one lockup latch, beside ``u_regs.access_wdata[3]_reg`` on its own leaf
+Global route     31 min      no overflow after 11 extra iterations; setup -9.2 ps, hold +4.0 ps; 4,685 hold buffers
+Detailed route   2 h 1 min   0 violations after 8 iterations, 520,274 um of wire, 490,104 vias
+===============  ==========  ==========================================================================================================
+
+Hold buffers at global route by class (``scripts/hold_classes.py``): 2,868 on port inputs, 836 between registers or logic and a data input, 648 on scan links, 301 from a slice output, 32 on both. Of 10,371 scan links 9,190 stay on one leaf and carry no hold buffer, and 1,006 cross clock gates or roots, 393 of them with 665 buffers. Top run 12 had 4,131, of which 2,420 on port inputs. The AXI inputs' earlier minimum input delay in the build constraints (design review N1), which run 12's placement did not have, accounts for the rise on port inputs.
+
+The routed database, extracted, read -29.4 ps of setup at SS (TNS -359.4 ps, crossbar selects and ingress clock-gate enables) and -15.3 ps of hold at FF (TNS -296.5 ps) with the build constraints. Top run 12 read -61.1 and -54.7 ps there.
+
+ECO stage
+~~~~~~~~~
+
+``repair_design`` found no net to mend. Setup repair resized 69 cells and reached +10.0 ps against its 10 ps margin. Hold repair started from 541 endpoints and met them all after about 110 iterations, then stood at -24.9 ps on ``u_xbar.g_slice[1].spine_data_n[66]_reg/SI`` for over 400 iterations and stopped with RSZ-0064. After the repairs two drivers of the slices' clock tree saw 103.1 and 154.6 ps of clock slew at TT and were moved 25.0 and 38.5 um to the centre of their sinks (``clkbuf_1_0_0_core_clk_slices`` and ``clkbuf_1_1_0_core_clk_slices``, each driving two slice pins and a delay buffer). In all, 615 instances were edited and 1,305 nets taken up.
+
+Detailed routing of those nets stopped twice on a pin without an access point (DRT-1231): ``u_ingress.g_queue[31].g_entry[1].value_n[32]_reg/SE`` after 16 minutes in its first iteration, and ``u_ingress.g_queue[8].g_entry[1].value_n[9]_reg/SI`` in its third iteration after about 50 minutes. Each time the stage took up that pin's net and routed again from the start, which is its last allowed try.
