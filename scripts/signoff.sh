@@ -10,6 +10,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
+slice_jobs=${SIGNOFF_SLICE_JOBS:-4}
 only=${SIGNOFF_ONLY:-all}
 out=build/checks
 mkdir -p "$out"
@@ -75,9 +76,13 @@ if [ "$only" != signoff ]; then
 fi
 
 RESULTS=$out/results.signoff
+# The two levels' runs are independent, so the slice's (27 min in slice run
+# 14) runs beside the top's
 if [ "$only" != checks ]; then
-  step signoff-ulc_slice signoff run signoff/ulc_slice.toml -j "$jobs"
+  step signoff-ulc_slice signoff run signoff/ulc_slice.toml -j "$slice_jobs" &
+  slice_pid=$!
   step signoff-nassau_ulc signoff run signoff/nassau_ulc.toml -j "$jobs"
+  wait "$slice_pid"
 fi
 
 # IR maps of both rails under the virus load, drawn from the voltages that
