@@ -338,4 +338,16 @@ for {set attempt 0} {1} {incr attempt} {
   puts "ECO: routing stopped on pins without access points; [dict size $nets] more nets taken up: [dict keys $nets]"
 }
 
+# A routing that ends with violations stops the stage. In the release run
+# the third try after two DRT-1231 stops, in the same session, stood at
+# 3,261 violations from its fifth iteration to its 64th and ended so.
+set violations [regexp -all -inline {Number of violations = (\d+)} $text]
+if {[llength $violations] == 0} {
+  error "ECO: no violation count in the router's output"
+}
+set remaining [lindex $violations end]
+if {$remaining > 0} {
+  error "ECO: detailed routing ended with $remaining violations"
+}
+
 write_db $out/5_3_eco.odb
