@@ -44,4 +44,32 @@ ECO stage
 
 ``repair_design`` found no net to mend. Setup repair resized 69 cells and reached +10.0 ps against its 10 ps margin. Hold repair started from 541 endpoints and met them all after about 110 iterations, then stood at -24.9 ps on ``u_xbar.g_slice[1].spine_data_n[66]_reg/SI`` for over 400 iterations and stopped with RSZ-0064. After the repairs two drivers of the slices' clock tree saw 103.1 and 154.6 ps of clock slew at TT and were moved 25.0 and 38.5 um to the centre of their sinks (``clkbuf_1_0_0_core_clk_slices`` and ``clkbuf_1_1_0_core_clk_slices``, each driving two slice pins and a delay buffer). In all, 615 instances were edited and 1,305 nets taken up.
 
-Detailed routing of those nets stopped twice on a pin without an access point (DRT-1231): ``u_ingress.g_queue[31].g_entry[1].value_n[32]_reg/SE`` after 16 minutes in its first iteration, and ``u_ingress.g_queue[8].g_entry[1].value_n[9]_reg/SI`` in its third iteration after about 50 minutes. Each time the stage took up that pin's net and routed again from the start, which is its last allowed try.
+Detailed routing of those nets stopped twice on a pin without an access point (DRT-1231): ``u_ingress.g_queue[31].g_entry[1].value_n[32]_reg/SE`` after 16 minutes in its first iteration, and ``u_ingress.g_queue[8].g_entry[1].value_n[9]_reg/SI`` in its third iteration after about 50 minutes. Each time the stage took up that pin's net and routed again from the start, in the same session. The third try fell from 6,785 violations after its first iteration to 3,300 after its fourth, then stood at 3,261 from its fifth iteration to its 64th, each of the later ones ending at once, and the router stopped there:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 3261.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6
+    CutSpcTbl            0      0      0      0     40      0      8      0      0
+    EOL                  0     45      0     30      0     15      0      2      1
+    Metal Spacing      225   1311      0     82      0     38      0      2     22
+    Short                0    407      9    212      3    206      3      9     14
+    eolKeepOut           0    294      0    138      0    136      0      6      3
+
+The stage did not read the router's count and wrote the database, so the run went on through the swap, final and GDS stages (07:12 to 07:21) to sign-off. The first two tries had not stood still: 5,705 and 3,344 after their first iterations. Why the third try stopped improving was not found. It is the only run in which the retry after DRT-1231 was used, and it ran in the session that had held the stopped router. Since commit 4ec0a13 the ECO stage fails when routing ends with any violation, or with no count in its output. That check read on this run's ECO log fails, and on slice run 14's passes.
+
+Final stages
+~~~~~~~~~~~~
+
+The swap stage listed 68 swaps, and no mode's guard dropped one. Its guards read, with the build constraints and each mode's constraints in turn, on the extracted wires:
+
+=======  ================  ==============  ==============
+Mode     Setup at SS (ps)  Hold at SS      Hold at FF
+=======  ================  ==============  ==============
+func     +3.0              +10.0           -4.0
+mbist    +3.0              +10.0           -4.0
+shift    +4,441.9          +2.0            -6.3
+capture  +4,456.8          -31.0           -22.4
+=======  ================  ==============  ==============
+
+The final stage's report with the build constraints reads setup +3.0 ps at SS and hold -4.0 ps at FF (TNS -36.9 ps).
