@@ -56,7 +56,7 @@ Detailed routing of those nets stopped twice on a pin without an access point (D
     Short                0    407      9    212      3    206      3      9     14
     eolKeepOut           0    294      0    138      0    136      0      6      3
 
-The stage did not read the router's count and wrote the database, so the run went on through the swap, final and GDS stages (07:12 to 07:21) to sign-off. The first two tries had not stood still: 5,705 and 3,344 after their first iterations. Why the third try stopped improving was not found. It is the only run in which the retry after DRT-1231 was used, and it ran in the session that had held the stopped router. Since commit 4ec0a13 the ECO stage fails when routing ends with any violation, or with no count in its output. That check read on this run's ECO log fails, and on slice run 14's passes.
+The stage did not read the router's count and wrote the database, so the run went on through the swap, final and GDS stages (07:12 to 07:21) to sign-off. The second try had fallen from 5,705 to 3,344 violations in its first two iterations before it stopped. Why the third try stopped improving was not found. It is the only run in which the retry after DRT-1231 was used, and it ran in the session that had held the stopped router. Since commit 4ec0a13 the ECO stage fails when routing ends with any violation, or with no count in its output. That check read on this run's ECO log fails, and on slice run 14's passes.
 
 Final stages
 ~~~~~~~~~~~~
