@@ -1,7 +1,7 @@
 Implementation runs
 ===================
 
-Every run here was made with the Makefile at the repository root, eight threads, from a clean build folder or from the stage whose inputs changed. The place step of top run 2 was run by hand, as its record explains. Figures at placement use ideal clocks and the parasitic estimates of placement, with the build constraints of the level (``constraints/LEVEL/flow.sdc``) unless the record says otherwise. Setup is at SS and hold the worse of SS and FF. Slice runs 8 and 10 to 14 and top runs 8 and 10 went through whole sign-off runs as routed; the DRC count is open for the others. For a sign-off row, hold is the worst of every mode and corner. Figures marked sign-off are the command's own, with the sign-off constraints.
+Every run here was made with the Makefile at the repository root, eight threads (the release run's top twelve, as top runs 1 to 12 were), from a clean build folder or from the stage whose inputs changed. The place step of top run 2 was run by hand, as its record explains. Figures at placement use ideal clocks and the parasitic estimates of placement, with the build constraints of the level (``constraints/LEVEL/flow.sdc``) unless the record says otherwise. Setup is at SS and hold the worse of SS and FF. Slice runs 8 and 10 to 14 and top runs 8 and 10 went through whole sign-off runs as routed; the DRC count is open for the others. For a sign-off row, hold is the worst of every mode and corner. Figures marked sign-off are the command's own, with the sign-off constraints.
 
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 Run                 Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC   Area
@@ -38,6 +38,9 @@ top run 12          global rt  -10.0     -15.9       -0.6       0         open  
 slice run 14        sign-off   +3.6      0           +6.5       --        0     5,672 um2 (67%)
 top run 12          routed     -61.1     -510.5      -54.7      --        open  59,356 um2 (67%)
 top run 12 ECO      sign-off   +2.5      0           +5.5       --        2     59,416 um2 (67%)
+release run top     global rt  -9.2      -17.1       +4.0       0         open  59,383 um2 (67%)
+release run top     routed     -29.4     -359.4      -15.3      --        open  59,383 um2 (67%)
+release run top     final      +3.0      0           -4.0       --        3261  59,423 um2 (67%)
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 
 The overflow is that of global placement at its end. The area is the design area with SRAMs, slices and taps, and the share of the die it covers.
@@ -52,6 +55,7 @@ Records:
 - ``top_route.rst``: the top's clock tree and global route on the views of slice run 8 (run 5), the top's own trees on early slice views (runs 6 and 7), run 8, routed to GDS on the views of slice run 10 with its whole sign-off run and the own checks, run 9, a trial of the group balance on slice run 11 to global route, and run 10, routed to GDS on the views of slice run 12 with the north pins on M7, the new grid and the threshold-voltage swaps, with its whole sign-off run and the own checks, and run 11 on the views of slice run 13, with its four tries, routed to GDS after the build machine was replaced, with its whole sign-off run and the own checks.
 - ``top_swap_guard.rst``: the swap stage with a full timing update and a guard per sign-off mode, run again on top run 11's database.
 - ``top_run12.rst``: top run 12, with the north pins over the upper channels and the chains stitched by clock leaf, to global route, with the hold buffers by class before and after, its detailed routing, the new ECO stage on its routed database (clock leaves moved, only touched nets routed again), and its whole sign-off run and own checks. The routed figure of run 12 reads the build constraints with the AXI inputs' early minimum delay, which its earlier stages did not have.
+- ``release_run.rst``: the release run from an empty build folder, its fixes, the top's stages, and its ECO routing that ended at 3,261 violations.
 - ``ir_hotspots.rst``: each IR hot spot found and cleared from the top's first grid on, with the drop and the sign-off timing on either side of each fix.
 - ``slice_eco.rst``: the ECO stage written on a rebuild of run 8 (run 9).
 - ``top_place.rst``: the top synthesized flat, with 11.988 um channels and repaired ``scan_en`` and ``test_mode`` trees (runs 3 and 4).
