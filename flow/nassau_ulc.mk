@@ -7,7 +7,7 @@ FLOORPLAN_SCRIPT = flow/floorplan_top.tcl
 CTS_SCRIPT = flow/cts_top.tcl
 PDN_SCRIPT = flow/pdn_top.tcl
 TOP_LAYER = M7
-# Top runs 11 and 12 were made at 12 threads (routing 2 h 17 min)
+# Top run 12 was made at 12 threads (routing 2 h 17 min)
 LEVEL_THREADS = 12
 CORNERS = ss ff
 VIEW_CORNERS = ss ff

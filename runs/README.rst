@@ -1,7 +1,7 @@
 Implementation runs
 ===================
 
-Every run here was made with the Makefile at the repository root, the slice at eight threads and the top at twelve (top runs 11 and 12 and the release run; the earlier ones are not recorded), from a clean build folder or from the stage whose inputs changed. The place step of top run 2 was run by hand, as its record explains. Figures at placement use ideal clocks and the parasitic estimates of placement, with the build constraints of the level (``constraints/LEVEL/flow.sdc``) unless the record says otherwise. Setup is at SS and hold the worse of SS and FF. Slice runs 8 and 10 to 14 and top runs 8 and 10 went through whole sign-off runs as routed; the DRC count is open for the others. For a sign-off row, hold is the worst of every mode and corner. Figures marked sign-off are the command's own, with the sign-off constraints.
+Every run here was made with the Makefile at the repository root, the slice at eight threads and the top at twelve (top run 12 and the release run; the count of earlier top runs is not recorded), from a clean build folder or from the stage whose inputs changed. The place step of top run 2 was run by hand, as its record explains. Figures at placement use ideal clocks and the parasitic estimates of placement, with the build constraints of the level (``constraints/LEVEL/flow.sdc``) unless the record says otherwise. Setup is at SS and hold the worse of SS and FF. Slice runs 8 and 10 to 14 and top runs 8 and 10 went through whole sign-off runs as routed; the DRC count is open for the others. For a sign-off row, hold is the worst of every mode and corner. Figures marked sign-off are the command's own, with the sign-off constraints.
 
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 Run                 Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC   Area
