@@ -73,3 +73,23 @@ capture  +4,456.8          -31.0           -22.4
 =======  ================  ==============  ==============
 
 The final stage's report with the build constraints reads setup +3.0 ps at SS and hold -4.0 ps at FF (TNS -36.9 ps).
+
+Sign-off
+--------
+
+``scripts/signoff.sh`` (as ``make signoff`` calls it) ran the two levels' signoff runs side by side with the own checks. The slice's ended ``SIGNOFF PASS ulc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` in 30 minutes, with every ``record`` figure unchanged (setup +3.6 ps, hold +6.45 ps, 21.46 mW, 186,770 um of wire).
+
+Own checks on the release databases: floorplan of both levels, scan shift through every chain of both levels, four-state reset, memory BIST of all twelve SRAMs on both final netlists, and the SLVT share pass, each with its spoiled test failing as it must. Flat timing fails:
+
+=======  ======  ==========  =========  =======================================================
+Mode     Corner  Setup (ps)  Hold (ps)  Worst hold endpoint
+=======  ======  ==========  =========  =======================================================
+func     SS      -28.25      -5.55
+func     FF      +135.20     -7.08      52 endpoints
+shift    SS      +4,484.40   -40.73     ``u_mbist_ctrl.pin_sample_reg/D``
+capture  SS      +4,462.11   -37.34     ``u_cplane_dist.skid_word[54]_reg/D``, 163 endpoints
+capture  FF      +4,653.96   -25.43     451 endpoints
+mbist    SS      -28.25      -5.55      as func
+=======  ======  ==========  =========  =======================================================
+
+The setup miss is ``u_slice0/g_bank[0].u_window.g_slot[8].slot_q[38]_reg/SI``. The flat clock check fails on skew: 119.5 ps at SS against 100 (insertion 535.3 ps against 595). Slices 1 and 4 are clocked about 40 ps after the other four (458.6 to 504.2 ps against 415.8 to 463.1 ps), which is the ECO's move of the two drivers of the slices' tree after its timing repair: ``clkbuf_1_0_0_core_clk_slices`` feeds slices 0 and 3 and ``clkbuf_1_1_0_core_clk_slices`` slices 2 and 5, and each also drives a delay buffer towards the middle column. In top run 12 the six slices lay within 19 ps of each other. The latest sinks are now top registers (``u_ingress.g_queue[15]``, 535.3 ps), not a lockup latch.
