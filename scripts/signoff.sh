@@ -10,7 +10,6 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
-slice_jobs=${SIGNOFF_SLICE_JOBS:-4}
 only=${SIGNOFF_ONLY:-all}
 out=build/checks
 mkdir -p "$out"
@@ -76,13 +75,12 @@ if [ "$only" != signoff ]; then
 fi
 
 RESULTS=$out/results.signoff
-# The two levels' runs are independent, so the slice's (27 min in slice run
-# 14) runs beside the top's
+# The top's levels check reads the slice's own run, so the slice goes first.
+# Run beside it in the release run, the top's levels check found the slice's
+# folder emptied ("no run of its own has judged this GDS").
 if [ "$only" != checks ]; then
-  step signoff-ulc_slice signoff run signoff/ulc_slice.toml -j "$slice_jobs" &
-  slice_pid=$!
+  step signoff-ulc_slice signoff run signoff/ulc_slice.toml -j "$jobs"
   step signoff-nassau_ulc signoff run signoff/nassau_ulc.toml -j "$jobs"
-  wait "$slice_pid"
 fi
 
 # IR maps of both rails under the virus load, drawn from the voltages that
