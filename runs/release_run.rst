@@ -93,3 +93,20 @@ mbist    SS      -28.25      -5.55      as func
 =======  ======  ==========  =========  =======================================================
 
 The setup miss is ``u_slice0/g_bank[0].u_window.g_slot[8].slot_q[38]_reg/SI``. The flat clock check fails on skew: 119.5 ps at SS against 100 (insertion 535.3 ps against 595). Slices 1 and 4 are clocked about 40 ps after the other four (458.6 to 504.2 ps against 415.8 to 463.1 ps), which is the ECO's move of the two drivers of the slices' tree after its timing repair: ``clkbuf_1_0_0_core_clk_slices`` feeds slices 0 and 3 and ``clkbuf_1_1_0_core_clk_slices`` slices 2 and 5, and each also drives a delay buffer towards the middle column. In top run 12 the six slices lay within 19 ps of each other. The latest sinks are now top registers (``u_ingress.g_queue[15]``, 535.3 ps), not a lockup latch.
+
+The top's signoff run ended ``SIGNOFF FAIL nassau_ulc (not signed off): 23 passed; failed: routing, drc, slack, clocks, electrical, levels, record`` in 46 minutes. Against top run 12 after its ECO:
+
+* ``routing``, ``drc`` and ``electrical`` pass and fail only because their pending rows have nothing left to cover (the rows are removed). The routing check reads 0 router violations on the database that the ECO's router left at 3,261, and the deck finds no marker on its 185 of 924 windows; the M4 place of run 12 and ``output1106/A``'s slew are gone. The 3,261 markers were the router's own and were not confirmed by either check, so the ECO stage's new check is stricter than sign-off here.
+* ``slack``: setup meets at every corner (+3.0 ps at SS). Hold misses in every mode: -22.5 ps at TT and FF in shift and capture (``u_slice2/cmd_data[59]`` to ``u_cmd_egress.g_slice[2].spine_data[59]_reg/D``, 121 endpoints at FF), -16.8 ps at SS (``u_slice2/reg_rdata[8]``), -4.0 ps at FF in func and mbist (18 endpoints). Run 12 after its ECO met hold (+5.5 ps). The worst paths start at slice outputs, and the slices' clock pins moved with the ECO's clock-driver moves after its hold repair; that this is the cause is likely, not shown path by path.
+* ``clocks``: port skew 56.6 ps at SS and 50.2 ps at TT in func and mbist against 47.15 ps (``u_cplane_dist.word[34]_reg`` at 421.6 ps against the mean 478.2 ps, 150 of 1,475 port registers at SS). Clock slew 55.3 ps at TT passes. Run 12 passed this check.
+* ``levels``: ``no run of its own has judged this GDS``. The script ran the slice's signoff run beside the top's, so the top found the slice's folder emptied. The slice's own run passes on the same GDS. The script runs them one after the other again.
+* ``record``: hold slack -22.5 ps against +5.5 ps recorded. ``runs/signoff.csv`` now holds this run's top figures (``scripts/signoff_figures.py``).
+* ``ir`` passes: 8.66 mV (1.236%) at the virus load. Through the hierarchy at 1.25 times the load (``scripts/ir_hier.py``): 13.84 mV (1.977%) on VSS at ``u_slice2``'s SRAM corner against 21 mV, 3.93 mV within 10 um of the keep-out, and the top's own worst 8.77 mV in the strip above the second channel. The IR maps in ``runs/`` are this run's.
+* Power 148.5 mW, wire 521,147 um, 493,808 vias, cell area 6,473.7 um2. ``mutants``, ``lvs``, ``gatesim``, ``equiv``, ``crossings``, ``bench``, ``coverage`` and the others pass.
+
+``make handoff`` was not run for the top on this database, and ``signoff run --release`` was not run, since the top is not signed off. The slice's hand-off views were built (``make -f mk/handoff.mk handoff-level HANDOFF_LEVEL=ulc_slice``).
+
+What stays open
+---------------
+
+The release run does not sign the top off, and release 1.0 is not declared. Its misses and their best figures stand in ``signoff/pending``. The next run needs the ECO's clock-driver moves ahead of its timing repair (or none at the slices' tree), an ECO routing retry in a fresh session, and a look at the port skew of ``u_cplane_dist``.
