@@ -43,8 +43,14 @@ BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BLOCK_DIR)/$(block).lef $(foreach cor
 ECO_CLOCK_SLEW ?= 57
 # 0 skips the ECO's edits and second routing
 ECO_ROUTE ?= 1
+# 1 makes the ECO's clock edits before its timing repairs, not after them
+ECO_CLOCK_FIRST ?= 0
+# Register groups clocked earlier than this share of the period before the
+# mean get a delay buffer in the ECO (empty: none)
+ECO_GROUP_BAND ?=
 
 export FLOW_HOME THREADS DESIGN RTL_FILES PARAMS BLACKBOXES CLOCK_PERIOD_PS SDC CORNERS ECO_CLOCK_SLEW ECO_ROUTE \
+  ECO_CLOCK_FIRST ECO_GROUP_BAND \
   BLOCKS BLOCK_DIR TOP_LAYER PLACE_DENSITY HOLD_MARGIN REPAIR_TNS SCAN_CHAINS STATIC_PORTS \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER ROUTE_ADJUSTMENT
 export OUT := $(BUILD)
@@ -69,8 +75,10 @@ CTS_STAMP := $(call stamp,cts,$(CTS_SCRIPT) flow/stage_reports.tcl flow/path_sum
 GRT_STAMP := $(call stamp,grt,flow/grt.tcl flow/tree_built.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) \
   HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_TNS=$(REPAIR_TNS) STATIC_PORTS=$(STATIC_PORTS) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT))
 ROUTE_STAMP := $(call stamp,route,flow/route.tcl flow/tree_built.tcl $(SESSION_FILES),$(SETTINGS))
-ECO_STAMP := $(call stamp,eco,flow/eco.tcl flow/tree_built.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) \
-  HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE=$(ECO_ROUTE))
+ECO_STAMP := $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/tree_built.tcl flow/stage_reports.tcl \
+  flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) \
+  HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_ROUTE=$(ECO_ROUTE) \
+  ECO_CLOCK_FIRST=$(ECO_CLOCK_FIRST) ECO_GROUP_BAND=$(ECO_GROUP_BAND))
 SWAP_STAMP := $(call stamp,swap,flow/vt_swap.tcl flow/tree_built.tcl $(SESSION_FILES) $(MODE_SDC_FILES),$(SETTINGS) HOLD_MARGIN=$(HOLD_MARGIN) \
   MODES=$(MODES))
 FINAL_STAMP := $(call stamp,final,flow/final.tcl flow/tree_built.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS))
@@ -140,7 +148,16 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_STAMP)
 # touched nets only
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ECO_STAMP)
 	ECO_PHASE=extract $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(LOGS)/5_3_eco_extract.log 2>&1 || (tail -n 30 $(LOGS)/5_3_eco_extract.log; exit 1)
-	ECO_PHASE=repair $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -n 30 $(LOGS)/5_3_eco.log; exit 1)
+	@rm -f $(BUILD)/5_3_eco_retry; status=0; \
+	ECO_PHASE=repair $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || status=$$?; \
+	log=$(LOGS)/5_3_eco.log; try=0; \
+	while [ $$status -ne 0 ] && [ -f $(BUILD)/5_3_eco_retry ] && [ $$try -lt 2 ]; do \
+	  try=$$((try + 1)); log=$(LOGS)/5_3_eco_route$$try.log; status=0; \
+	  echo "ECO: routing again in a fresh session ($$try of 2), nets in $(BUILD)/5_3_eco_access.txt"; \
+	  rm -f $(BUILD)/5_3_eco_retry; \
+	  ECO_PHASE=route $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco.tcl > $$log 2>&1 || status=$$?; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -n 30 $$log; rm -f $@; exit 1; fi
 	@cat $(BUILD)/reports/eco_before_summary.txt
 
 # Threshold-voltage swaps against extracted wires, which need no routing

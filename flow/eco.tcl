@@ -1,6 +1,7 @@
 # Timing ECO on the routed database, against extracted wires
 
-set checkpoint $::env(OUT)/5_2_route.odb
+# ECO_PHASE = route starts from the repair phase's placed database (below)
+set checkpoint $::env(OUT)/[expr {$::env(ECO_PHASE) eq "route" ? "5_3_eco_placed.odb" : "5_2_route.odb"}]
 # The typical corner joins for the clock slew limit, which is judged there
 set ::env(CORNERS) "$::env(CORNERS) tt"
 source [file dirname [info script]]/load.tcl
@@ -8,6 +9,14 @@ source [file dirname [info script]]/tree_built.tcl
 set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
+
+# A fresh routing session from the placed and globally routed database of
+# the repair phase, with the wires of every net listed in
+# 5_3_eco_access.txt taken up (see the routing below)
+if {$::env(ECO_PHASE) eq "route"} {
+  source [file dirname [info script]]/eco_route.tcl
+  exit
+}
 
 # Extracted parasitics of the routed level. ECO_PHASE = extract writes them
 # in a session of its own and ends, because extraction drops the router's
@@ -63,6 +72,19 @@ foreach net [$block getNets] {
 set setup_worst [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -corner $corner -max}]]
 set hold_worst [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -corner $corner -min}]]
 
+# Clock edits before the repairs (the top), so that the hold and setup
+# repairs see the tree as it will be routed. Top run 12's and the release
+# run's ECO moved clock drivers after the hold repair, which the release
+# run's sign-off then failed on (hold -22.5 ps from slice outputs, with the
+# slices clocked up to 40 ps apart).
+set clock_first [expr {[info exists ::env(ECO_CLOCK_FIRST)] && $::env(ECO_CLOCK_FIRST)}]
+if {$clock_first} {
+  source [file dirname [info script]]/eco_clock.tcl
+  set setup_worst [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -corner $corner -max}]]
+  set hold_worst [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -corner $corner -min}]]
+  puts [format "ECO: after the clock edits, setup WNS %.1f ps, hold WNS %.1f ps" $setup_worst $hold_worst]
+}
+
 # Slew, capacitance and fanout against the extracted wires. In top run 12
 # routing made the net from u_slice0/scan_out[0] to its output buffer 46 fF,
 # and the buffer's input read 364.7 ps at SS against 320 after the ECO,
@@ -91,109 +113,38 @@ if {$hold_worst < $::env(HOLD_MARGIN) + 3} {
   repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 3}] -verbose
 }
 
-# Clock slew at the registers, typical corner. A leaf driver whose sinks
-# come within SLEW_TARGET of the limit is upsized one step.
-set slew_target [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 57.0}]
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set typical [sta::find_scenes tt]
-set slow_drivers {}
-foreach pin [sta::all_registers -clock_pins] {
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set slew [$vertex slew_scenes_string $edge $typical max 0 3]
-      set worst [expr {max($worst, $slew)}]
+# Endpoints that the hold repair leaves below zero (RSZ-0064: in the release
+# run u_xbar.g_slice[1].spine_data_n[66]_reg/SI stood at -24.9 ps for 400
+# iterations) get a hold buffer in front of the endpoint pin, one a round
+# for up to four rounds, where the endpoint's setup slack leaves 25 ps.
+set hold_master BUFx2_ASAP7_75t_R
+set hold_fixes 0
+for {set round 0} {$round < 4} {incr round} {
+  set fixed 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} continue
+    set setup [get_property $pin slack_max]
+    set name [get_full_name $pin]
+    if {$setup eq "" || $setup eq "INF" || $setup < 25.0} {
+      puts [format "ECO: hold %.1f ps at %s left: setup slack %s ps" [get_property $path slack] $name $setup]
+      continue
     }
-  }
-  if {$worst < $slew_target} continue
-  set net [$pin net]
-  foreach driver [get_pins -of_objects [get_nets [sta::get_full_name $net]] -filter "direction == output"] {
-    dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] \
-      [expr {max($worst, [dict exists $slow_drivers [get_full_name [get_cells -of_objects $driver]]] ? \
-        [dict get $slow_drivers [get_full_name [get_cells -of_objects $driver]]] : 0)}]
-  }
-}
-# A driver far from its sinks is moved to their centre: in top run 12 the
-# leaf buffers of u_cplane_dist's gated clocks stood 50 um west of their
-# registers, which had moved to the second channel's foot, and read 62 to
-# 97 ps at TT after routing. A driver beside its sinks whose sinks span
-# more than 60 um keeps a slow far end, and the part away from the driver
-# gets a buffer of its own at its centre. Any other goes one size up.
-proc sta_pin {iterm} {
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return $pin
-}
-set dbu [$block getDbUnitsPerMicron]
-set clock_moves 0
-set clock_splits 0
-dict for {name slew} $slow_drivers {
-  set inst [$block findInst $name]
-  set master [[$inst getMaster] getName]
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { set output $iterm }
-  }
-  set points {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
+    set iterm [sta::sta_to_db_pin $pin]
     set box [[$iterm getInst] getBBox]
-    lappend points [list [expr {(([$box xMin] + [$box xMax]) / 2.0) / $dbu}] [expr {(([$box yMin] + [$box yMax]) / 2.0) / $dbu}] $iterm]
+    incr hold_fixes
+    insert_buffer -buffer_cell $hold_master -load_pins [list $pin] \
+      -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name eco_hold_$hold_fixes -net_name eco_hold_${hold_fixes}_net
+    puts [format "ECO: hold %.1f ps at %s, setup %.1f ps: hold buffer eco_hold_%d" [get_property $path slack] $name $setup $hold_fixes]
+    incr fixed
   }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set box [$inst getBBox]
-  set distance [expr {abs((([$box xMin] + [$box xMax]) / 2.0) / $dbu - $cx) + abs((([$box yMin] + [$box yMax]) / 2.0) / $dbu - $cy)}]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$distance > 20.0} {
-    set width [expr {[[$inst getMaster] getWidth] / 2}]
-    set height [expr {[[$inst getMaster] getHeight] / 2}]
-    $inst setLocation [expr {round($cx * $dbu) - $width}] [expr {round($cy * $dbu) - $height}]
-    $inst setPlacementStatus PLACED
-    incr clock_moves
-    puts [format "ECO: %s (%s) moved %.1f um to the centre of its %d sinks, clock slew %.1f ps at TT" \
-      $name $master $distance [llength $points] $slew]
-    continue
-  }
-  if {$dx + $dy > 60.0 && [llength $points] > 1} {
-    set axis [expr {$dx > $dy ? 0 : 1}]
-    set points [lsort -real -index $axis $points]
-    set gap 0.0
-    set cut 1
-    for {set i 1} {$i < [llength $points]} {incr i} {
-      set step [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
-      if {$step > $gap} {
-        set gap $step
-        set cut $i
-      }
-    }
-    set low [lrange $points 0 [expr {$cut - 1}]]
-    set high [lrange $points $cut end]
-    set at [expr {($axis == 0 ? ([$box xMin] + [$box xMax]) / 2.0 : ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
-    set far [expr {abs($at - [lindex $low 0 $axis]) > abs($at - [lindex $high end $axis]) ? $low : $high}]
-    set x [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 0}]] / [llength $far]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / [llength $far]}]
-    incr clock_splits
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
-      -load_pins [lmap point $far {sta_pin [lindex $point 2]}] \
-      -location [list $x $y] -buffer_name eco_clock_split_$clock_splits -net_name eco_clock_split_${clock_splits}_net
-    puts [format "ECO: %s (%s) drives sinks over %.1f um, %d far sinks get eco_clock_split_%d, clock slew %.1f ps at TT" \
-      $name $master [expr {$dx + $dy}] [llength $far] $clock_splits $slew]
-    continue
-  }
-  set step [lsearch $clock_buffers $master]
-  if {$step < 0 || $step == [llength $clock_buffers] - 1} {
-    puts "ECO: $name ($master) drives a clock slew of [format %.1f $slew] ps and has no larger step"
-    continue
-  }
-  set larger [lindex $clock_buffers [expr {$step + 1}]]
-  puts "ECO: $name $master -> $larger, clock slew [format %.1f $slew] ps at TT"
-  replace_cell $name $larger
+  if {!$fixed} break
+}
+
+# Clock edits after the repairs (the slice)
+if {!$clock_first} {
+  source [file dirname [info script]]/eco_clock.tcl
 }
 
 # Input ports that meet logic with no buffer between. The scan chains are
@@ -238,8 +189,8 @@ foreach inst [$block getInsts] {
     incr edited
   }
 }
-puts [format "ECO: extracted setup WNS %.1f ps, hold WNS %.1f ps, %d slow clock drivers (%d moved, %d split), %d port buffers, %d instances edited" \
-  $setup_worst $hold_worst [dict size $slow_drivers] $clock_moves $clock_splits $port_buffers $edited]
+puts [format "ECO: extracted setup WNS %.1f ps, hold WNS %.1f ps, %d slow clock drivers (%d moved, %d split), %d group delays, %d hold buffers after the repair, %d port buffers, %d instances edited" \
+  $setup_worst $hold_worst [dict size $slow_drivers] $clock_moves $clock_splits $group_delays $hold_fixes $port_buffers $edited]
 if {$edited == 0} {
   puts "ECO: no edit needed"
   file copy -force $checkpoint $out/5_3_eco.odb
@@ -298,56 +249,5 @@ puts "ECO: $changed instances changed or added, [dict size $touched] nets routed
 # Routing of the touched nets beside the standing wires
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# The router can stop on a pin of an untouched net that has no access point
-# among the new cells (DRT-1231; top run 12's ECO stopped so after 1 h 10 min,
-# on u_ingress.g_queue[1].read_pointer_reg/SI and a scan enable pin). The
-# wires of those pins' nets are taken up too and the routing is started
-# again, up to twice.
-proc no_access_nets {text} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "ECO: no instance for $pin"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "ECO: no net on $pin"
-    }
-    dict set nets [[$iterm getNet] getName] [$iterm getNet]
-  }
-  return $nets
-}
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  set nets [no_access_nets "$text\n$message"]
-  if {$attempt == 2 || [dict size $nets] == 0} {
-    error "ECO: detailed routing failed: $message"
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO: routing stopped on pins without access points; [dict size $nets] more nets taken up: [dict keys $nets]"
-}
-
-# A routing that ends with violations stops the stage. In the release run
-# the third try after two DRT-1231 stops, in the same session, stood at
-# 3,261 violations from its fifth iteration to its 64th and ended so.
-set violations [regexp -all -inline {Number of violations = (\d+)} $text]
-if {[llength $violations] == 0} {
-  error "ECO: no violation count in the router's output"
-}
-set remaining [lindex $violations end]
-if {$remaining > 0} {
-  error "ECO: detailed routing ended with $remaining violations"
-}
-
-write_db $out/5_3_eco.odb
+# Detailed routing of the touched nets, and the stage's database
+source [file dirname [info script]]/eco_route.tcl

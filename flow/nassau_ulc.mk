@@ -31,3 +31,8 @@ ROUTE_ADJUSTMENT = 0.25
 # standing wires. (Until top run 12 it took up every wire and routed the
 # whole top again, about two hours, so the top skipped it.)
 ECO_ROUTE = 1
+# Clock edits before the ECO's timing repairs, and a delay buffer for every
+# register group that the routed tree clocks more than 4% of the period
+# before the mean (four fifths of sign-off's port-skew limit of 5%)
+ECO_CLOCK_FIRST = 1
+ECO_GROUP_BAND = 0.04
