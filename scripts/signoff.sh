@@ -2,7 +2,9 @@
 # Sign-off of both levels and the project's own checks, on the built final databases
 #
 # make signoff builds both levels to GDS first. SIGNOFF_ONLY=checks skips the
-# two signoff runs, SIGNOFF_ONLY=signoff the own checks. The own checks read
+# two signoff runs, SIGNOFF_ONLY=signoff the own checks. SIGNOFF_LEVELS names
+# the levels whose signoff runs are made (both unless set); a level left out
+# keeps the run already in its folder, which the later steps read. The own checks read
 # only the final databases and netlists, so they run beside the two signoff
 # runs (about 37 minutes of the top's 47 in top run 12); the IR steps read the
 # signoff runs' voltages and come after them.
@@ -11,6 +13,7 @@ cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
 only=${SIGNOFF_ONLY:-all}
+levels=${SIGNOFF_LEVELS:-ulc_slice nassau_ulc}
 out=build/checks
 mkdir -p "$out"
 rm -f "$out/results" "$out/results.signoff" "$out/results.checks"
@@ -79,8 +82,12 @@ RESULTS=$out/results.signoff
 # Run beside it in the release run, the top's levels check found the slice's
 # folder emptied ("no run of its own has judged this GDS").
 if [ "$only" != checks ]; then
-  step signoff-ulc_slice signoff run signoff/ulc_slice.toml -j "$jobs"
-  step signoff-nassau_ulc signoff run signoff/nassau_ulc.toml -j "$jobs"
+  for level in ulc_slice nassau_ulc; do
+    case " $levels " in
+      *" $level "*) step "signoff-$level" signoff run "signoff/$level.toml" -j "$jobs" ;;
+      *) echo "signoff-$level not run (SIGNOFF_LEVELS=$levels); its folder's run stands" ;;
+    esac
+  done
 fi
 
 # IR maps of both rails under the virus load, drawn from the voltages that
