@@ -242,21 +242,21 @@ The ECO stage (``flow/eco.tcl``) extracts the routed level in a session of its o
 
 The swap stage (``flow/vt_swap.tcl``) then changes the threshold-voltage flavour of single cells, which needs no placement or routing. Cells of setup paths within 2 ps of failing go one step faster, and cells of hold paths within the hold margin one step slower, each only if the other check still holds at the cell. A guard session for each sign-off mode drops any swap that breaks that mode.
 
-========================================  ============  ========================
-Figure                                    Slice run 14  Top run 12 after its ECO
-========================================  ============  ========================
-Setup at SS, routed                       -5.3 ps       -61.1 ps
-Hold at FF, routed                        +3.5 ps       -54.7 ps
-Cells added, resized or moved by the ECO  395           1,349
-Nets routed again                         855           2,314
-Swaps                                     2             71
-Setup at SS, final                        +3.6 ps       -6.3 ps
-Hold at FF, final                         +6.5 ps       +5.5 ps
-Setup, every mode and corner, sign-off    +3.6 ps       +2.45 ps
-Hold, every mode and corner, sign-off     +6.45 ps      +5.5 ps
-========================================  ============  ========================
+========================================  ============  ========================  ==========
+Figure                                    Slice run 14  Top run 12 after its ECO  Top run 13
+========================================  ============  ========================  ==========
+Setup at SS, routed                       -5.3 ps       -61.1 ps                  -29.4 ps
+Hold at FF, routed                        +3.5 ps       -54.7 ps                  -15.3 ps
+Cells added, resized or moved by the ECO  395           1,349                     591
+Nets routed again                         855           2,314                     1,235
+Swaps                                     2             71                        840
+Setup at SS, final                        +3.6 ps       -6.3 ps                   +2.6 ps
+Hold at FF, final                         +6.5 ps       +5.5 ps                   -18.9 ps
+Setup, every mode and corner, sign-off    +3.6 ps       +2.45 ps                  -16.3 ps
+Hold, every mode and corner, sign-off     +6.45 ps      +5.5 ps                   -17.6 ps
+========================================  ============  ========================  ==========
 
-The routed and final rows use the build constraints. Top run 12's ECO moved six clock leaf drivers by 44.0 to 108.6 um and split one leaf. Its one pin over the slew limit, ``output1106/A`` (``scan_out[0]``'s output buffer, 364.7 ps at SS against 320), sits on a 46.4 fF net, because the ECO's slew repair was added after that run. Its stages before the ECO were also built without the AXI inputs' early minimum delay.
+The routed and final rows use the build constraints. Top run 13 is the release run's routed top through the ECO of commit 0651c29; its final rows read the port budgets from another reference register than sign-off does (run record "Top run 13"), and its swaps were mostly hold swaps against those misses. Top run 12's ECO moved six clock leaf drivers by 44.0 to 108.6 um and split one leaf. Its one pin over the slew limit, ``output1106/A`` (``scan_out[0]``'s output buffer, 364.7 ps at SS against 320), sits on a 46.4 fF net, because the ECO's slew repair was added after that run. Its stages before the ECO were also built without the AXI inputs' early minimum delay.
 
 Test structure
 --------------

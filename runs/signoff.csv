@@ -2,19 +2,19 @@ name,figure,value
 nassau_ulc,bench_cycles,4761
 nassau_ulc,bench_descriptors_per_cycle,6
 nassau_ulc,bench_mixed_descriptors_per_cycle,6
-nassau_ulc,cell_area_um2,6473.69496
+nassau_ulc,cell_area_um2,6477.33996
 nassau_ulc,core_area_um2,89135.82144
 nassau_ulc,die_area_um2,89783.40672
 nassau_ulc,excepted_endpoints,24
 nassau_ulc,exceptions,16
-nassau_ulc,hold_slack_ns,-0.022504
+nassau_ulc,hold_slack_ns,-0.017581
 nassau_ulc,max_delays_ns,2.829
 nassau_ulc,period_ns,0.943
-nassau_ulc,power_mw,148.542633
-nassau_ulc,setup_slack_ns,0.003029
+nassau_ulc,power_mw,148.64137
+nassau_ulc,setup_slack_ns,-0.016317
 nassau_ulc,synth_cells,24425
 nassau_ulc,timed_endpoints,90452
-nassau_ulc,wire_length_um,521147.383
+nassau_ulc,wire_length_um,521012.01
 ulc_slice,bench_cycles,4761
 ulc_slice,bench_descriptors_per_cycle,6
 ulc_slice,bench_mixed_descriptors_per_cycle,6
