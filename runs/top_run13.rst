@@ -79,6 +79,8 @@ final, SS FF                                           ``u_cplane_dist.skid_word
 
 So the ECO repaired the inputs' hold against a register on the crossbar, and the final stage judged them against a skid register of the C-plane distributor that the group delays had brought near the mean. Read with SS alone, the final database gives ``u_cplane_dist.skid_word[17]_reg``, whose early arrival at SS is 410.2 ps, while ``skid_word[54]_reg``, on another leaf of the same gated clock, is captured at 480.7 ps late; the path reads -26.4 ps there. No stage of the flow yet reads its SDC after its parasitics, or checks that its reference register is the one that sign-off takes.
 
+After the sign-off run, the final database was read once more with one corner loaded and the SDC read again after the extracted wires (``constraints/nassau_ulc/flow.sdc`` and ``func.sdc`` alike). That gave sign-off's own choices: ``u_ingress.g_queue[30].g_entry[1].value_n[10]_reg`` and ``s_axil_rdata[27]_reg`` at SS, ``u_xbar.g_slice[2].skid_data[66]_reg`` and ``u_axil_slave.w_data[9]_reg`` at FF. With the SDC read before the wires, SS alone gave ``u_cplane_dist.skid_word[17]_reg`` and FF alone ``u_cplane_dist.skid_cell[0]_reg``. A stage that judges port paths as sign-off does must therefore load one corner and read its constraints after its parasitics.
+
 Sign-off
 --------
 
@@ -138,4 +140,4 @@ Hand-off
 What it decided
 ---------------
 
-The clock edits before the repairs and the group delays closed port skew (38.3 ps at SS) and kept the slices balanced; hold in func and mbist now passes at sign-off. The run opened two new misses, both traced to the port budgets' reference register, which the flow's stages choose differently from sign-off: a setup miss of 16.3 ps on one port input, and a slew miss from the swap stage's hold-driven flavour changes. Next: give the flow's stages sign-off's reference register for each corner (or repair port paths one corner at a time), let the swap guard read the slew limit, repair hold under the scan modes' constraints, and buffer the long scan input net to ``u_slice0``.
+The clock edits before the repairs and the group delays closed port skew (38.3 ps at SS) and kept the slices balanced; hold in func and mbist now passes at sign-off. The run opened two new misses, both traced to the port budgets' reference register, which the flow's stages choose differently from sign-off: a setup miss of 16.3 ps on one port input, and a slew miss from the swap stage's hold-driven flavour changes. Next: repair and judge port paths one corner a session with the constraints read after the parasitics, which reproduces sign-off's reference registers, let the swap guard read the slew limit, repair hold under the scan modes' constraints, and buffer the long scan input net to ``u_slice0``.
