@@ -45,12 +45,22 @@ ECO_CLOCK_SLEW ?= 57
 ECO_ROUTE ?= 1
 # 1 makes the ECO's clock edits before its timing repairs, not after them
 ECO_CLOCK_FIRST ?= 0
+# Closing ECO: hold target in ps of its buffers, setup margin in ps of its
+# repair, the corners of its find sessions, and how many of them run at once
+# (each at CLOSE_THREADS)
+CLOSE_HOLD_TARGET ?= 3
+CLOSE_SETUP_TARGET ?= 3
+# Slew in ps at SS above which an input of a hardened block gets a buffer
+CLOSE_BLOCK_SLEW ?= 250
+CLOSE_CORNERS ?= ss tt ff
+CLOSE_JOBS ?= 4
+CLOSE_THREADS ?= 3
 # Register groups clocked earlier than this share of the period before the
 # mean get a delay buffer in the ECO (empty: none)
 ECO_GROUP_BAND ?=
 
 export FLOW_HOME THREADS DESIGN RTL_FILES PARAMS BLACKBOXES CLOCK_PERIOD_PS SDC CORNERS ECO_CLOCK_SLEW ECO_ROUTE \
-  ECO_CLOCK_FIRST ECO_GROUP_BAND \
+  ECO_CLOCK_FIRST ECO_GROUP_BAND CLOSE_HOLD_TARGET CLOSE_SETUP_TARGET CLOSE_BLOCK_SLEW CLOSE_CORNERS MODES \
   BLOCKS BLOCK_DIR TOP_LAYER PLACE_DENSITY HOLD_MARGIN REPAIR_TNS SCAN_CHAINS STATIC_PORTS \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER ROUTE_ADJUSTMENT
 export OUT := $(BUILD)
@@ -81,12 +91,15 @@ ECO_STAMP := $(call stamp,eco,flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl
   ECO_CLOCK_FIRST=$(ECO_CLOCK_FIRST) ECO_GROUP_BAND=$(ECO_GROUP_BAND))
 SWAP_STAMP := $(call stamp,swap,flow/vt_swap.tcl flow/tree_built.tcl $(SESSION_FILES) $(MODE_SDC_FILES),$(SETTINGS) HOLD_MARGIN=$(HOLD_MARGIN) \
   MODES=$(MODES))
+CLOSE_STAMP := $(call stamp,close,flow/eco_close.tcl flow/eco_close_route.tcl flow/tree_built.tcl $(SESSION_FILES) $(MODE_SDC_FILES),$(SETTINGS) \
+  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) MODES=$(MODES) CLOSE_HOLD_TARGET=$(CLOSE_HOLD_TARGET) \
+  CLOSE_SETUP_TARGET=$(CLOSE_SETUP_TARGET) CLOSE_BLOCK_SLEW=$(CLOSE_BLOCK_SLEW) CLOSE_CORNERS=$(CLOSE_CORNERS))
 FINAL_STAMP := $(call stamp,final,flow/final.tcl flow/tree_built.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS))
 GDS_STAMP := $(call stamp,gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt,$(SETTINGS))
 VIEWS_STAMP := $(call stamp,views,flow/views.tcl flow/tree_built.tcl $(SESSION_FILES),$(SETTINGS) VIEW_CORNERS=$(VIEW_CORNERS))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global place cts grt route eco swap final gds views early-views image cells \
+.PHONY: synth floorplan global place cts grt route eco swap close final gds views early-views image cells \
   slice-synth slice-place slice-views top-synth top-place ci-place ci signoff formal bumps clean-level
 
 synth: $(BUILD)/1_synth.v
@@ -98,6 +111,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 swap: $(BUILD)/5_4_swap.odb
+close: $(BUILD)/5_5_close.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/$(DESIGN).lef
@@ -171,8 +185,32 @@ $(BUILD)/5_4_swap.odb: $(BUILD)/5_3_eco.odb $(SWAP_STAMP)
 	SWAP_PHASE=apply $(OPENROAD) -exit -no_init -threads $(THREADS) flow/vt_swap.tcl > $(LOGS)/5_4_swap.log 2>&1 || (tail -n 30 $(LOGS)/5_4_swap.log; exit 1)
 	@grep 'vt swap' $(LOGS)/5_4_swap_find.log $(LOGS)/5_4_swap.log
 
+# Closing ECO on the swapped database: a find session for each mode and
+# corner with the constraints read after the extracted wires, as sign-off
+# reads them, then the edits in the functional mode at SS and routing of the
+# touched nets (flow/eco_close.tcl)
+$(BUILD)/5_5_close.odb: $(BUILD)/5_4_swap.odb $(CLOSE_STAMP)
+	@rm -f $(BUILD)/reports/close_*.txt
+	@for mode in $(MODES); do for corner in $(CLOSE_CORNERS); do echo $$mode $$corner; done; done | \
+	  xargs -P $(CLOSE_JOBS) -L 1 sh -c 'CLOSE_PHASE=find SDC=constraints/$(LEVEL)/$$0.sdc CORNERS=$$1 \
+	    $(OPENROAD) -exit -no_init -threads $(CLOSE_THREADS) flow/eco_close.tcl > $(LOGS)/5_5_close_find_$$0_$$1.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/5_5_close_find_$$0_$$1.log; exit 255; }; grep "close find" $(LOGS)/5_5_close_find_$$0_$$1.log'
+	@rm -f $(BUILD)/5_5_close_retry; status=0; \
+	CLOSE_PHASE=edit SDC=constraints/$(LEVEL)/func.sdc CORNERS=ss $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_close.tcl \
+	  > $(LOGS)/5_5_close.log 2>&1 || status=$$?; \
+	log=$(LOGS)/5_5_close.log; try=0; \
+	while [ $$status -ne 0 ] && [ -f $(BUILD)/5_5_close_retry ] && [ $$try -lt 2 ]; do \
+	  try=$$((try + 1)); log=$(LOGS)/5_5_close_route$$try.log; status=0; \
+	  echo "close: routing again in a fresh session ($$try of 2), nets in $(BUILD)/5_5_close_access.txt"; \
+	  rm -f $(BUILD)/5_5_close_retry; \
+	  CLOSE_PHASE=route SDC=constraints/$(LEVEL)/func.sdc CORNERS=ss $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_close.tcl \
+	    > $$log 2>&1 || status=$$?; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -n 30 $$log; rm -f $@; exit 1; fi
+	@cat $(BUILD)/reports/close_summary.txt
+
 # Fill, netlist, extraction and final timing
-$(BUILD)/6_final.odb: $(BUILD)/5_4_swap.odb $(FINAL_STAMP)
+$(BUILD)/6_final.odb: $(BUILD)/5_5_close.odb $(FINAL_STAMP)
 	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -n 30 $(LOGS)/6_final.log; exit 1)
 	@cat $(BUILD)/reports/final_summary.txt
 
