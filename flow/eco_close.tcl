@@ -11,7 +11,8 @@
 #                      (CORNERS): writes reports/close_MODE_CORNER.txt with
 #                      every hold endpoint below CLOSE_HOLD_TARGET and every
 #                      setup endpoint below zero
-# CLOSE_PHASE = edit   the functional mode at SS, as sign-off reads it:
+# CLOSE_PHASE = edit   the functional mode at SS, as sign-off reads it: a
+#                      buffer on each long wire into a hardened block,
 #                      electrical repair, setup repair where the worst slack
 #                      is below zero, and hold buffers in front of each
 #                      endpoint that the find sessions listed; routing of the
@@ -191,13 +192,6 @@ set setup_before [worst_slack -max]
 puts [format "close edit: func SS setup WNS %.1f ps before the edits; %d setup endpoints below 0 and %d hold endpoints below %.1f ps listed over all modes and corners" \
   $setup_before $listed_setup [dict size $hold_buffers] $hold_target]
 
-# Slew, capacitance and fanout at SS, where top run 13's sign-off found 5
-# pins over the slew limit on the net of u_ingress.skid_valid[0]_reg/QN
-# (343 ps against 320) after the swap stage had made its driver RVT
-if {[catch {repair_design -slew_margin 0 -cap_margin 0 -verbose} message]} {
-  puts "close edit: electrical repair stopped ($message)"
-}
-
 # Inputs of the level's hardened blocks that a long wire reaches slowly.
 # The block's timing view does not carry the wire inside it, so neither
 # repair nor sign-off at this level sees the cost: in top run 13 the net
@@ -251,6 +245,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Slew, capacitance and fanout at SS, where top run 13's sign-off found 5
+# pins over the slew limit on the net of u_ingress.skid_valid[0]_reg/QN
+# (343 ps against 320) after the swap stage had made its driver RVT. It
+# comes after the block input buffers, whose inputs it judges too.
+if {[catch {repair_design -slew_margin 0 -cap_margin 0 -verbose} message]} {
+  puts "close edit: electrical repair stopped ($message)"
+}
+
 # Setup at SS against the budgets as sign-off takes them
 if {[worst_slack -max] < 0} {
   if {[catch {repair_timing -setup -setup_margin $::env(CLOSE_SETUP_TARGET) -verbose} message]} {
@@ -293,9 +295,12 @@ foreach inst [$block getInsts] {
     incr edited
   }
 }
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
 set summary [open $reports/close_summary.txt w]
-puts $summary [format "close: func SS setup WNS %.1f ps before, %.1f ps after the edits (estimated wires on edited nets); %d block input buffers; %d hold endpoints listed, %d hold buffers added, %d endpoints left for want of setup slack; %d instances edited" \
-  $setup_before [worst_slack -max] $block_buffers [dict size $hold_buffers] $added $left $edited]
+puts $summary [format "close: func SS setup WNS %.1f ps before, %.1f ps after the edits (estimated wires on edited nets); %d block input buffers; %d hold endpoints listed, %d hold buffers added, %d endpoints left for want of setup slack; %d instances edited; %d slew and capacitance violations at SS after the edits" \
+  $setup_before [worst_slack -max] $block_buffers [dict size $hold_buffers] $added $left $edited $electrical]
 close $summary
 puts [string trim [read [set channel [open $reports/close_summary.txt]]]]
 close $channel

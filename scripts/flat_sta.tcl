@@ -35,7 +35,31 @@ source [file dirname [file normalize [info script]]]/../flow/platform.tcl
 # Libraries of the corner
 suppress_msg 1111 1212
 if {$corner ni {ss tt ff}} { stop "no corner '$corner'" }
+# The kit's clock gates (ICGx*) carry their clock arc only "when (ENA) +
+# (!ENA * SE)"; with SE held at 1 by the scan modes' case analysis OpenSTA
+# passes no rising edge through them and leaves every register behind a gate
+# untimed (on top run 13's top alone: shift hold +9.3 ps at SS with the kit's
+# files, -17.6 ps without the condition, as sign-off reads them). The
+# sequential libraries are read from copies without it, written into REPORTS.
+proc seq_copy {path} {
+  set name [file tail $path]
+  if {![string match *_SEQ_* $name]} { return $path }
+  set copy $::reports/$name
+  if {[catch {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+  } message]} { stop "can't read $path: $message" }
+  set count [regsub -all -line {^[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";[ \t]*$} $text {} text]
+  if {$count == 0} { stop "no clock gate condition in $path" }
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "$name read without the clock gates' condition ($count arcs)"
+  return $copy
+}
 foreach lib [corner_libs [string toupper $corner]] {
+  set lib [seq_copy $lib]
   if {[catch {read_liberty $lib} message]} { stop "can't read $lib: $message" }
 }
 
