@@ -236,11 +236,13 @@ The sign-off workload is the bench's ``workload`` run, the power virus, with 3 m
 Timing after routing
 --------------------
 
-Routing costs the top about 50 ps of setup against its global route (top run 12, -10.0 to -61.1 ps at SS), so two stages follow detailed routing at both levels.
+Routing costs the top about 50 ps of setup against its global route (top run 12, -10.0 to -61.1 ps at SS), so three stages follow detailed routing at both levels.
 
 The ECO stage (``flow/eco.tcl``) extracts the routed level in a session of its own, because extraction drops the router's patches. A fresh session reads those parasitics and repairs slew and capacitance, then setup with a 10 ps margin and hold with the level's margin plus 3 ps. An endpoint that hold repair leaves below zero gets a hold buffer in front of its pin, where its setup slack leaves 25 ps. The clock edits (``flow/eco_clock.tcl``) come after the repairs at the slice, as in slice run 14, and before them at the top (``ECO_CLOCK_FIRST``), so that the top's repairs see the tree that will be routed. A clock leaf driver whose register sinks come within 3 ps of the slew limit at TT moves to its sinks' centre if it stands more than 20 um away, splits its leaf if the sinks span more than 60 um, or else goes one size up; before the repairs it is only upsized, since a move would leave the extracted wires that the repairs read stale. The slices' clock pins are not among those sinks: sign-off judges clock slew at the registers, and in the release run the ECO's move of two drivers of the slices' tree after hold repair clocked four slices 40 ps before the other two. At the top, every register group (the registers on one leaf net) that the routed tree clocks more than 4% of the period before the clock's mean at SS gets a buffer of its leaf driver's master between the driver and the leaf, up to two in turn (``ECO_GROUP_BAND``), since sign-off holds the port registers within 5% of that mean; the leaf keeps its extracted wires, driven from the new buffer. Only the cells that the stage added, resized or moved are legalized, and only their nets are routed again, beside the standing wires. If the router stops on a pin without an access point (DRT-1231), that pin's net is listed and make routes again from the database written before routing, in a fresh session with the listed nets taken up, up to twice. The stage fails if routing ends with any violation by the router's count.
 
-The swap stage (``flow/vt_swap.tcl``) then changes the threshold-voltage flavour of single cells, which needs no placement or routing. Cells of setup paths within 2 ps of failing go one step faster, and cells of hold paths within the hold margin one step slower, each only if the other check still holds at the cell. A guard session for each sign-off mode drops any swap that breaks that mode.
+The swap stage (``flow/vt_swap.tcl``) then changes the threshold-voltage flavour of single cells, which needs no placement or routing. Cells of setup paths within 2 ps of failing go one step faster, and cells of hold paths within the hold margin one step slower, each only if the other check still holds at the cell. A guard session for each sign-off mode drops any swap that breaks that mode. The guard reads the kit's sequential libraries as they are, so in the scan modes it does not see the registers behind clock gates (below), and it reads timing only, not the slew limit.
+
+The closing ECO stage (``flow/eco_close.tcl``, ``make close``) judges the swapped database as sign-off does and mends what sign-off would fail. A find session for each mode at SS, TT and FF loads one corner, reads the extracted wires and only then the mode's constraints, so that ``at_mean_arrival`` chooses the reference register of the port budgets that sign-off chooses at that corner. It reads the sequential libraries from copies in the build folder without the clock gates' condition ``when : "(ENA) + (!ENA * SE)"``: with ``scan_en`` held at 1, OpenSTA passes no rising edge through a kit clock gate under that condition and leaves every register behind it untimed, which sign-off does not. On top run 13's swapped database the twelve sessions gave sign-off's worst setup and hold in every mode and corner to 0.1 ps (func SS setup -16.3 ps, shift hold -17.6, -9.5 and -10.4 ps at SS, TT and FF) and its reference registers; with the kit's files the shift mode read +9.3 ps at SS. Each session lists every hold endpoint below 3 ps (``CLOSE_HOLD_TARGET``) and every setup endpoint below zero. One edit session in func at SS, read the same way, then puts a BUFx4 halfway along the wire in front of each slice input that the wire reaches above 250 ps of slew at SS (``CLOSE_BLOCK_SLEW``; the slice's timing view does not carry the wire inside the slice, so neither the top's repair nor its sign-off sees that cost, and flat timing failed behind one such pin), repairs slew and capacitance, repairs setup to 3 ps where the worst slack is below zero, and puts hold buffers (BUFx2 RVT) in front of each listed endpoint, as many as the worst corner's shortfall needs at about 20, 13 and 9 ps a buffer at SS, TT and FF, where the endpoint's func setup slack at SS leaves 30 ps a buffer and 25 more. The edited cells are legalized and their nets routed as in the ECO stage, with the same fresh-session retry. A database with nothing to mend passes through unchanged, as the slice's does.
 
 ========================================  ============  ========================  ==========
 Figure                                    Slice run 14  Top run 12 after its ECO  Top run 13
