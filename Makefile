@@ -94,12 +94,15 @@ SWAP_STAMP := $(call stamp,swap,flow/vt_swap.tcl flow/tree_built.tcl $(SESSION_F
 CLOSE_STAMP := $(call stamp,close,flow/eco_close.tcl flow/eco_close_route.tcl flow/tree_built.tcl $(SESSION_FILES) $(MODE_SDC_FILES),$(SETTINGS) \
   ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) MODES=$(MODES) CLOSE_HOLD_TARGET=$(CLOSE_HOLD_TARGET) \
   CLOSE_SETUP_TARGET=$(CLOSE_SETUP_TARGET) CLOSE_BLOCK_SLEW=$(CLOSE_BLOCK_SLEW) CLOSE_CORNERS=$(CLOSE_CORNERS))
+CLOSE2_STAMP := $(call stamp,close2,flow/eco_close.tcl flow/eco_close_route.tcl flow/extract.tcl flow/tree_built.tcl $(SESSION_FILES) $(MODE_SDC_FILES),$(SETTINGS) \
+  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) MODES=$(MODES) CLOSE_HOLD_TARGET=$(CLOSE_HOLD_TARGET) \
+  CLOSE_SETUP_TARGET=$(CLOSE_SETUP_TARGET) CLOSE_BLOCK_SLEW=$(CLOSE_BLOCK_SLEW) CLOSE_CORNERS=$(CLOSE_CORNERS))
 FINAL_STAMP := $(call stamp,final,flow/final.tcl flow/tree_built.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS))
 GDS_STAMP := $(call stamp,gds,$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt,$(SETTINGS))
 VIEWS_STAMP := $(call stamp,views,flow/views.tcl flow/tree_built.tcl $(SESSION_FILES),$(SETTINGS) VIEW_CORNERS=$(VIEW_CORNERS))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan global place cts grt route eco swap close final gds views early-views image cells \
+.PHONY: synth floorplan global place cts grt route eco swap close close2 final gds views early-views image cells \
   slice-synth slice-place slice-views top-synth top-place ci-place ci signoff formal bumps clean-level
 
 synth: $(BUILD)/1_synth.v
@@ -112,6 +115,7 @@ route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 swap: $(BUILD)/5_4_swap.odb
 close: $(BUILD)/5_5_close.odb
+close2: $(BUILD)/5_6_close.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/$(DESIGN).lef
@@ -209,8 +213,42 @@ $(BUILD)/5_5_close.odb: $(BUILD)/5_4_swap.odb $(CLOSE_STAMP)
 	if [ $$status -ne 0 ]; then tail -n 30 $$log; rm -f $@; exit 1; fi
 	@cat $(BUILD)/reports/close_summary.txt
 
+# Second pass of the closing ECO on the first pass's routed database. The
+# first pass's routing of its edits slowed the top's clock trunk by up to
+# 9.8 ps through the new wires beside it (top run 14), which moved hold and
+# setup by as much, so the same script runs again on its own result: the
+# result is extracted in a session of its own, and the script runs with OUT
+# set to $(BUILD)/close2, where 5_4_swap.odb and 5_4_swap.spef are links to
+# the first pass's database and that extraction (the script's input names).
+CLOSE2 := $(BUILD)/close2
+$(BUILD)/5_6_close.odb: $(BUILD)/5_5_close.odb $(CLOSE2_STAMP)
+	@mkdir -p $(CLOSE2)/reports $(CLOSE2)/logs
+	@rm -f $(CLOSE2)/*.odb $(CLOSE2)/*.spef $(CLOSE2)/reports/close_*.txt $(CLOSE2)/5_5_close_retry
+	CHECKPOINT=$(BUILD)/5_5_close.odb SPEF_OUT=$(BUILD)/5_5_close.spef $(OPENROAD) -exit -no_init -threads $(THREADS) flow/extract.tcl \
+	  > $(LOGS)/5_6_close_extract.log 2>&1 || (tail -n 30 $(LOGS)/5_6_close_extract.log; exit 1)
+	ln -s ../5_5_close.odb $(CLOSE2)/5_4_swap.odb
+	ln -s ../5_5_close.spef $(CLOSE2)/5_4_swap.spef
+	@for mode in $(MODES); do for corner in $(CLOSE_CORNERS); do echo $$mode $$corner; done; done | \
+	  xargs -P $(CLOSE_JOBS) -L 1 sh -c 'OUT=$(CLOSE2) CLOSE_PHASE=find SDC=constraints/$(LEVEL)/$$0.sdc CORNERS=$$1 \
+	    $(OPENROAD) -exit -no_init -threads $(CLOSE_THREADS) flow/eco_close.tcl > $(LOGS)/5_6_close_find_$$0_$$1.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/5_6_close_find_$$0_$$1.log; exit 255; }; grep "close find" $(LOGS)/5_6_close_find_$$0_$$1.log'
+	@status=0; \
+	OUT=$(CLOSE2) CLOSE_PHASE=edit SDC=constraints/$(LEVEL)/func.sdc CORNERS=ss $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_close.tcl \
+	  > $(LOGS)/5_6_close.log 2>&1 || status=$$?; \
+	log=$(LOGS)/5_6_close.log; try=0; \
+	while [ $$status -ne 0 ] && [ -f $(CLOSE2)/5_5_close_retry ] && [ $$try -lt 2 ]; do \
+	  try=$$((try + 1)); log=$(LOGS)/5_6_close_route$$try.log; status=0; \
+	  echo "close, second pass: routing again in a fresh session ($$try of 2), nets in $(CLOSE2)/5_5_close_access.txt"; \
+	  rm -f $(CLOSE2)/5_5_close_retry; \
+	  OUT=$(CLOSE2) CLOSE_PHASE=route SDC=constraints/$(LEVEL)/func.sdc CORNERS=ss $(OPENROAD) -exit -no_init -threads $(THREADS) flow/eco_close.tcl \
+	    > $$log 2>&1 || status=$$?; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -n 30 $$log; rm -f $@; exit 1; fi
+	cp $(CLOSE2)/5_5_close.odb $@
+	@cat $(CLOSE2)/reports/close_summary.txt
+
 # Fill, netlist, extraction and final timing
-$(BUILD)/6_final.odb: $(BUILD)/5_5_close.odb $(FINAL_STAMP)
+$(BUILD)/6_final.odb: $(BUILD)/5_6_close.odb $(FINAL_STAMP)
 	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -n 30 $(LOGS)/6_final.log; exit 1)
 	@cat $(BUILD)/reports/final_summary.txt
 

@@ -1,6 +1,6 @@
 # Fill, final database and netlist, extraction and the final timing
 
-set checkpoint $::env(OUT)/5_5_close.odb
+set checkpoint $::env(OUT)/5_6_close.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/tree_built.tcl
 set block [ord::get_db_block]
