@@ -242,7 +242,7 @@ The ECO stage (``flow/eco.tcl``) extracts the routed level in a session of its o
 
 The swap stage (``flow/vt_swap.tcl``) then changes the threshold-voltage flavour of single cells, which needs no placement or routing. Cells of setup paths within 2 ps of failing go one step faster, and cells of hold paths within the hold margin one step slower, each only if the other check still holds at the cell. A guard session for each sign-off mode drops any swap that breaks that mode. The guard reads the kit's sequential libraries as they are, so in the scan modes it does not see the registers behind clock gates (below), and it reads timing only, not the slew limit.
 
-The closing ECO stage (``flow/eco_close.tcl``, ``make close``) judges the swapped database as sign-off does and mends what sign-off would fail. A find session for each mode at SS, TT and FF loads one corner, reads the extracted wires and only then the mode's constraints, so that ``at_mean_arrival`` chooses the reference register of the port budgets that sign-off chooses at that corner. It reads the sequential libraries from copies in the build folder without the clock gates' condition ``when : "(ENA) + (!ENA * SE)"``: with ``scan_en`` held at 1, OpenSTA passes no rising edge through a kit clock gate under that condition and leaves every register behind it untimed, which sign-off does not. On top run 13's swapped database the twelve sessions gave sign-off's worst setup and hold in every mode and corner to 0.1 ps (func SS setup -16.3 ps, shift hold -17.6, -9.5 and -10.4 ps at SS, TT and FF) and its reference registers; with the kit's files the shift mode read +9.3 ps at SS. Each session lists every hold endpoint below 3 ps (``CLOSE_HOLD_TARGET``) and every setup endpoint below zero. One edit session in func at SS, read the same way, then puts a BUFx4 halfway along the wire in front of each slice input that the wire reaches above 250 ps of slew at SS (``CLOSE_BLOCK_SLEW``; the slice's timing view does not carry the wire inside the slice, so neither the top's repair nor its sign-off sees that cost, and flat timing failed behind one such pin), repairs slew and capacitance, repairs setup to 3 ps where the worst slack is below zero, and puts hold buffers (BUFx2 RVT) in front of each listed endpoint, as many as the worst corner's shortfall needs at about 20, 13 and 9 ps a buffer at SS, TT and FF, where the endpoint's func setup slack at SS leaves 30 ps a buffer and 25 more. The edited cells are legalized and their nets routed as in the ECO stage, with the same fresh-session retry. A database with nothing to mend passes through unchanged, as the slice's does.
+The closing ECO stage (``flow/eco_close.tcl``, ``make close``) judges the swapped database as sign-off does and mends what sign-off would fail. A find session for each mode at SS, TT and FF loads one corner, reads the extracted wires and only then the mode's constraints, so that ``at_mean_arrival`` chooses the reference register of the port budgets that sign-off chooses at that corner. It reads the sequential libraries from copies in the build folder without the clock gates' condition ``when : "(ENA) + (!ENA * SE)"``: with ``scan_en`` held at 1, OpenSTA passes no rising edge through a kit clock gate under that condition and leaves every register behind it untimed, which sign-off does not. The stage's copies leave out every line of that condition, 40 in each library (the clock arc, the minimum pulse width check and two internal power groups of each of the ten gates); sign-off's copies and those of the flat timing check leave out the clock arcs' ten, and the setup and hold that the stage reads are sign-off's (below). On top run 13's swapped database the twelve sessions gave sign-off's worst setup and hold in every mode and corner to 0.1 ps (func SS setup -16.3 ps, shift hold -17.6, -9.5 and -10.4 ps at SS, TT and FF) and its reference registers; with the kit's files the shift mode read +9.3 ps at SS. Each session lists every hold endpoint below 3 ps (``CLOSE_HOLD_TARGET``) and every setup endpoint below zero. One edit session in func at SS, read the same way, then puts a BUFx4 halfway along the wire in front of each slice input that the wire reaches above 250 ps of slew at SS (``CLOSE_BLOCK_SLEW``; the slice's timing view does not carry the wire inside the slice, so neither the top's repair nor its sign-off sees that cost, and flat timing failed behind one such pin), repairs slew and capacitance, repairs setup to 3 ps where the worst slack is below zero, and puts hold buffers (BUFx2 RVT) in front of each listed endpoint, as many as the worst corner's shortfall needs at about 20, 13 and 9 ps a buffer at SS, TT and FF, where the endpoint's func setup slack at SS leaves 30 ps a buffer and 25 more. The edited cells are legalized and their nets routed as in the ECO stage, with the same fresh-session retry. A database with nothing to mend passes through unchanged, as the slice's does.
 
 ========================================  ============  ========================  ==========
 Figure                                    Slice run 14  Top run 12 after its ECO  Top run 13

@@ -2,19 +2,19 @@ name,figure,value
 nassau_ulc,bench_cycles,4761
 nassau_ulc,bench_descriptors_per_cycle,6
 nassau_ulc,bench_mixed_descriptors_per_cycle,6
-nassau_ulc,cell_area_um2,6477.33996
+nassau_ulc,cell_area_um2,6543.95598
 nassau_ulc,core_area_um2,89135.82144
 nassau_ulc,die_area_um2,89783.40672
 nassau_ulc,excepted_endpoints,24
 nassau_ulc,exceptions,16
-nassau_ulc,hold_slack_ns,-0.017581
+nassau_ulc,hold_slack_ns,0.003238
 nassau_ulc,max_delays_ns,2.829
 nassau_ulc,period_ns,0.943
-nassau_ulc,power_mw,148.64137
-nassau_ulc,setup_slack_ns,-0.016317
+nassau_ulc,power_mw,148.921016
+nassau_ulc,setup_slack_ns,0.003202
 nassau_ulc,synth_cells,24425
 nassau_ulc,timed_endpoints,90452
-nassau_ulc,wire_length_um,521012.01
+nassau_ulc,wire_length_um,538573.889
 ulc_slice,bench_cycles,4761
 ulc_slice,bench_descriptors_per_cycle,6
 ulc_slice,bench_mixed_descriptors_per_cycle,6

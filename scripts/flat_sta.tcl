@@ -40,7 +40,8 @@ if {$corner ni {ss tt ff}} { stop "no corner '$corner'" }
 # passes no rising edge through them and leaves every register behind a gate
 # untimed (on top run 13's top alone: shift hold +9.3 ps at SS with the kit's
 # files, -17.6 ps without the condition, as sign-off reads them). The
-# sequential libraries are read from copies without it, written into REPORTS.
+# sequential libraries are read from copies whose clock arcs (one in each of
+# the ten gates) go without it, as sign-off's copies do, written into REPORTS.
 proc seq_copy {path} {
   set name [file tail $path]
   if {![string match *_SEQ_* $name]} { return $path }
@@ -50,7 +51,7 @@ proc seq_copy {path} {
     set text [read $channel]
     close $channel
   } message]} { stop "can't read $path: $message" }
-  set count [regsub -all -line {^[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";[ \t]*$} $text {} text]
+  set count [regsub -all {(timing_type : combinational_fall;\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
   if {$count == 0} { stop "no clock gate condition in $path" }
   set channel [open $copy w]
   puts -nonewline $channel $text
