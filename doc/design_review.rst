@@ -102,7 +102,7 @@ Before design work started, the plan was reviewed by working concrete cases thro
      - The tree stage took each scan input chain's buffers to SLVT under the build constraints, and the shift and capture modes then missed hold by 10.7 ps at SS on ``scan_in[24]``. Flat timing also showed 59 endpoints at FF in capture. Flat timing counts the port budgets from the register nearest the mean clock arrival of every register, the slices' included, which was 15.8 ps later at SS than the top's own reference (493.8 against 478.0 ps), so ``cp_req[40]``, wholly in the top, read -47.2 ps flat and -31.3 ps at sign-off.
      - High
      - The scan input buffers stay LVT, and the swap stage reads its list under each mode's constraints in turn and drops every swap that breaks a mode. The installed OpenSTA's multi-mode analysis aborts on the constraints' reference-pin input delays, so the modes are read one session each.
-     - Swap stage on top run 11's database (no swap lies on a shift-mode miss). Sign-off of top run 12 after its ECO meets hold in every mode and corner; its flat timing reads -0.38 ps at FF in shift on ``ing_ready[3]_reg/D`` and meets hold in capture (run 11: 59 endpoints), so flat hold is still open by 0.38 ps. Top run 13 (ECO of commit 0651c29, which repairs hold under the build constraints only) misses hold in shift and capture at sign-off by 17.6 ps at SS, on slice outputs to the command egress, so the finding is open again; its flat timing reads -29.9 ps in shift and -46.5 ps in capture at SS
+     - Swap stage on top run 11's database (no swap lies on a shift-mode miss). Sign-off of top run 12 after its ECO meets hold in every mode and corner; its flat timing reads -0.38 ps at FF in shift on ``ing_ready[3]_reg/D`` and meets hold in capture (run 11: 59 endpoints), so flat hold is still open by 0.38 ps. Top run 13 (ECO of commit 0651c29, which repairs hold under the build constraints only) misses hold in shift and capture at sign-off by 17.6 ps at SS, on slice outputs to the command egress, so the finding is open again; its flat timing reads -29.9 ps in shift and -46.5 ps in capture at SS. The kit's clock gates carry their clock arc only when ``(ENA) + (!ENA * SE)``, so with ``scan_en`` at 1 OpenSTA left every gated register untimed in the flow's scan-mode sessions (shift hold +9.3 ps at SS on top run 13's swapped top, against sign-off's -17.6 ps). Top run 14's closing ECO stage reads each mode at each corner as sign-off does, with that condition taken out, and buffers every endpoint that any mode lists: sign-off meets hold in every mode and corner (+3.2 ps at FF in shift and capture, ``runs/top_run14.rst``). Its flat timing, now with the gated registers timed, reads -37.7 ps in shift and capture at SS on C-plane inputs, whose flat budgets count from a reference register over all registers, so flat hold stays open
    * - R16
      - Hold buffers as many as the top's flops
      - Top run 11 had 10,376 hold buffers for 10,375 flops. 7,512 stood on scan shift links, 7,368 of them on links between registers of different clock gates or roots, and none on a link within one clock leaf. 2,012 stood on port inputs.

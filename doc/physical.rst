@@ -3,7 +3,7 @@ Nassau-ULC physical design
 
 The block is built in ASAP7 as two levels. The slice ``ulc_slice`` is hardened once and placed six times, in two rows of three on either side of a horizontal spine. The spine and a column on the west side hold the top's own logic, so every slice port faces the spine and the top reaches all six slices over short wires.
 
-Every measured figure below names its run (document "Implementation runs"). The latest are slice run 14, which passes sign-off, and top run 12 after its ECO, signed off with slice run 14. Figures that rest on the SRAM's typical-only model or estimated power are estimates.
+Every measured figure below names its run (document "Implementation runs"). The latest are slice run 14, which passes sign-off, and top run 12 after its ECO, signed off with slice run 14. Top run 14, the first top to pass its sign-off run, is described under "Timing after routing"; the other top figures name the run that made them. Figures that rest on the SRAM's typical-only model or estimated power are estimates.
 
 Slice floorplan
 ---------------
@@ -257,6 +257,8 @@ Hold at FF, final                         +6.5 ps       +5.5 ps                 
 Setup, every mode and corner, sign-off    +3.6 ps       +2.45 ps                  -16.3 ps
 Hold, every mode and corner, sign-off     +6.45 ps      +5.5 ps                   -17.6 ps
 ========================================  ============  ========================  ==========
+
+Top run 14 took top run 13's swapped top through the closing stage: its two passes edited 676 and 71 instances and routed 1,003 and 150 nets again (1 h 10 min and 59 min), and its sign-off run meets setup (+3.2 ps at SS) and hold (+3.2 ps at FF in shift and capture) in every mode and corner, with no pin over the slew limit (run record "Top run 14"). Its final stage's own report, with the build constraints read before the parasitics, still shows hold -14.2 ps at FF on port inputs that sign-off passes.
 
 The routed and final rows use the build constraints. Top run 13 is the release run's routed top through the ECO of commit 0651c29; its final rows read the port budgets from another reference register than sign-off does (run record "Top run 13"), and its swaps were mostly hold swaps against those misses. Top run 12's ECO moved six clock leaf drivers by 44.0 to 108.6 um and split one leaf. Its one pin over the slew limit, ``output1106/A`` (``scan_out[0]``'s output buffer, 364.7 ps at SS against 320), sits on a 46.4 fF net, because the ECO's slew repair was added after that run. Its stages before the ECO were also built without the AXI inputs' early minimum delay.
 

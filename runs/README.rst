@@ -1,7 +1,7 @@
 Implementation runs
 ===================
 
-Every run here was made with the Makefile at the repository root, the slice at eight threads and the top at twelve (top run 12, the release run and top run 13; the count of earlier top runs is not recorded), from a clean build folder or from the stage whose inputs changed. The place step of top run 2 was run by hand, as its record explains. Figures at placement use ideal clocks and the parasitic estimates of placement, with the build constraints of the level (``constraints/LEVEL/flow.sdc``) unless the record says otherwise. Setup is at SS and hold the worse of SS and FF. Slice runs 8 and 10 to 14 and top runs 8 and 10 went through whole sign-off runs as routed; the DRC count is open for the others. For a sign-off row, hold is the worst of every mode and corner. Figures marked sign-off are the command's own, with the sign-off constraints.
+Every run here was made with the Makefile at the repository root, the slice at eight threads and the top at twelve (top run 12, the release run and top runs 13 and 14; the count of earlier top runs is not recorded), from a clean build folder or from the stage whose inputs changed. The place step of top run 2 was run by hand, as its record explains. Figures at placement use ideal clocks and the parasitic estimates of placement, with the build constraints of the level (``constraints/LEVEL/flow.sdc``) unless the record says otherwise. Setup is at SS and hold the worse of SS and FF. Slice runs 8 and 10 to 14 and top runs 8 and 10 went through whole sign-off runs as routed; the DRC count is open for the others. For a sign-off row, hold is the worst of every mode and corner. Figures marked sign-off are the command's own, with the sign-off constraints.
 
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 Run                 Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC   Area
@@ -44,6 +44,8 @@ release run top     final      +3.0      0           -4.0       --        3261  
 release run top     sign-off   +3.0      0           -22.5      --        0     59,423 um2 (67%)
 top run 13          final      +2.6      0           -22.4      --        0     59,427 um2 (67%)
 top run 13          sign-off   -16.3     -16.3       -17.6      --        0     59,427 um2 (67%)
+top run 14          final      +3.7      0           -14.2      --        0     59,493 um2 (67%)
+top run 14          sign-off   +3.2      0           +3.2       --        0     59,493 um2 (67%)
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 
 The overflow is that of global placement at its end. The area is the design area with SRAMs, slices and taps, and the share of the die it covers.
@@ -60,8 +62,9 @@ Records:
 - ``top_run12.rst``: top run 12, with the north pins over the upper channels and the chains stitched by clock leaf, to global route, with the hold buffers by class before and after, its detailed routing, the new ECO stage on its routed database (clock leaves moved, only touched nets routed again), and its whole sign-off run and own checks. The routed figure of run 12 reads the build constraints with the AXI inputs' early minimum delay, which its earlier stages did not have.
 - ``release_run.rst``: the release run from an empty build folder, its fixes, the top's stages, and its ECO routing that ended at 3,261 violations.
 - ``top_run13.rst``: the release run's routed top through the ECO stage of commit 0651c29 (clock edits before the repairs, group delays for port skew, routing retried in fresh sessions), with its whole sign-off run and own checks: port skew closed, two new misses traced to the port budgets' reference register.
+- ``top_run14.rst``: top run 13's swapped top through the closing ECO stage of commits 8521368 to aea82d4 (find sessions per mode and corner read as sign-off reads, the clock gates' condition taken out of the libraries, two passes), with its sign-off runs and own checks: setup, hold and slew closed at sign-off; flat timing open.
 - ``ir_hotspots.rst``: each IR hot spot found and cleared from the top's first grid on, with the drop and the sign-off timing on either side of each fix.
 - ``slice_eco.rst``: the ECO stage written on a rebuild of run 8 (run 9).
 - ``top_place.rst``: the top synthesized flat, with 11.988 um channels and repaired ``scan_en`` and ``test_mode`` trees (runs 3 and 4).
 
-The routed slice is ``ulc_slice_route.png`` (slice run 11), with its IR maps ``ulc_slice_ir_VDD.png`` and ``ulc_slice_ir_VSS.png``. The routed top is ``nassau_ulc_route.png`` (top run 13, cells only), with its IR maps ``nassau_ulc_ir_VDD.png`` and ``nassau_ulc_ir_VSS.png`` (release run). Pictures of the placed levels are ``ulc_slice_place.png`` (slice run 6) and ``nassau_ulc_place.png`` (top run 12 at global route).
+The routed slice is ``ulc_slice_route.png`` (slice run 11), with its IR maps ``ulc_slice_ir_VDD.png`` and ``ulc_slice_ir_VSS.png``. The routed top is ``nassau_ulc_route.png`` (top run 14, cells only), with its IR maps ``nassau_ulc_ir_VDD.png`` and ``nassau_ulc_ir_VSS.png`` (top run 14). Pictures of the placed levels are ``ulc_slice_place.png`` (slice run 6) and ``nassau_ulc_place.png`` (top run 12 at global route).
