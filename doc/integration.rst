@@ -43,7 +43,7 @@ SPEF     sign-off's own extraction of the same databases, which differs only in 
 SDC      ``make handoff-check`` (below)                                                                                                                                                             a chip-level SDC. The reference pins are register clock pins inside the block, which take the block instance's name at the chip.
 =======  =========================================================================================================================================================================================  ====================================================================================================================================================
 
-The flat SDC files name one reference register per clock for the port budgets, the one that ``at_mean_arrival`` chose when the mode's constraints were read with SS and FF loaded together. Sign-off loads one corner a run and chooses one for each corner, and the two choices differ: in top run 13 sign-off took ``u_ingress.g_queue[30].g_entry[1].value_n[10]_reg`` at SS, ``u_ingress.g_queue[16].g_entry[0].value_n[66]_reg`` at TT and ``u_xbar.g_slice[2].skid_data[66]_reg`` at FF for ``core_clk`` in func, where the flow's stages took other registers (run record "Top run 13"). A chip-level analysis of the port paths should take the budgets from the specification and the clock arrivals from its own tree, not these pins. The choice moves with the wires: read the same way (the closing ECO stage's find sessions), top run 14's final database gives ``u_ingress.g_queue[34].g_entry[1].value_n[30]_reg`` at SS, ``u_ingress.g_queue[12].g_entry[0].value_n[56]_reg`` at TT and ``u_ingress.g_queue[12].g_entry[0].value_n[8]_reg`` at FF for ``core_clk`` in func. The views of both levels were last built with ``make handoff`` on top run 14 and its slice; ``make handoff-check`` was not run on them.
+The flat SDC files name one reference register per clock for the port budgets, the one that ``at_mean_arrival`` chose when the mode's constraints were read with SS and FF loaded together. Sign-off loads one corner a run and chooses one for each corner, and the two choices differ: in top run 13 sign-off took ``u_ingress.g_queue[30].g_entry[1].value_n[10]_reg`` at SS, ``u_ingress.g_queue[16].g_entry[0].value_n[66]_reg`` at TT and ``u_xbar.g_slice[2].skid_data[66]_reg`` at FF for ``core_clk`` in func, where the flow's stages took other registers (run record "Top run 13"). A chip-level analysis of the port paths should take the budgets from the specification and the clock arrivals from its own tree, not these pins. The choice moves with the wires: read the same way (the closing ECO stage's find sessions), top run 14's final database gives ``u_ingress.g_queue[34].g_entry[1].value_n[30]_reg`` at SS, ``u_ingress.g_queue[12].g_entry[0].value_n[56]_reg`` at TT and ``u_ingress.g_queue[12].g_entry[0].value_n[8]_reg`` at FF for ``core_clk`` in func. The views of both levels were last built with ``make handoff`` on top run 14 and its slice. ``make handoff-check`` timed them alone: every mode and corner meets but the top's hold in shift at FF, -1.9 ps on the port input to ``u_mbist_ctrl.pin_sample_reg``, which sign-off passes; the check reads the flat SDC's reference registers and the kit's clock gates, whose clock arcs leave the gated registers untimed in the scan modes unless their condition ``when (ENA) + (!ENA * SE)`` is taken out.
 
 ``make handoff-check`` reads every SDC file in ``sta`` with the hand-off netlist and SPEF, the slice's Liberty views at the top, and the kit's libraries, and times every mode at SS, TT and FF. It fails on any warning, such as a constraint that matches nothing. On top run 11 and slice run 13 it read every file without a warning and gave these worst slacks, next to sign-off's own.
 

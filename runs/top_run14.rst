@@ -137,7 +137,7 @@ The hold figures per mode are the worst over SS, TT and FF unless a corner is na
 Hand-off
 --------
 
-``make -f mk/handoff.mk handoff HANDOFF_THREADS=2`` built the views of both levels from these databases beside the first sign-off run; ``make handoff-check`` was not run.
+``make -f mk/handoff.mk handoff HANDOFF_THREADS=2`` built the views of both levels from these databases beside the first sign-off run. ``make -f mk/handoff.mk handoff-check HANDOFF_THREADS=4`` then timed every mode and corner of both levels from the hand-off files alone (``sta`` with the kit's libraries, the views and each mode's flat SDC; it reports and does not judge). The slice reads as at sign-off (setup +3.6 ps, hold +6.5 ps at FF). The top reads setup +3.5 ps at SS and hold from +3.1 to +15.3 ps in every mode and corner but shift at FF, -1.9 ps on ``u_mbist_ctrl.pin_sample_reg/D``, a port input: the flat SDC names the reference register that ``at_mean_arrival`` chose with SS and FF loaded together, not sign-off's per corner, and the kit's libraries leave the gated registers untimed in the scan modes (integration notes).
 
 Own checks
 ----------
