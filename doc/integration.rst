@@ -1,9 +1,9 @@
 Nassau-ULC integration notes
 ============================
 
-``nassau_ulc`` reaches the chip as one hardened block of 320.976 x 279.720 um (top run 11). It holds six placements of the hardened slice ``ulc_slice`` (``u_slice0`` to ``u_slice5``), each with two ``fakeram_256x64`` SRAMs, in two rows on either side of a horizontal spine. The top's own logic sits in the spine and in a column on the west side. The chip sees only the top's ports. The function is given in the specification (document "Nassau-ULC specification"), the ports and registers in the interface specification (document "Nassau-ULC interface"), and the floorplan, power grid and budgets in the physical design chapter (document "Nassau-ULC physical design").
+``nassau_ulc`` reaches the chip as one hardened block. It holds six placements of the hardened slice ``ulc_slice`` (``u_slice0`` to ``u_slice5``), each with two ``fakeram_256x64`` SRAMs, in two rows on either side of a horizontal spine. The top's own logic sits in the spine and in a column on the west side. The chip sees only the top's ports. The function is given in the specification (document "Nassau-ULC specification"), the ports and registers in the interface specification (document "Nassau-ULC interface"), and the floorplan, power grid and budgets in the physical design chapter (document "Nassau-ULC physical design").
 
-The views described here are those of top run 11, which was built on the views of slice run 13. Slice run 13 passes its whole sign-off run. Top run 11 does not yet, so the hand-off is taken from the best routed databases, and the section "Open items at hand-off" lists what the chip team will meet.
+The views described here are those of top run 14 and of its slice, whose netlist and views are those of slice run 14 byte for byte. Both levels pass their own sign-off runs. Flat timing across the two levels, one of the block's own checks, does not, so the block is not signed off, and the section "Open items at hand-off" lists what the chip team will meet. Every timing, IR and power figure measured on the block stands once, with the run that gave it, in the section "Measured figures".
 
 Views
 -----
@@ -23,7 +23,7 @@ SDC      ``LEVEL_MODE.sdc`` for each mode                         each mode's co
 
 The GDS holds ``fakeram_256x64`` as an empty cell, because the kit gives that SRAM as an abstract only. The LEF has the signal pins, the supply pins (M6 straps in the slice, M9 straps at the top) and an obstruction over the whole outline on every layer, up to M6 in the slice and up to M9 at the top. The top's netlist instantiates ``ulc_slice`` six times, and the slice's netlist gives its contents.
 
-The Liberty views leave out the input driver of the constraints, because ``write_timing_model`` would count that buffer's delay into every arc. They model the ``func`` mode. The build constraints hold ``test_mode`` and ``mbist_mode`` at 0 and leave ``scan_en`` free with only its hold check at ``core_clk``, so the test modes are timed with the SDC, netlist and SPEF, not with the Liberty. Each corner is written in a session of its own, since with several corners loaded the fast view takes the slow corner's clock-to-output. The top's session at each corner reads the slice's view of the same corner. The views carry no power, and their area is the cell area (40,746 um2 for the top in top run 11), not the outline, which the LEF gives.
+The Liberty views leave out the input driver of the constraints, because ``write_timing_model`` would count that buffer's delay into every arc. They model the ``func`` mode. The build constraints hold ``test_mode`` and ``mbist_mode`` at 0 and leave ``scan_en`` free with its hold check at ``core_clk`` (the top's also with its part of the settle time under "Test access"), so the test modes are timed with the SDC, netlist and SPEF, not with the Liberty. Each corner is written in a session of its own, since with several corners loaded the fast view takes the slow corner's clock-to-output. The top's session at each corner reads the slice's view of the same corner. The views carry no power, and their area is the cell area, not the outline, which the LEF gives.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level hold one extraction, kept as hard links of one file. A copy of the folder turns them into three files. The top's SPEF stops at the slice pins, and the slice's SPEF covers the inside of every copy.
 
@@ -32,40 +32,25 @@ The SDC files need neither this repository nor ``/opt/signoff/sdc.tcl``, which t
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-=======  =========================================================================================================================================================================================  ====================================================================================================================================================
-View     Checked against                                                                                                                                                                            Not checked against
-=======  =========================================================================================================================================================================================  ====================================================================================================================================================
-GDS      DRC and LVS in sign-off, clean on the same files (slice run 13, top run 11)                                                                                                                the SRAM's layout, which the kit does not have, and chip-level DRC with the monitor in the keep-out
-LEF      the slice's LEF is byte for byte the view on which top run 11 was built and signed off                                                                                                     the GDS, since no comparison of abstract and layout was run. The top's LEF has been read by no tool.
-Liberty  the slice's views are byte for byte those of top run 11's build and sign-off, whose ``levels`` check passes. Flat timing of top run 11 reads the slice's netlist and SPEF in their place.  the layout. No view was compared arc by arc with a timing run of its own netlist and SPEF, at any corner. The top's views have been read by no tool.
-Netlist  LVS, equivalence with the RTL and the gate-level bench runs in sign-off, and memory BIST of all twelve SRAMs on both netlists in Verilator (slice run 13, top run 11)                      the SRAM's own simulation model. The bench replaces the kit's model, which ORs each write into the old word.
-SPEF     sign-off's own extraction of the same databases, which differs only in its date line (slice run 13, top run 11)                                                                            an extractor other than OpenRCX, and corner rules, which the kit does not have
-SDC      ``make handoff-check`` (below)                                                                                                                                                             a chip-level SDC. The reference pins are register clock pins inside the block, which take the block instance's name at the chip.
-=======  =========================================================================================================================================================================================  ====================================================================================================================================================
+=======  =====================================================================================================================================================================  ====================================================================================================================================================
+View     Checked against                                                                                                                                                        Not checked against
+=======  =====================================================================================================================================================================  ====================================================================================================================================================
+GDS      DRC and LVS in sign-off, clean on the same databases (top run 14, slice run 14)                                                                                        the SRAM's layout, which the kit does not have, and chip-level DRC with the monitor in the keep-out
+LEF      the slice's build view, byte for byte (top run 11). Top run 14 left the slice's build views unchanged.                                                                 the GDS, since no comparison of abstract and layout was run. The top's LEF has been read by no tool.
+Liberty  the slice's build views, byte for byte (top run 11), and ``make handoff-check``, which reads the slice's views at the top (top run 14)                                 the layout. No view was compared arc by arc with a timing run of its own netlist and SPEF, at any corner. The top's views have been read by no tool.
+Netlist  LVS, equivalence with the RTL and the gate-level bench runs in sign-off, and memory BIST of all twelve SRAMs on both netlists in Verilator (top run 14, slice run 14)  the SRAM's own simulation model. The bench replaces the kit's model, which ORs each write into the old word.
+SPEF     sign-off's own extraction of the same databases, which differed only in its date line (top run 11 with slice run 13)                                                   an extractor other than OpenRCX, and corner rules, which the kit does not have
+SDC      ``make handoff-check`` (below)                                                                                                                                         a chip-level SDC. The reference pins are register clock pins inside the block, which take the block instance's name at the chip.
+=======  =====================================================================================================================================================================  ====================================================================================================================================================
 
-The flat SDC files name one reference register per clock for the port budgets, the one that ``at_mean_arrival`` chose when the mode's constraints were read with SS and FF loaded together. Sign-off loads one corner a run and chooses one for each corner, and the two choices differ: in top run 13 sign-off took ``u_ingress.g_queue[30].g_entry[1].value_n[10]_reg`` at SS, ``u_ingress.g_queue[16].g_entry[0].value_n[66]_reg`` at TT and ``u_xbar.g_slice[2].skid_data[66]_reg`` at FF for ``core_clk`` in func, where the flow's stages took other registers (run record "Top run 13"). A chip-level analysis of the port paths should take the budgets from the specification and the clock arrivals from its own tree, not these pins. The choice moves with the wires: read the same way (the closing ECO stage's find sessions), top run 14's final database gives ``u_ingress.g_queue[34].g_entry[1].value_n[30]_reg`` at SS, ``u_ingress.g_queue[12].g_entry[0].value_n[56]_reg`` at TT and ``u_ingress.g_queue[12].g_entry[0].value_n[8]_reg`` at FF for ``core_clk`` in func. The views of both levels were last built with ``make handoff`` on top run 14 and its slice. ``make handoff-check`` timed them alone: every mode and corner meets but the top's hold in shift at FF, -1.9 ps on the port input to ``u_mbist_ctrl.pin_sample_reg``, which sign-off passes; the check reads the flat SDC's reference registers and the kit's clock gates, whose clock arcs leave the gated registers untimed in the scan modes unless their condition ``when (ENA) + (!ENA * SE)`` is taken out.
+The flat SDC files name one reference register per clock for the port budgets, the one that ``at_mean_arrival`` chose when the mode's constraints were read with SS and FF loaded together. Sign-off loads one corner a run and chooses one for each corner, and the choice moves with the wires. Read as sign-off reads it (the closing ECO stage's find sessions), top run 14's final database gives ``u_ingress.g_queue[34].g_entry[1].value_n[30]_reg`` at SS, ``u_ingress.g_queue[12].g_entry[0].value_n[56]_reg`` at TT and ``u_ingress.g_queue[12].g_entry[0].value_n[8]_reg`` at FF for ``core_clk`` in func. A chip-level analysis of the port paths should take the budgets from the specification and the clock arrivals from its own tree, not these pins.
 
-``make handoff-check`` reads every SDC file in ``sta`` with the hand-off netlist and SPEF, the slice's Liberty views at the top, and the kit's libraries, and times every mode at SS, TT and FF. It fails on any warning, such as a constraint that matches nothing. On top run 11 and slice run 13 it read every file without a warning and gave these worst slacks, next to sign-off's own.
-
-==========  =======  ===================  ==================  =================================================
-Level       Mode     Setup, worst corner  Hold, worst corner  Sign-off
-==========  =======  ===================  ==================  =================================================
-ulc_slice   func     +3.4 ps (SS)         +6.2 ps (FF)        +5.8 ps setup, +6.2 ps hold (slice run 13)
-ulc_slice   shift    +4,095.4 ps (SS)     +7.2 ps (FF)
-ulc_slice   capture  +4,081.8 ps (SS)     +6.2 ps (FF)
-ulc_slice   mbist    +3.4 ps (SS)         +6.2 ps (FF)        as func
-nassau_ulc  func     -30.4 ps (SS)        -4.1 ps (FF)        -31.3 ps setup, -1.8 to -5.2 ps hold (top run 11)
-nassau_ulc  shift    +4,273.4 ps (SS)     -8.9 ps (FF)        -10.7 ps hold at SS (top run 11)
-nassau_ulc  capture  +4,273.8 ps (SS)     -10.9 ps (SS)       -10.7 ps hold at SS (top run 11)
-nassau_ulc  mbist    -30.4 ps (SS)        -4.1 ps (FF)        as func
-==========  =======  ===================  ==================  =================================================
-
-The two agree within 6 ps. Sign-off picks its reference register at each corner alone, where the hand-off SDC has one register for SS and FF together.
+``make handoff-check`` reads every SDC file in ``sta`` with the hand-off netlist and SPEF, the slice's Liberty views at the top, and the kit's libraries, and times every mode at SS, TT and FF. It fails on any warning, such as a constraint that matches nothing. It reads the flat SDC's one reference register for SS and FF together, and the kit's clock gates, whose clock arcs carry the condition ``when (ENA) + (!ENA * SE)`` and so leave the registers behind a gate untimed in the scan modes. Its worst slacks can therefore differ from sign-off's by a few ps, and they stand beside sign-off's in the section "Measured figures".
 
 Outline and pins
 ----------------
 
-The die is 320.976 x 279.720 um, with the origin at its lower-left corner (top run 11). The block routes its signals on M1 to M7, and M8 and M9 carry only its supply. Its abstract obstructs the whole outline on every layer, so chip routing goes around it. The 1,229 signal pins stand on the edge of their interface (places from top run 11).
+The die is 320.976 x 279.720 um, with the origin at its lower-left corner (top run 14). The block routes its signals on M1 to M7, and M8 and M9 carry only its supply. Its abstract obstructs the whole outline on every layer, so chip routing goes around it. The 1,229 signal pins stand on the edge of their interface (west, east and south places from top run 11).
 
 =====  ====  ====================  ==========================================================================  =====================================================================
 Edge   Pins  Layer                 Ports                                                                       Place
@@ -102,22 +87,11 @@ Ports                                    Clock     Input delay, max and min  Out
 every port in ``shift`` and ``capture``  scan_clk  5,000 ps, 0               5,000 ps, 0
 =======================================  ========  ========================  =========================
 
-In the ``func`` and ``mbist`` modes ``core_rst_n`` must reach its synchronizer within 943 ps and ``axi_rst_n`` within 1,886 ps, with no hold check, because their assertion is asynchronous. In the scan modes the tester drives both resets like data. ``test_mode``, ``scan_en`` and ``mbist_mode`` are static in every mode and have no timing of their own.
+In the ``func`` and ``mbist`` modes ``core_rst_n`` must reach its synchronizer within 943 ps and ``axi_rst_n`` within 1,886 ps, with no hold check, because their assertion is asynchronous. In the scan modes the tester drives both resets like data. ``test_mode`` and ``mbist_mode`` are static in every mode and have no timing of their own. ``scan_en`` has the settle time given under "Test access".
 
-The budgets assume that the chip's registers on the far side of each port are clocked together with the block's reference register. The chip's clock tree must therefore reach them with the block's internal latency, measured in ``sta`` on the hand-off files of top run 11:
+The budgets assume that the chip's registers on the far side of each port are clocked together with the block's reference register. The chip's clock tree must therefore reach them with the block's internal latency at that register (section "Measured figures").
 
-=====================  ========  ========  ========  ===================================================
-Clock                  SS        TT        FF        Reference register
-=====================  ========  ========  ========  ===================================================
-core_clk               443.8 ps  342.5 ps  287.2 ps  ``u_xbar.g_slice[1].spine_data_n[44]_reg``
-axi_clk                456.6 ps  343.7 ps  277.9 ps  ``req_wdata[9]_reg``
-scan_clk, ``shift``    527.1 ps  396.4 ps  321.8 ps  ``u_regs.state[6]_reg``
-scan_clk, ``capture``  523.8 ps  394.1 ps  322.4 ps  ``u_ingress.g_queue[9].g_entry[0].value_n[20]_reg``
-=====================  ========  ========  ========  ===================================================
-
-For example, at SS an ingress input may change only between 443.8 ps and 823.8 ps after a ``core_clk`` edge at the ``core_clk`` pin.
-
-The slice's budgets matter only where the chip times the slices in place. A slice input arrives 55% into the period and an output must leave by 45% of it, which is 518.65 ps outside the slice each way at ``core_clk``, counted from the slice's reference register. Its clock arrives 231.6 ps after the slice's ``core_clk`` pin at SS, 169.9 ps at TT and 136.2 ps at FF (slice run 13).
+The slice's budgets matter only where the chip times the slices in place. A slice input arrives 55% into the period and an output must leave by 45% of it, which is 518.65 ps outside the slice each way at ``core_clk``, counted from the slice's reference register.
 
 Clocks and modes
 ----------------
@@ -130,7 +104,7 @@ Clock         Period    Source
 ``scan_clk``  10 ns     the tester's clock, asynchronous to both, used only in test mode
 ============  ========  ======================================================================================
 
-``core_clk`` and ``axi_clk`` are timed together, and every path between them gets one core period. Any skew between the two pins comes out of that period, so the chip must bring them to the block phase aligned. In test mode the clock muxes at the roots of both trees select ``scan_clk``.
+``core_clk`` and ``axi_clk`` are timed together, and every path between them gets one core period. The chip may bring either pin up to 30 ps ahead of the other. The constraints add this offset to the clock uncertainty of every path that crosses between the two clocks, in both directions, in the ``func`` and ``mbist`` modes and in the build constraints, so the layout closes setup and hold with it. Crossing paths get 58 ps of setup and 38 ps of hold uncertainty, and paths within one clock keep 28 ps and 8 ps. A larger offset comes straight off the hold slack of the crossing paths inside the block (for example from ``core_open`` to ``axi_core_open`` in the reset control), which no chip-level analysis on the hand-off views sees. In test mode the clock muxes at the roots of both trees select ``scan_clk``, so the offset does not apply there.
 
 =======  ======================  =============  ===========  ==============
 Mode     Clock on the registers  ``test_mode``  ``scan_en``  ``mbist_mode``
@@ -141,7 +115,7 @@ capture  scan_clk                1              0            0
 mbist    core_clk, axi_clk       0              0            1
 =======  ======================  =============  ===========  ==============
 
-Across the hierarchy the clock insertion delay is 501.1 ps and the skew 90.0 ps at SS, against limits of 595 ps and 100 ps (top run 11 with slice run 13, flat timing).
+In ``capture`` the constraints leave ``scan_en`` free to check its settle time.
 
 Both resets are active low and asserted asynchronously, and their release is synchronized inside the block. The logic behind them is reset synchronously, so both clocks must run while a reset is low. Hold a reset low for at least six cycles of its clock, because the core's reset sequence runs through a six-stage delay line that only such a request fills. After power-up, program ``STEER_SHIFT``, the steering table and the cell table before traffic starts, and clear the bits of unused streams in each slice's ``STREAM_ENABLE``, or a bank waits for a silent stream until its timer frees it. In test mode the synchronizers are bypassed and the reset pins act directly.
 
@@ -149,6 +123,10 @@ Test access
 -----------
 
 In the ``shift`` and ``capture`` modes the tester drives ``scan_clk`` and reaches every chain through the top's ``scan_in`` and ``scan_out`` ports.
+
+``scan_en`` changes only between shift and capture. It reaches the scan enable of every flop and the test enable of every clock gate on both levels. The ``capture`` mode leaves it free and bounds its settle time like an asynchronous input, with a maximum delay that ignores clock latency and no hold check: 2.0 ns from the top's ``scan_en`` pin to every pin that it drives. Of that, 1.2 ns is the top's, to each slice's ``scan_en`` pin, and 0.8 ns the slice's, from its pin to its scan enables. The bound includes the setup time of the enable.
+
+The tester must leave at least 2.5 ns from a ``scan_en`` change at the pin to the next ``scan_clk`` rising edge at the pin. That is the 2.0 ns bound, plus the largest setup time of a scan enable in the kit's SS tables (155 ps, the RVT clock gate) and the 28 ps setup uncertainty, rounded up. The clock insertion delay only adds to this margin, since the bound counts as if the clock reached the registers with no latency. ``scan_en`` must not change until 1 ns after the ``scan_clk`` edge that ends the last shift or capture cycle, which covers the ``scan_clk`` insertion delay (595 ps at most) and the hold time of the scan enables. This figure is derived and not timed, since the settle-time bound has no hold check. Changing ``scan_en`` with the other inputs, half a ``scan_clk`` period from the edges, meets both.
 
 ===================  ==================================  ==========  ============
 Chain                ``scan_in`` and ``scan_out`` index  Flops       Run
@@ -167,7 +145,7 @@ Power, bumps and IR drop
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V typical. The timing corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each rail is brought out as M9 straps, 1.8 um wide every 6.25 um across the whole die, and these straps are the LEF's supply pins.
 
-The block was analysed with bumps on two 50 um grids, offset from each other by 25 um in x and y. Each bump lands on a 16 um pad on M9, which covers two or three straps of its rail (top run 11, ``signoff/nassau_ulc.bumps.toml``).
+The block was analysed with bumps on two 50 um grids, offset from each other by 25 um in x and y. Each bump lands on a 16 um pad on M9, which covers two or three straps of its rail (``signoff/nassau_ulc.bumps.toml``, as read by the sign-off of top run 14).
 
 ====  =====  ===================================================
 Rail  Bumps  Bump centres
@@ -176,39 +154,71 @@ VDD   36     x = 25, 75, ..., 275 um and y = 25, 75, ..., 275 um
 VSS   42     x = 0, 50, ..., 300 um and y = 0, 50, ..., 250 um
 ====  =====  ===================================================
 
-The limit is 3% static drop per rail at 1.25 times the power-virus load, which is 2.4% at the virus load itself. The drops of the two levels add, since the top's grid carries every slice's current from the bumps to the slice pins, so the 2.4% is split between them.
-
-=====  =====  ======================================  ============
-Level  Share  Measured at the virus load              Run
-=====  =====  ======================================  ============
-top    2.0%   1.233% (8.63 mV) on VSS, 1.113% on VDD  top run 11
-slice  0.4%   0.348% (2.44 mV)                        slice run 13
-=====  =====  ======================================  ============
-
-The top's figure is measured from the bump pads and the slice's from its own M6 pins. Through both levels together, at 1.25 times the virus load, the worst drop is 13.83 mV on VSS and 12.96 mV on VDD against 21 mV, which is 3% of 0.7 V (top run 11 with slice run 13, the hierarchical drop check of ``make signoff``). The package and the chip's grid above the bumps are outside these figures. Under the virus load the block draws 148.3 mW at TT (top run 11), with each slice counted at 21.1 mW from its own sign-off run (slice run 10), while slice run 13 reads 21.5 mW. These power figures are estimates, because each SRAM is counted at 3 mW and the SRAM model has no power.
+The limit is 3% static drop per rail at 1.25 times the power-virus load, which is 2.4% at the virus load itself. The drops of the two levels add, since the top's grid carries every slice's current from the bumps to the slice pins, so the 2.4% is split between them, 2.0% for the top and 0.4% for the slice. The top's drop is measured from the bump pads and the slice's from its own M6 pins. The drop through both levels together is checked at 1.25 times the virus load against 21 mV, which is 3% of 0.7 V (the hierarchical drop check of ``make signoff``). The package and the chip's grid above the bumps are outside these figures. The top's power counts each slice at 21.1 mW, the figure in the top's sign-off configuration. Power figures are estimates, because each SRAM is counted at 3 mW and the SRAM model has no power.
 
 What the chip provides
 ----------------------
 
-* ``core_clk`` at 1.06 GHz, ``axi_clk`` divided from it and phase aligned at the pins, and ``scan_clk`` at 100 MHz in test mode.
+* ``core_clk`` at 1.06 GHz, ``axi_clk`` divided from it with each rising edge within 30 ps of a ``core_clk`` rising edge at the block's pins, either clock leading, and ``scan_clk`` at 100 MHz in test mode.
 * A clock tree that reaches the registers on the far side of each port with the block's internal latency, and paths outside the block within the budgets above, with drivers at least as strong as ``BUFx4_ASAP7_75t_R`` and loads of at most 10 fF.
-* Static levels on ``test_mode``, ``scan_en`` and ``mbist_mode`` in each mode (all 0 in operation), and ``mbist_start`` synchronous to ``core_clk``.
+* Static levels on ``test_mode`` and ``mbist_mode`` in each mode (both 0 in operation), ``scan_en`` at 0 in operation and changed only between shift and capture, at least 2.5 ns before the next ``scan_clk`` edge and 1 ns after the last, and ``mbist_start`` synchronous to ``core_clk``.
 * Resets held low for at least six cycles of their clocks, with the clocks running.
 * Bumps and 16 um M9 pads at the centres above, the package, and the supply at 0.7 V. Other bump places need a new IR analysis of the block.
 * The process and thermal monitor in the keep-out, on M1 to M7 only.
 * The SRAM behind ``fakeram_256x64``: its layout, its timing views at every corner (the kit's view is typical only, and the block derates it by 10%), and a simulation model that writes the new word.
 * The kit's views, which these files are read with: the ASAP7 technology and cell LEFs, the NLDM cell Liberty of the LVT, RVT and SLVT flavours at SS, TT and FF, and the LEF and Liberty of ``fakeram_256x64``.
 
+Measured figures
+----------------
+
+A row that names a run other than top run 14 or slice run 14 gives a figure that is not recorded for the hand-off databases. The limits are the block's targets, and the two IR shares are the split described above.
+
+======================================================  ====================  ==========================================================================  ===========================================
+Figure                                                  Limit                 Measured                                                                    Run
+======================================================  ====================  ==========================================================================  ===========================================
+Sign-off run, top                                       pass                  ``SIGNOFF PASS``, 30 checks                                                 top run 14
+Sign-off run, slice                                     pass                  ``SIGNOFF PASS``, 29 checks                                                 slice run 14
+Setup at SS, every mode, top                            0                     +3.2 ps (func and mbist)                                                    top run 14, sign-off
+Hold, every mode and corner, top                        0                     +3.2 ps (shift and capture, FF)                                             top run 14, sign-off
+Setup and hold, slice                                   0                     +3.6 ps and +6.45 ps                                                        slice run 14, sign-off
+Port register skew at SS, ``core_clk`` and ``axi_clk``  47.15 ps and 94.3 ps  36.0 ps and 91.8 ps                                                         top run 14, sign-off
+Clock slew at TT, top and slice                         60 ps                 55.4 ps and 49.5 ps                                                         top run 14 and slice run 14, sign-off
+Flat setup, every mode and corner                       0                     -10.3 ps (func and mbist, SS)                                               top run 14 with slice run 14, flat timing
+Flat hold, every mode and corner                        0                     -37.7 ps (shift and capture, SS), -6.3 ps (func and mbist, SS)              top run 14 with slice run 14, flat timing
+Flat clock insertion and skew, ``core_clk``, SS         595 ps and 100 ps     536.7 ps and 120.7 ps                                                       top run 14 with slice run 14, flat timing
+``make handoff-check``, top                             --                    setup +3.5 ps (SS), hold -1.9 ps (shift, FF) and +3.1 ps or more elsewhere  top run 14, hand-off files
+``make handoff-check``, slice                           --                    setup +3.6 ps, hold +6.5 ps (FF)                                            slice run 14, hand-off files
+Static IR drop at the virus load, top                   2.0%                  1.236% (8.66 mV) on VSS, 1.112% (7.79 mV) on VDD                            top run 14, sign-off
+Static IR drop at the virus load, slice                 0.4%                  0.348% (2.44 mV)                                                            slice run 14, sign-off
+Drop through both levels, 1.25 times the load           21 mV                 13.84 mV on VSS, 12.95 mV on VDD, 3.94 mV within 10 um of the keep-out      top run 14 with slice run 14
+Power at the virus load, TT (estimate)                  --                    148.92 mW for the block, 21.46 mW for one slice                             top run 14 and slice run 14, sign-off
+Clock arrival in the slice after its ``core_clk`` pin   --                    231.6 ps (SS), 169.9 ps (TT), 136.2 ps (FF)                                 slice run 13, not recorded for slice run 14
+======================================================  ====================  ==========================================================================  ===========================================
+
+The chip's clock tree must reach the registers beyond each port with the block's internal latency at the reference register of the hand-off SDC. That latency is not recorded for the hand-off files of top run 14, whose SDC may name other reference registers than those below. Until it is, the table gives top run 11's, measured in ``sta`` on that run's hand-off files.
+
+=====================  ========  ========  ========  ===================================================
+Clock                  SS        TT        FF        Reference register
+=====================  ========  ========  ========  ===================================================
+core_clk               443.8 ps  342.5 ps  287.2 ps  ``u_xbar.g_slice[1].spine_data_n[44]_reg``
+axi_clk                456.6 ps  343.7 ps  277.9 ps  ``req_wdata[9]_reg``
+scan_clk, ``shift``    527.1 ps  396.4 ps  321.8 ps  ``u_regs.state[6]_reg``
+scan_clk, ``capture``  523.8 ps  394.1 ps  322.4 ps  ``u_ingress.g_queue[9].g_entry[0].value_n[20]_reg``
+=====================  ========  ========  ========  ===================================================
+
+For example, at SS an ingress input of top run 11 may change only between 443.8 ps and 823.8 ps after a ``core_clk`` edge at the ``core_clk`` pin.
+
 Open items at hand-off
 ----------------------
 
-===========================================  ============================================================================================  ==========
-Item                                         Effect on the chip                                                                            Run
-===========================================  ============================================================================================  ==========
-setup -31.3 ps at SS on ``cp_req[40]``       the outside paths of the C-plane inputs must be about 32 ps shorter than their 425 ps budget  top run 11
-hold -10.7 ps at SS on ``scan_in[24]``       the tester must hold ``scan_in[24]`` about 11 ps past the reference register's edge           top run 11
-north input slew up to 531 ps at SS          the north nets are rebuilt with the pin move, so the north arcs of the views will change      top run 11
-clock slew 61.4 ps at TT on 3 register pins  none outside the block (the limit is 60 ps)                                                   top run 11
-===========================================  ============================================================================================  ==========
+Flat timing of both final netlists misses the three flat figures of the table above (top run 14 with slice run 14).
+
+===============  =================================================================================================================================================================  ==================================================================================================================================================================================================================================
+Miss             Where                                                                                                                                                              Effect on the chip
+===============  =================================================================================================================================================================  ==================================================================================================================================================================================================================================
+flat setup       ``scan_in[1]`` to a window slot's scan input in ``u_slice0``, in func and mbist                                                                                    The path ends at a scan input, which takes data only in shift, where it meets setup by more than 4 ns. A flat analysis of the chip in func reports it.
+flat hold        ``cp_req[26]`` to ``u_cplane_dist.skid_word[26]_reg`` in shift and capture, 63 endpoints at SS and 233 at FF (down to -15.6 ps there), and a smaller miss in func  Counted from the register nearest the mean over both levels' registers, the C-plane inputs need more hold time than their budget gives. Against the hand-off SDC's reference register they meet, as they do at the top's sign-off.
+flat clock skew  from ``u_slice3``'s earliest sinks (416.0 ps) to ``u_ingress.g_queue[15].g_entry[1]`` (536.7 ps)                                                                   None outside the block. Flat timing includes it in its setup and hold figures.
+===============  =================================================================================================================================================================  ==================================================================================================================================================================================================================================
 
 The README lists every open item of the block with its cause.

@@ -46,7 +46,7 @@ Bits   Field      Description
 12:0   --         ignored
 =====  =========  ========================
 
-The section covers PRBs start_prb to start_prb + num_prb - 1, saturated at 511. A descriptor with num_prb equal to 0 or a symbol above 13 is dropped at the ingress and counted in ``ING_DROP_FORMAT``. The steering key is (eaxc >> ``STEER_SHIFT``) & 31, formed with the ``STEER_SHIFT`` value of the edge at which the descriptor is accepted. The steering entry is read in the cycle in which the descriptor is written into its queue, which is later than the acceptance while that queue is full. A key whose steering table entry is not enabled drops the descriptor and counts it in ``ING_DROP_STEER``. Descriptors of one port to one slice keep their order. Descriptors of different ports to one slice are taken round-robin, so their order is free.
+The section covers PRBs start_prb to start_prb + num_prb - 1, saturated at 511. A descriptor with num_prb equal to 0 or a symbol above 13 is dropped at the ingress and counted in ``ING_DROP_FORMAT`` only, whatever its steering entry. The steering key is (eaxc >> ``STEER_SHIFT``) & 31, formed with the ``STEER_SHIFT`` value of the edge at which the descriptor is accepted. The steering entry is read in the cycle in which the descriptor is written into its queue, which is later than the acceptance while that queue is full. A key whose steering table entry is not enabled drops the descriptor and counts it in ``ING_DROP_STEER``. Descriptors of one port to one slice keep their order. Descriptors of different ports to one slice are taken round-robin, so their order is free. The descriptors of one stream (one steering entry) must therefore arrive on one port and in symbol identity order, since the slices release a list once each enabled stream has sent a newer identity (specification, "Stream tracking and release").
 
 Inside the block the ingress replaces the eaxc field with the stream index, in bits 60:58 with bits 73:61 zero. This is the format at the slice's ``desc_data``.
 
@@ -96,20 +96,22 @@ Bits   Field        Description
 
 The loader checks each request in order and flags faults in ``LOAD_STATUS`` (sticky, write 1 to clear) and counts dropped entries in ``CP_DROP``:
 
-===================================================  =============================================================
-Case                                                 Outcome
-===================================================  =============================================================
-entry before any header, or after a list ended       dropped, flag ``no_header``
-entry with end_prb below start_prb                   dropped, flag ``format``
-entry whose start_prb is below the previous entry's  dropped, flag ``order``
-entry number 257 and later of one list               dropped, flag ``overflow``
-header whose cell maps to no slice                   list dropped, flag ``no_target``
-header while a list is still open                    the open list is closed with a close word, flag ``truncated``
-===================================================  =============================================================
+==========================================================  =============================================================
+Case                                                        Outcome
+==========================================================  =============================================================
+entry after a list ended                                    dropped, flag ``no_header``
+entry with end_prb below start_prb                          dropped, flag ``format``
+entry whose start_prb is below the previous stored entry's  dropped, flag ``order``
+entry number 257 and later of one list                      dropped, flag ``overflow``
+header whose cell maps to no slice                          the list is dropped with its entries, flag ``no_target``
+header while a list is still open                           the open list is closed with a close word, flag ``truncated``
+==========================================================  =============================================================
 
-A close word is an entry with ``last`` and ``close`` set and all other fields 0. The slice ends the list on it and does not store it. After a core reset, and after a memory BIST run, the loader drops every request until the next header, with no flag. When a BIST run closes the ports, the loader takes no further request and closes an open list at once with a close word, with no flag. Requests still held in the block are lost with the lists.
+A dropped entry does not end its list, even with ``last`` set. The next header closes the list (flag ``truncated``), and descriptors of that symbol wait at the head until then.
 
-``cp_ready`` is low while the loader holds a header whose target slices do not all have a free bank, while the core domain is in reset and during a BIST run. Entries of an open list are accepted at one per cycle.
+A close word is an entry with ``last`` and ``close`` set and all other fields 0. The slice ends the list on it and does not store it. After a core reset, and after a memory BIST run, the loader drops every entry until the next header, with no flag and no count in ``CP_DROP``. When a BIST run closes the ports, the loader takes no further request and closes an open list at once with a close word, with no flag. Requests still held in the block are lost with the lists.
+
+Entries of an open list are accepted at one per cycle. The loader holds a header while any of its target slices has no free bank, and in the two cycles after the end of a list has gone to any of them. A header that cuts an open list also waits one cycle for the close word. While the loader holds a header, it takes one more request, and ``cp_ready`` is low from then until the header goes out. No request is lost. For example, with both banks of slice 4 ready, a header for cell 4 (slice 4 alone) is taken at edge h. With nothing behind it, ``cp_ready`` stays high. With its entries right behind it, the first entry is taken at edge h+1 and ``cp_ready`` falls there. ``cp_ready`` is also low while the core domain is in reset and during a BIST run.
 
 Commands
 --------
@@ -149,7 +151,7 @@ The slave serves one access at a time. A write needs both its address and its da
 The ready signals are low while the slave or the core domain is in reset, and they change only at ``axi_clk`` edges. After an AXI reset, ``bresp`` and ``rresp`` read OKAY and ``rdata`` reads 0 until the first response.
 
 * After ``axi_rst_n`` falls, the readys fall at the second ``axi_clk`` edge, where the slave itself enters reset. An access accepted at the first edge is abandoned with no response. A write already passed to the core completes there. After ``axi_rst_n`` rises, the readys rise at the fourth ``axi_clk`` edge.
-* A core reset request is taken at the first ``core_clk`` edge after ``core_rst_n`` falls. The readys fall at the second ``axi_clk`` edge after that core edge, which is three or four core cycles after it, depending on the phase of ``axi_clk``, and never later than the edge at which the core logic enters reset (four core cycles after the request). An access accepted before the readys fall, and one already passed to the core, is completed with SLVERR and read data 0. The readys rise again at the second ``axi_clk`` edge after the core ports open, two core cycles after the core logic leaves reset.
+* A core reset request is taken at the first ``core_clk`` edge after ``core_rst_n`` falls. The readys fall at the second ``axi_clk`` edge after that core edge, which is three or four core cycles after it, depending on the phase of ``axi_clk``, and never later than the edge at which the core logic enters reset (four core cycles after the request). An access accepted before the readys fall, and one already passed to the core, is completed with SLVERR and read data 0. ``ing_ready`` and ``cp_ready`` rise three core cycles after the core logic leaves reset. The AXI readys rise again at the first ``axi_clk`` edge that is two or more core cycles after that, so two or three core cycles after ``ing_ready`` and ``cp_ready``, depending on the phase of ``axi_clk``.
 
 Register map
 ~~~~~~~~~~~~
@@ -158,7 +160,7 @@ Register map
 Offset       Name               Access  Reset       Description
 ===========  =================  ======  ==========  ========================================================================
 0x000        ID                 RO      0x554C4301  block identity and version
-0x004        CONTROL            WO      0           bit 0 starts a memory BIST run, bit 1 clears every counter
+0x004        CONTROL            WO      0           bit 0 starts a memory BIST run, bit 1 clears every counter, reads as 0
 0x008        STATUS             RO      0           bit 0 BIST running, bit 1 BIST done, bit 2 BIST fail
 0x00C        STEER_SHIFT        RW      0           bits 3:0, right shift of the eAxC ID that gives the steering key
 0x010        BIST_FAIL          RO      0           bits 11:0, fail bit of SRAM b of slice s at bit 2s+b
@@ -171,7 +173,7 @@ Offset       Name               Access  Reset       Description
 0x200-0x37C  slice s registers  --      --          slice s at 0x200 + 0x40s, offsets below
 ===========  =================  ======  ==========  ========================================================================
 
-A steering entry that names slice 6 or 7 is treated as not enabled. Counters are 32 bits wide, saturate at their maximum and are cleared by ``CONTROL`` bit 1. A clear and an increment in the same cycle leave the counter at 0.
+A steering entry that names slice 6 or 7 is treated as not enabled. The slice masks of cells in use must not overlap. A descriptor carries no cell, so two lists of one symbol in one slice would take both of its banks, and a section would be matched against only one of them. Counters are 32 bits wide, saturate at their maximum and are cleared by ``CONTROL`` bit 1. A clear and an increment in the same cycle leave the counter at 0.
 
 Slice registers, at 0x200 + 0x40s plus:
 
@@ -190,23 +192,23 @@ Offset  Name              Access  Reset  Description
 0x24    BANK_STATUS       RO      0      bits 1:0 bank 0 state, 3:2 bank 1 state (0 free, 1 loading, 2 ready)
 ======  ================  ======  =====  ====================================================================
 
-A ``RELEASE_TIMEOUT`` of 0 is taken as 1.
+A ``RELEASE_TIMEOUT`` of 0 is taken as 1. A write to it applies at once. The time that a bank's timer or a waiting head has already counted is then compared with the new value. Bank b in ``BANK_STATUS`` is kept in SRAM b of the slice, whose BIST result is bit 2s+b of ``BIST_FAIL``.
 
 Memory BIST and test
 --------------------
 
-===========  ===  ==============================================================================
+===========  ===  ================================================================================================================================================
 Port         Dir  Description
-===========  ===  ==============================================================================
+===========  ===  ================================================================================================================================================
 test_mode    in   static; 1 selects scan_clk, bypasses the SRAMs and the reset synchronizers
-scan_en      in   static in each mode; 1 shifts the scan chains and enables every clock gate
+scan_en      in   1 shifts the scan chains and enables every clock gate; 0 in operation, changed only between shift and capture (integration notes, "Test access")
 mbist_mode   in   static; 1 routes every SRAM to its BIST collar and closes the functional ports
 mbist_start  in   a rising edge starts a BIST run, on core_clk
 mbist_done   out  high from the end of a run until the next start
 mbist_fail   out  valid while mbist_done is high, 1 when any SRAM failed
 scan_in      in   28 chains, chain k of slice s at index 4s+k, the top's own chains at 24 to 27
 scan_out     out  28 chains, same mapping
-===========  ===  ==============================================================================
+===========  ===  ================================================================================================================================================
 
 A BIST start while a run is going on is ignored. A run takes about 5,200 core cycles after the slices have drained. A start in the middle of traffic is allowed: the block stops accepting, drains, tests and resumes as described in the specification. Commands that the slices had already built come out before the run starts, as long as ``cmd_ready`` lets them.
 
@@ -219,7 +221,7 @@ Case                                                                            
 two ingress ports send to one slice in one cycle                                   both are queued; the crossbar serves them round-robin, so the order between ports is free
 an ingress port and the register interface change the steering entry in one cycle  the lookup uses the old entry in that cycle and the new one from the next
 a load and a release on one bank                                                   a bank is loaded only after it is free; the release takes effect in the cycle it is decided and the loader sees ``ld_ready`` one cycle later
-a header for a slice with no free bank                                             ``cp_ready`` falls and the header waits until every target slice has a free bank
+a header for a slice with no free bank                                             the header waits until every target slice has a free bank; one more request is taken, and ``cp_ready`` is then low
 a descriptor for a list still loading                                              the descriptor waits at the head until the list is ready
 an AXI write and read of one register                                              the write is served first
 a counter clear and a counter increment                                            the counter ends at 0
@@ -256,6 +258,9 @@ reg_rvalid     out  1      read data valid, two cycles after a read
 reg_rdata      out  32     read data
 newest_valid   in   1      newest_symbol holds an identity
 newest_symbol  in   22     newest symbol identity seen in the block, frame in bits 21:14, subframe 13:10, slot 9:4, symbol 3:0
+front_valid    in   1      the top reports the oldest descriptor of one stream that it holds for the slice
+front_stream   in   3      stream of that descriptor
+front_symbol   in   22     symbol identity of that descriptor, laid out as newest_symbol
 idle           out  1      no descriptor or command is held in the slice
 bist_hold      in   1      holds the functional logic in reset, configuration and counters kept
 bist_active    in   1      a BIST run owns the SRAMs

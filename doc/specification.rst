@@ -61,7 +61,9 @@ When the descriptor at the compare stage (the head) has an identity that
 * is older than the tag of some held bank and equals none, it is dropped and counted as stale;
 * is newer than every held tag, or no bank is held, it waits for its list. A descriptor that has waited for ``RELEASE_TIMEOUT`` cycles in this state is dropped and counted as having no list.
 
-A held bank is released to the loader (it becomes free) when every stream enabled for the slice (register ``STREAM_ENABLE``) has brought a descriptor newer than its tag to the head, or when its release timer expires. The timer of a bank starts when the bank is ready and a newer identity has been seen anywhere in the block. The top tracks the newest identity of every accepted descriptor and broadcasts it to all slices (``newest_symbol``), so a slice whose own streams are idle still frees its old list in time for the other slices. The default of ``RELEASE_TIMEOUT`` is 4,096 cycles (3.9 us). At 120 kHz subcarrier spacing a symbol lasts about 9,400 cycles, and loading a full list into six slices with different cells takes 6 x 257 cycles, so the next-but-one list can be in place before its symbol starts. A list is never discarded while an enabled stream may still need it, only by these two release rules.
+A held bank is released to the loader (it becomes free) when every stream enabled for the slice (register ``STREAM_ENABLE``) has moved on past its tag, or when its release timer expires. A stream has moved on past a tag once the block has taken a descriptor of that stream with a newer identity and every earlier descriptor of the stream has left the head. Where that newer descriptor waits does not matter: at the head, behind the head in the slice's port register, behind other streams' descriptors, or in a queue of the top. The timer of a bank starts when the bank is ready and a newer identity has been seen anywhere in the block. The top tracks the newest identity of every descriptor that passes the format check, whether or not its steering entry is enabled, and broadcasts it to all slices (``newest_symbol``), so a slice whose own streams are idle still frees its old list in time for the other slices. One descriptor whose identity lies far ahead starts the timer of every older list at once, until the traffic catches up, so every eAxC on the ingress must follow one symbol timing.
+
+The release rule is evaluated every cycle, so a write to ``STREAM_ENABLE`` takes effect at once. A bank is not released while the head is matched to it, nor while the descriptor behind the head in the port register is matched to it, unless the head is waiting and stays at the head in that cycle. A bank can therefore stay held past its timer while descriptors of its symbol keep coming. The default of ``RELEASE_TIMEOUT`` is 4,096 cycles (3.9 us). At 120 kHz subcarrier spacing a symbol lasts about 9,400 cycles, and loading a full list into six slices with different cells takes 6 x 257 cycles, so the next-but-one list can be in place before its symbol starts. Apart from the timer, a list is never freed while an enabled stream may still need it.
 
 Loading
 -------
@@ -102,7 +104,7 @@ The head is handled in this order.
 
 1. Behind walk. When the head arrives with a start PRB at or below the departed end, an entry that has already left may overlap it. This happens when a stream starts late in the symbol, after the low-water mark has moved past intervals it needs, or when a stream goes back to a lower PRB. The walk reads the list from the stream's behind pointer upwards, one entry per cycle, compares each entry that is not in the window and issues a command for each overlap in the cycle of the comparison. It stops before the first entry that starts after the head's end PRB, or at the frontier. While the entries at the front of the walk end below the head's start PRB, the behind pointer moves past them. The walk costs two cycles to start (the SRAM read latency) and one cycle for each entry read, and it is taken once per descriptor. Entries leave the window out of list order, so the window may not hold one unbroken run of list indices up to F - 1. In that case the walk also serves the window entries in its range, so that commands stay in list order. Those entries count among the walk's entries and are not served again at the window.
 2. Window. Every overlap in the window is served, one per cycle, in list order.
-3. Beyond the window. When the head needs entries beyond the window and the window has a free slot, or an entry can depart, the head waits while the background moves bring the entries in, and they are served from the window. A departure frees its slot for the advance of the next cycle. When the window holds only live entries, a side walk reads entries F, F+1 and so on into the side register, one per cycle, starting from the prefetch queue and continuing from the SRAM, compares each and issues a command for each overlap in the same cycle. It stops before the first entry that starts after the head's end PRB, or at the end of the list. The side walk leaves the window and F unchanged.
+3. Beyond the window. When the head needs entries beyond the window and the window has a free slot, or an entry can depart, the head waits while the background moves bring the entries in, and they are served from the window. A departure frees its slot for the advance of the next cycle. In the head's first cycle the low-water mark does not yet include the head's own start PRB, and that mark decides there between waiting and a side walk. An entry that ends at or above the head's start PRB does not depart while the head is matched to its bank, even in that cycle. When the window holds only live entries, a side walk reads entries F, F+1 and so on into the side register, one per cycle, starting from the prefetch queue and continuing from the SRAM, compares each and issues a command for each overlap in the same cycle. It stops before the first entry that starts after the head's end PRB, or at the end of the list. The side walk leaves the window and F unchanged.
 4. Retire. The head retires in the cycle in which it has no unserved overlap left in the window other than the one issued in that cycle, needs nothing beyond the window, and has no walk to do. The next descriptor becomes the head in the following cycle.
 
 A stream's sections are expected in non-decreasing start PRB order within a symbol. A section that starts below its stream's previous start is still matched in full, because its start lies at or below the departed end whenever an entry it needs has left. Its stream's behind pointer restarts at 0, and the slice counts it in ``ORDER_ERRORS``.
@@ -133,7 +135,15 @@ A list holds 40 intervals of 5 PRBs each (0-4, 5-9 and so on) for one beam. Stre
 Stream tracking and release
 ---------------------------
 
-A descriptor at the head marks its stream as seen in its own bank and sets the stream's current start PRB. It also marks its stream as moved on in every held bank whose tag is older than its identity. The release rule then compares the moved-on streams with ``STREAM_ENABLE``. A stream that is enabled but sends nothing in a symbol holds that bank until its timer expires. Banks released by the timer are counted in ``TIMEOUT_RELEASES``.
+A descriptor at the head marks its stream as seen in its own bank and sets the stream's current start PRB. It also marks its stream as moved on in every held bank whose tag is older than its identity.
+
+A stream's newer descriptor can be held up behind a head that waits for its list, so the slice also looks behind the head. A descriptor that is the oldest of its stream in the slice shows that every earlier descriptor of the stream has left the head, since a stream's descriptors keep their order. The slice checks its two port register entries in turn, one per cycle, and marks the stream of an entry that is the oldest of its stream as moved on in every held bank whose tag is older than the entry's identity.
+
+The top does the same for the descriptors that it holds for the slice. The crossbar visits them one per cycle: the spine register, its skid, the select register and then, while the select register is stalled, the head and the second entry of each virtual output queue, read through the queue's pop multiplexer. A queue's second entry counts only when its head was read in the cycle before. A visited descriptor that is the oldest of its stream in the top is reported to the slice with its stream and identity (``front_valid``, ``front_stream``, ``front_symbol``), and the slice applies the report when it holds no descriptor of that stream itself. A report can come late, because a stream's older descriptors are past the head by then in any case. All descriptors held for a slice are visited within 15 cycles, which is small against a symbol. The rule relies on the descriptors of one stream entering the block through one ingress port in identity order, as a radio unit sends them, because the top does not compare a stream's descriptors across queues.
+
+For example, take slice 0 with streams 0 and 1 enabled, banks holding the lists of symbols n0 and n1, and a section of stream 1 for symbol n2 waiting at the head for its list. Stream 0 has finished n0, and its first n1 section waits behind the head, in the port register or in a queue of the top. When the slice checks that entry, or the crossbar reports it, stream 0 is marked as moved on past n0, and the slice releases that bank, since stream 1 moved on past n0 with its own n1 sections. The list of n2 then loads into the freed bank, and the waiting section is matched without the timer.
+
+The release rule then compares the moved-on streams with ``STREAM_ENABLE``. A stream that is enabled but sends nothing in a symbol holds that bank until its timer expires. Banks released by the timer are counted in ``TIMEOUT_RELEASES``.
 
 Command
 -------

@@ -16,7 +16,10 @@ source [file dirname [info script]]/scan_replace.tcl
 # multiple, so that the channels between copies come out at 11.988 um, the
 # widest the grid allows within the plan's 12 um. The height is an even
 # number of rows so that a mirrored copy keeps its rails. Two rows of
-# margin all round let the outer rails take vias inside the die.
+# margin all round let the outer rails take vias inside the die. The outline
+# so derived at RTL freeze (77.436 x 113.400 um) is held, because the top's
+# die is built on it. Later RTL changes raise the starting utilization
+# instead, which the floorplan check keeps within one point of 53%.
 set utilization 0.53
 set aspect [expr {110.0 / 75.0}]
 set margin [expr {2 * $row_height}]
@@ -37,10 +40,13 @@ set core_area [expr {$cell_area / $utilization + $sram_area}]
 set width_step 0.432
 set width_excess 0.108
 set height_step [expr {2 * $row_height}]
-set width [expr {ceil((sqrt($core_area / $aspect) + 2 * $margin - $width_excess) / $width_step) * $width_step + $width_excess}]
-set height [expr {ceil(($core_area / ($width - 2 * $margin) + 2 * $margin) / $height_step) * $height_step}]
-puts [format "Slice outline: cells %.1f um2 / %.2f + SRAMs %.1f um2 = %.1f um2, die %.3f x %.3f um" \
-  $cell_area $utilization $sram_area $core_area $width $height]
+set derived_width [expr {ceil((sqrt($core_area / $aspect) + 2 * $margin - $width_excess) / $width_step) * $width_step + $width_excess}]
+set derived_height [expr {ceil(($core_area / ($derived_width - 2 * $margin) + 2 * $margin) / $height_step) * $height_step}]
+set width 77.436
+set height 113.400
+set start_utilization [expr {100.0 * $cell_area / (($width - 2 * $margin) * ($height - 2 * $margin) - $sram_area)}]
+puts [format "Slice outline: cells %.1f um2 / %.2f + SRAMs %.1f um2 = %.1f um2 gives %.3f x %.3f um; held at %.3f x %.3f um, starting utilization %.1f%%" \
+  $cell_area $utilization $sram_area $core_area $derived_width $derived_height $width $height $start_utilization]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] -site $site
@@ -68,7 +74,7 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # Ports on the north edge, grouped west to east. The clock and reset sit
 # between the load and register groups, which puts them near the middle.
 set port_groups {
-  descriptor {desc_*}
+  descriptor {desc_* front_*}
   load {ld_*}
   clock {core_clk rst_n}
   register {reg_* newest_* idle}

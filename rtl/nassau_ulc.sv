@@ -333,6 +333,9 @@ module nassau_ulc (
   logic              newest_valid;
   logic [21:0]       newest_symbol;
   logic              ingress_idle;
+  logic [35:0]       queue_probe;
+  logic [5:0]        probe_second;
+  logic [5:0]        probe_held;
 
   ulc_ingress u_ingress (
     .clk           (core_clk_root),
@@ -352,6 +355,9 @@ module nassau_ulc (
     .queue_valid   (queue_valid),
     .queue_read    (queue_read),
     .queue_pop     (queue_pop),
+    .queue_probe   (queue_probe),
+    .probe_second  (probe_second),
+    .probe_held    (probe_held),
     .drop_steer    (ing_drop_steer),
     .drop_format   (ing_drop_format),
     .newest_valid  (newest_valid),
@@ -363,6 +369,9 @@ module nassau_ulc (
   logic [5:0]   desc_valid;
   logic [575:0] desc_data;
   logic [5:0]   desc_ready;
+  logic [5:0]       front_valid;
+  logic [5:0][2:0]  front_stream;
+  logic [5:0][21:0] front_symbol;
   logic         xbar_idle;
 
   ulc_xbar u_xbar (
@@ -375,6 +384,12 @@ module nassau_ulc (
     .desc_valid  (desc_valid),
     .desc_data   (desc_data),
     .desc_ready  (desc_ready),
+    .queue_probe  (queue_probe),
+    .probe_second (probe_second),
+    .probe_held   (probe_held),
+    .front_valid  (front_valid),
+    .front_stream (front_stream),
+    .front_symbol (front_symbol),
     .idle        (xbar_idle)
   );
 
@@ -491,6 +506,9 @@ module nassau_ulc (
     .reg_rdata     (reg_rdata_slice[31:0]),
     .newest_valid  (newest_valid),
     .newest_symbol (newest_symbol),
+    .front_valid   (front_valid[0]),
+    .front_stream  (front_stream[0]),
+    .front_symbol  (front_symbol[0]),
     .idle          (idle_slice[0]),
     .bist_hold     (hold_q),
     .bist_active   (active_q),
@@ -528,6 +546,9 @@ module nassau_ulc (
     .reg_rdata     (reg_rdata_slice[63:32]),
     .newest_valid  (newest_valid),
     .newest_symbol (newest_symbol),
+    .front_valid   (front_valid[1]),
+    .front_stream  (front_stream[1]),
+    .front_symbol  (front_symbol[1]),
     .idle          (idle_slice[1]),
     .bist_hold     (hold_q),
     .bist_active   (active_q),
@@ -565,6 +586,9 @@ module nassau_ulc (
     .reg_rdata     (reg_rdata_slice[95:64]),
     .newest_valid  (newest_valid),
     .newest_symbol (newest_symbol),
+    .front_valid   (front_valid[2]),
+    .front_stream  (front_stream[2]),
+    .front_symbol  (front_symbol[2]),
     .idle          (idle_slice[2]),
     .bist_hold     (hold_q),
     .bist_active   (active_q),
@@ -602,6 +626,9 @@ module nassau_ulc (
     .reg_rdata     (reg_rdata_slice[127:96]),
     .newest_valid  (newest_valid),
     .newest_symbol (newest_symbol),
+    .front_valid   (front_valid[3]),
+    .front_stream  (front_stream[3]),
+    .front_symbol  (front_symbol[3]),
     .idle          (idle_slice[3]),
     .bist_hold     (hold_q),
     .bist_active   (active_q),
@@ -639,6 +666,9 @@ module nassau_ulc (
     .reg_rdata     (reg_rdata_slice[159:128]),
     .newest_valid  (newest_valid),
     .newest_symbol (newest_symbol),
+    .front_valid   (front_valid[4]),
+    .front_stream  (front_stream[4]),
+    .front_symbol  (front_symbol[4]),
     .idle          (idle_slice[4]),
     .bist_hold     (hold_q),
     .bist_active   (active_q),
@@ -676,6 +706,9 @@ module nassau_ulc (
     .reg_rdata     (reg_rdata_slice[191:160]),
     .newest_valid  (newest_valid),
     .newest_symbol (newest_symbol),
+    .front_valid   (front_valid[5]),
+    .front_stream  (front_stream[5]),
+    .front_symbol  (front_symbol[5]),
     .idle          (idle_slice[5]),
     .bist_hold     (hold_q),
     .bist_active   (active_q),

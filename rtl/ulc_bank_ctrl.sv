@@ -36,6 +36,12 @@ module ulc_bank_ctrl (
   input  logic        newest_valid,
   input  logic [21:0] newest_symbol,
   input  logic [1:0]  head_newer_seen,
+  input  logic        own_valid,
+  input  logic [21:0] own_identity,
+  output logic [1:0]  own_newer,
+  input  logic        top_valid,
+  input  logic [21:0] top_identity,
+  output logic [1:0]  top_newer,
   input  logic [1:0]  release_hold,
   input  logic [7:0]  moved_on [2],
   input  logic [7:0]  stream_enable,
@@ -82,6 +88,8 @@ module ulc_bank_ctrl (
       head_equal[b] = held[b] & (head_identity == bank_tag[b]);
       head_older[b] = held[b] & older(head_identity, bank_tag[b]);
       head_newer[b] = held[b] & older(bank_tag[b], head_identity);
+      own_newer[b] = held[b] & own_valid & older(bank_tag[b], own_identity);
+      top_newer[b] = held[b] & top_valid & older(bank_tag[b], top_identity);
     end
   end
 

@@ -4,8 +4,9 @@
 // and from the edge register the key is looked up in the steering table. The descriptor is
 // written into the queue of its port and target slice in the same cycle, or held while that
 // queue is full. The crossbar's pops select the entries that go to each slice, so the read
-// multiplexer sits next to the entries. The newest symbol identity of the accepted descriptors
-// is kept for the slices' release timers.
+// multiplexer sits next to the entries. While a slice's select register is stalled, the crossbar
+// probes that slice's queues through the same read multiplexer, one entry per cycle. The newest
+// symbol identity of the accepted descriptors is kept for the slices' release timers.
 module ulc_ingress #(
   parameter int QUEUE_DEPTH = 2
 ) (
@@ -29,6 +30,9 @@ module ulc_ingress #(
   output logic [35:0]        queue_valid,
   output logic [5:0][69:0]   queue_read,
   input  logic [35:0]        queue_pop,
+  input  logic [35:0]        queue_probe,
+  input  logic [5:0]         probe_second,
+  output logic [5:0]         probe_held,
 
   output logic [2:0]         drop_steer,
   output logic [2:0]         drop_format,
@@ -248,6 +252,7 @@ module ulc_ingress #(
   // Virtual output queues
   logic [35:0]       queue_busy;
   logic [35:0][69:0] queue_out;
+  logic [35:0]       queue_probe_held;
 
   for (genvar q = 0; q < 36; q++) begin : g_queue
     logic [POINTER-1:0]           write_pointer;
@@ -270,6 +275,7 @@ module ulc_ingress #(
     assign single = (QUEUE_DEPTH == 1) ? filled : (write_pointer == read_pointer_step);
     assign queue_valid[q] = filled;
     assign queue_busy[q] = filled;
+    assign queue_probe_held[q] = queue_probe[q] & filled & (~probe_second[q / 6] | ~single);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -314,7 +320,12 @@ module ulc_ingress #(
         value_n <= ~write_data[q % 6];
       end
 
-      assign entry_read[i] = {70{queue_pop[q] & (read_pointer == POINTER'(i))}} & ~value_n;
+      logic probe_entry;
+
+      // A probe never meets a pop, since it comes only while the slice's
+      // select register is stalled
+      assign probe_entry = queue_probe[q] & (probe_second[q / 6] ? (read_pointer_step == POINTER'(i)) : (read_pointer == POINTER'(i)));
+      assign entry_read[i] = {70{(queue_pop[q] & (read_pointer == POINTER'(i))) | probe_entry}} & ~value_n;
     end
 
     always_comb begin
@@ -326,7 +337,7 @@ module ulc_ingress #(
   end
 
   // Read port of every slice: the entry at the head of the queue that the
-  // crossbar pops, zero when it pops none
+  // crossbar pops, or the entry that it probes, zero when neither
   for (genvar s = 0; s < SLICES; s++) begin : g_read
     always_comb begin
       queue_read[s] = '0;
@@ -334,6 +345,8 @@ module ulc_ingress #(
         queue_read[s] = queue_read[s] | queue_out[6*s+p];
       end
     end
+
+    assign probe_held[s] = |queue_probe_held[6*s +: 6];
   end
 
   // Drop counts

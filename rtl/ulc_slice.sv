@@ -28,6 +28,9 @@ module ulc_slice #(
 
   input  logic        newest_valid,
   input  logic [21:0] newest_symbol,
+  input  logic        front_valid,
+  input  logic [2:0]  front_stream,
+  input  logic [21:0] front_symbol,
   output logic        idle,
 
   input  logic        bist_hold,
@@ -222,6 +225,17 @@ module ulc_slice #(
   logic [15:0] release_last;
   logic [1:0]  timeout_release;
   logic [1:0]  head_res_newer;
+  logic        own_valid;
+  logic [2:0]  own_stream;
+  logic [21:0] own_identity;
+  logic [1:0]  own_newer;
+  logic        top_valid;
+  logic [2:0]  top_stream;
+  logic [21:0] top_identity;
+  logic [1:0]  top_newer;
+  logic [7:0]  head_stream_bit;
+  logic [7:0]  own_stream_bit;
+  logic [7:0]  top_stream_bit;
 
   // Head register
   logic        head_valid;
@@ -272,6 +286,12 @@ module ulc_slice #(
     .newest_valid     (newest_valid),
     .newest_symbol    (newest_symbol),
     .head_newer_seen  ({2{head_valid}} & head_res_newer),
+    .own_valid        (own_valid),
+    .own_identity     (own_identity),
+    .own_newer        (own_newer),
+    .top_valid        (top_valid),
+    .top_identity     (top_identity),
+    .top_newer        (top_newer),
     .release_hold     (release_hold),
     .moved_on         (moved_on),
     .stream_enable    (stream_enable),
@@ -527,8 +547,8 @@ module ulc_slice #(
       .predict_stream  (arrive_stream),
       .predict_start   (arrive_start),
       .predict_pointer (predict_pointer[b]),
-      .moved_on_mark   (head_valid & head_res_newer[b]),
-      .moved_on_stream (head_stream),
+      .moved_on_set    (({8{head_valid & head_res_newer[b]}} & head_stream_bit) |
+                        ({8{own_newer[b]}} & own_stream_bit) | ({8{top_newer[b]}} & top_stream_bit)),
       .moved_on        (moved_on[b]),
       .low_water       (low_water[b])
     );
@@ -678,6 +698,57 @@ module ulc_slice #(
   for (genvar b = 0; b < 2; b++) begin : g_hold
     assign release_hold[b] = head_here[b] | (head_waiting & head_res_match[b]) |
                              (port_valid & decode_match[b] & (~head_waiting | drop_stale | drop_no_list));
+  end
+
+  // Streams that have moved on. A descriptor that is the oldest of its
+  // stream in the slice, at the head or in the port register, shows that
+  // every earlier descriptor of the stream has left the head, so the stream
+  // has moved on past every held bank whose tag is older than its identity.
+  // The head is checked every cycle, and the two port entries in turn. The
+  // top reports the oldest descriptor of a stream that it holds for the
+  // slice (front_*), which counts only while the slice holds none of that
+  // stream. Either check is sound however late it is applied, so both are
+  // registered before the compare with the tags.
+  logic [FIELDS-1:0] port_later;
+  logic              port_turn;
+  logic [FIELDS-1:0] own_entry;
+  logic              own_first;
+  logic              front_here;
+
+  assign port_later = port_read_pointer ? port_entry0 : port_entry1;
+  assign own_entry = port_turn ? port_later : port_data;
+  assign own_first = port_turn ? ((port_count == 2'd2) & (port_data[47:45] != port_later[47:45]))
+                               : port_valid;
+  assign front_here = (head_valid & (head_stream == front_stream)) |
+                      (port_valid & (port_data[47:45] == front_stream)) |
+                      ((port_count == 2'd2) & (port_later[47:45] == front_stream));
+
+  always_ff @(posedge clk) begin
+    if (!func_rst_n) begin
+      port_turn <= 1'b0;
+      own_valid <= 1'b0;
+      own_stream <= '0;
+      own_identity <= '0;
+      top_valid <= 1'b0;
+      top_stream <= '0;
+      top_identity <= '0;
+    end else begin
+      port_turn <= ~port_turn;
+      own_valid <= own_first & ~(head_valid & (head_stream == own_entry[47:45]));
+      own_stream <= own_entry[47:45];
+      own_identity <= own_entry[69:48];
+      top_valid <= front_valid & ~front_here;
+      top_stream <= front_stream;
+      top_identity <= front_symbol;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      head_stream_bit[k] = head_stream == 3'(k);
+      own_stream_bit[k] = own_stream == 3'(k);
+      top_stream_bit[k] = top_stream == 3'(k);
+    end
   end
 
   // Head data register

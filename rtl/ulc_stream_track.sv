@@ -25,8 +25,7 @@ module ulc_stream_track (
   input  logic [8:0] predict_start,
   output logic [8:0] predict_pointer,
 
-  input  logic       moved_on_mark,
-  input  logic [2:0] moved_on_stream,
+  input  logic [7:0] moved_on_set,
   output logic [7:0] moved_on,
 
   output logic [8:0] low_water
@@ -136,9 +135,7 @@ module ulc_stream_track (
       moved_on <= '0;
     end else begin
       seen <= seen_next;
-      if (moved_on_mark) begin
-        moved_on[moved_on_stream] <= 1'b1;
-      end
+      moved_on <= moved_on | moved_on_set;
     end
   end
 

@@ -3,6 +3,10 @@
 // round-robin from the port after the last one served. The pop itself selects the entry, which
 // the ingress returns on queue_read. A spine register with a one-entry skid sits in front of the
 // slice, because the slice's desc_ready is a register and may fall at any edge.
+// For the slices' release rule, each slice's descriptors held here are visited in turn, one a
+// cycle: the spine register, its skid, the select register and, while the select register is
+// stalled, the head and second entry of each queue through the pop read. A visited descriptor
+// that is the oldest of its stream here is reported to the slice with its identity.
 module ulc_xbar (
   input  logic               clk,
   input  logic               rst_n,
@@ -15,6 +19,13 @@ module ulc_xbar (
   output logic [5:0]         desc_valid,
   output logic [575:0]       desc_data,
   input  logic [5:0]         desc_ready,
+
+  output logic [35:0]        queue_probe,
+  output logic [5:0]         probe_second,
+  input  logic [5:0]         probe_held,
+  output logic [5:0]         front_valid,
+  output logic [5:0][2:0]    front_stream,
+  output logic [5:0][21:0]   front_symbol,
 
   output logic               idle
 );
@@ -154,6 +165,113 @@ module ulc_xbar (
     end
 
     assign desc_valid[s] = spine_valid;
+
+    // Release reports. Visits 0 to 2 are the spine register, its skid and
+    // the select register, and visit 3 + 2p + h is entry h of the queue of
+    // port p. A queue's second entry is reported only when its head was read
+    // in the cycle before, so that the head's stream is known.
+    logic [3:0]  visit;
+    logic        queue_visit;
+    logic        probe;
+    logic [2:0]  visit_port;
+    logic        visit_second;
+    logic        head_fresh;
+    logic [2:0]  head_stream;
+    logic        second_now;
+    logic [2:0]  spine_stream;
+    logic [2:0]  probed_stream;
+    logic [21:0] probed_symbol;
+    logic        spine_holds;
+    logic        skid_holds;
+    logic        select_holds;
+    logic        report;
+    logic [2:0]  report_stream;
+    logic [21:0] report_symbol;
+
+    assign queue_visit = visit >= 4'd3;
+    assign visit_port = 3'((visit - 4'd3) >> 1);
+    assign visit_second = ~visit[0];
+    assign probe = queue_visit & select_valid[s] & ~spine_ready;
+    assign second_now = visit_second & head_fresh;
+    assign probe_second[s] = second_now;
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_probe
+      assign queue_probe[6*s+p] = probe & (visit_port == 3'(p));
+    end
+
+    assign spine_stream = ~spine_data_n[47:45];
+    assign probed_stream = queue_read[s][47:45];
+    assign probed_symbol = queue_read[s][69:48];
+
+    // Stream of the visited descriptor, and whether an older one of the same
+    // stream is held here
+    always_comb begin
+      report = 1'b0;
+      report_stream = probed_stream;
+      report_symbol = probed_symbol;
+      case (visit)
+        4'd0: begin
+          report = spine_valid;
+          report_stream = spine_stream;
+        end
+        4'd1: begin
+          report = skid_valid & ~(spine_valid & (spine_stream == skid_data[47:45]));
+          report_stream = skid_data[47:45];
+        end
+        4'd2: begin
+          report = select_valid[s] & ~(spine_valid & (spine_stream == select_data[47:45])) &
+                   ~(skid_valid & (skid_data[47:45] == select_data[47:45]));
+          report_stream = select_data[47:45];
+        end
+        default: begin
+          report = probe & probe_held[s] & ~(second_now & (head_stream == probed_stream));
+        end
+      endcase
+    end
+
+    assign spine_holds = spine_valid & (spine_stream == report_stream);
+    assign skid_holds = skid_valid & (skid_data[47:45] == report_stream);
+    assign select_holds = select_valid[s] & (select_data[47:45] == report_stream);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        visit <= '0;
+        head_fresh <= 1'b0;
+        head_stream <= '0;
+        front_valid[s] <= 1'b0;
+        front_stream[s] <= '0;
+        front_symbol[s] <= '0;
+      end else begin
+        // The queues are visited only while the select register is stalled,
+        // else the visits start again at the spine. A second entry whose head
+        // was not read just before has the head read again.
+        if (!queue_visit) begin
+          visit <= visit + 4'd1;
+          head_fresh <= 1'b0;
+        end else if (!probe) begin
+          visit <= '0;
+          head_fresh <= 1'b0;
+        end else if (!second_now && probe_held[s]) begin
+          head_fresh <= 1'b1;
+          head_stream <= probed_stream;
+          visit <= visit_second ? visit : visit + 4'd1;
+        end else begin
+          head_fresh <= 1'b0;
+          visit <= (visit_port == 3'd5) ? 4'd0 : 4'd5 + {visit_port, 1'b0};
+        end
+        front_valid[s] <= report;
+        front_stream[s] <= report_stream;
+        if (spine_holds) begin
+          front_symbol[s] <= ~spine_data_n[69:48];
+        end else if (skid_holds) begin
+          front_symbol[s] <= skid_data[69:48];
+        end else if (select_holds) begin
+          front_symbol[s] <= select_data[69:48];
+        end else begin
+          front_symbol[s] <= probed_symbol;
+        end
+      end
+    end
 
     // Slice format: stream index in bits 60:58, bits 73:61 and 12:0 zero
     assign desc_data[96*s +: 96] = {~spine_data_n[69:48], 13'd0, ~spine_data_n[47:0], 13'd0};

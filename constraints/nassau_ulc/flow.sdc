@@ -10,14 +10,22 @@ set_case_analysis 0 [get_ports mbist_mode]
 source constraints/nassau_ulc/functional.tcl
 
 # scan_en is left free here, not tied by case analysis, so that placement and the tree repair
-# the scan shift paths for hold at the functional clock. The sign-off modes tie it.
-set_input_delay {*}$core_outside -max 471.5 [get_ports scan_en]
+# the scan shift paths for hold at the functional clock. Every sign-off mode but capture ties it.
+# Its hold check at core_clk stays in, so that the build repairs the shift paths for hold.
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
-# scan_en is static at core_clk in every mode: the func and mbist modes hold it at 0, and it only
-# changes in the scan modes, which time it on the 10 ns scan_clk. Its setup at core_clk is therefore
-# false, while its hold check stays in, so that the build repairs the shift paths for hold.
-set_false_path -setup -from [get_ports scan_en]
+# scan_en settles between shift and capture, on the 10 ns scan_clk, so its setup at core_clk
+# is false. The build meets the top's part of the settle time that the capture mode checks
+# instead: 2.0 ns to every pin it drives and 1.2 ns to each slice's scan_en pin, whose own tree
+# takes the remaining 0.8 ns. The input delay counts from core_clk's mean arrival, so the build
+# meets both bounds with that latency to spare.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_en]
+# The slices' pins get a bound of their own, inside the top's 2.0 ns.
+set_max_delay -ignore_clock_latency 1200 -from [get_ports scan_en] -to [get_pins u_slice*/scan_en]
+# The slice's timing view has only a hold check on scan_en, and the timer ends no setup path at
+# such a pin. An output delay of 0 with no clock makes each slice pin an endpoint of the bound above.
+set_output_delay 0 [get_pins u_slice*/scan_en]
 
 # scan_in reaches only the scan inputs of the chains' first flops. The sign-off func and mbist
 # modes time it at core_clk with half the period outside (functional.tcl), because the scan flop's

@@ -8,6 +8,16 @@ create_clock -name core_clk -period 943 [get_ports core_clk]
 create_clock -name axi_clk -period 1886 [get_ports axi_clk]
 
 source constraints/nassau_ulc/common.tcl
+
+# Phase offset between the two clock pins
+# The chip may bring either pin up to 30 ps ahead of the other. The offset is added to the
+# uncertainty of the paths that cross between the clocks only, so that paths within one
+# clock keep the margins of common.tcl.
+set_clock_uncertainty -setup 58 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 58 -from [get_clocks axi_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks axi_clk] -to [get_clocks core_clk]
+
 set core_outside [at_mean_arrival core_clk]
 set axi_outside [at_mean_arrival axi_clk]
 

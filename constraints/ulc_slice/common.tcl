@@ -18,7 +18,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port groups, west to east along the spine edge
-set descriptor_inputs [get_ports {desc_valid desc_data[*] newest_valid newest_symbol[*]}]
+set descriptor_inputs [get_ports {desc_valid desc_data[*] newest_valid newest_symbol[*] front_valid front_stream[*] front_symbol[*]}]
 set load_inputs [get_ports {ld_valid ld_last ld_data[*]}]
 set register_inputs [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
 set bist_inputs [get_ports {bist_hold bist_active bist_write bist_read bist_clear bist_addr[*] bist_pattern[*]}]
