@@ -239,3 +239,50 @@ The fix of R14 was reviewed against the requirements and the changed plan by wor
      - Low
      - The text of R14 and of the physical design chapter names the real route.
      - None needed
+
+Review of the release-rule change
+---------------------------------
+
+The first finding below (L1) was found after the release run, in a case worked through the plan and then simulated, and its fix changed the slice's ports. The fix was then reviewed against the requirements and the changed plan, by cases worked through the plan and simulated on the RTL in a bench of the review's own (L2 to L5). The layout run on the changed RTL is top run 15 with slice run 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 32 7 30 12
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A head that waits for its list held the slice until a timer freed a bank
+     - Slice 0 with streams 0 and 1 enabled and banks holding n0 and n1. Stream 1's first section of n2 reaches the head and waits for its list, which the loader holds for a free bank. Stream 0's first n1 section is taken two cycles later and waits behind the head. A stream counted as moved on only when one of its descriptors reached the head, so nothing freed bank n0 until its timer expired 4,044 cycles later (``TIMEOUT_RELEASES`` 2). The same followed with the n1 section behind other streams' sections or in a queue of the top.
+     - High
+     - A stream has moved on once its oldest descriptor not yet past the head is newer than the tag, wherever it waits. The slice checks its port register entries in turn, and the crossbar reports the oldest descriptor of each stream that it holds for the slice (``front_valid``, ``front_stream``, ``front_symbol``).
+     - ``+test=late_stream``, whose four release tests (the report's input, the n1 section behind other streams' sections in a queue of the top, behind a stall with the crossbar serving the n2 section first, and symbol timing with the radio units a symbol and a half apart, scaled down tenfold) each waited 1,980 to 4,024 cycles before the fix and 22 to 66 after it, with ``TIMEOUT_RELEASES`` unchanged
+   * - L2
+     - A newer descriptor in the ingress edge register is not seen
+     - Streams 0 and 1 of slice 0 on port 0 alone, banks n0 and n1. Stream 1 sends eight or more n2 sections before stream 0's first n1 section, which then waits in the port's edge register behind a full queue. No report covers it, and bank n0 waited for its timer (4,050 cycles). With seven, the section reached the queue, was reported, and n0 was released at once.
+     - Medium
+     - None in the logic. The specification states the limit and the interface asks that streams sharing a port stay within a few descriptors of each other across a symbol boundary.
+     - Review's own simulation; the seven-section case is not in the bench
+   * - L3
+     - Streams of two slices on one port hold each other up
+     - Port 0 carries stream 0 of slice 0 and stream 0 of slice 1. Slice 1 frees both banks and waits for its n2 list, whose header the loader holds behind cell 0's n2 header, and cell 0's header waits for a bank of slice 0. Slice 0's bank n0 waits for its stream's n1 section, which cannot enter port 0 past slice 1's sections. Both slices waited for their timers, and two sections were then dropped (one as having no list, one as stale).
+     - Medium
+     - None in the logic, since the loader keeps headers in order. The specification states the limit, and the interface asks that streams which share a port stay within a few descriptors of each other or have ports of their own.
+     - Review's own simulation only
+   * - L4
+     - Two steering entries for one slice and stream on different ports
+     - Keys 0 and 8 both name slice 0, stream 0, on ports 0 and 1. A visit of port 1's queue reports n1 while port 0's queue still holds the stream's n0 section, which is then stale. Order at the head between ports had the same gap before the change.
+     - Low
+     - The interface states that every steering entry naming one slice and stream is one stream and must arrive on one port in identity order.
+     - None (a usage rule)
+   * - L5
+     - The visit bound and the slice's report input were not specified
+     - The plan gave 15 cycles for the visits, which holds only while the select register stays stalled, and it did not say when the slice applies a report or what the top must guarantee about it.
+     - Low
+     - The specification gives the bound for a stalled select register, and the interface gives the slice's timing of a report and the top's obligation.
+     - None needed
+

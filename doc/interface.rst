@@ -46,7 +46,7 @@ Bits   Field      Description
 12:0   --         ignored
 =====  =========  ========================
 
-The section covers PRBs start_prb to start_prb + num_prb - 1, saturated at 511. A descriptor with num_prb equal to 0 or a symbol above 13 is dropped at the ingress and counted in ``ING_DROP_FORMAT`` only, whatever its steering entry. The steering key is (eaxc >> ``STEER_SHIFT``) & 31, formed with the ``STEER_SHIFT`` value of the edge at which the descriptor is accepted. The steering entry is read in the cycle in which the descriptor is written into its queue, which is later than the acceptance while that queue is full. A key whose steering table entry is not enabled drops the descriptor and counts it in ``ING_DROP_STEER``. Descriptors of one port to one slice keep their order. Descriptors of different ports to one slice are taken round-robin, so their order is free. The descriptors of one stream (one steering entry) must therefore arrive on one port and in symbol identity order, since the slices release a list once each enabled stream has sent a newer identity (specification, "Stream tracking and release").
+The section covers PRBs start_prb to start_prb + num_prb - 1, saturated at 511. A descriptor with num_prb equal to 0 or a symbol above 13 is dropped at the ingress and counted in ``ING_DROP_FORMAT`` only, whatever its steering entry. The steering key is (eaxc >> ``STEER_SHIFT``) & 31, formed with the ``STEER_SHIFT`` value of the edge at which the descriptor is accepted. The steering entry is read in the cycle in which the descriptor is written into its queue, which is later than the acceptance while that queue is full. A key whose steering table entry is not enabled drops the descriptor and counts it in ``ING_DROP_STEER``. Descriptors of one port to one slice keep their order. Descriptors of different ports to one slice are taken round-robin, so their order is free. The descriptors of one stream (every steering entry that names one slice and stream) must therefore arrive on one port and in symbol identity order, since the slices release a list once each enabled stream has sent a newer identity (specification, "Stream tracking and release"). Streams that share a port should stay within a few descriptors of each other across a symbol boundary, because a newer descriptor that waits behind a full queue is not seen by that rule.
 
 Inside the block the ingress replaces the eaxc field with the stream index, in bits 60:58 with bits 73:61 zero. This is the format at the slice's ``desc_data``.
 
@@ -258,7 +258,7 @@ reg_rvalid     out  1      read data valid, two cycles after a read
 reg_rdata      out  32     read data
 newest_valid   in   1      newest_symbol holds an identity
 newest_symbol  in   22     newest symbol identity seen in the block, frame in bits 21:14, subframe 13:10, slot 9:4, symbol 3:0
-front_valid    in   1      the top reports the oldest descriptor of one stream that it holds for the slice
+front_valid    in   1      the top reports the oldest descriptor of one stream that it holds for the slice, in any cycle
 front_stream   in   3      stream of that descriptor
 front_symbol   in   22     symbol identity of that descriptor, laid out as newest_symbol
 idle           out  1      no descriptor or command is held in the slice
@@ -276,5 +276,7 @@ mbist_mode     in   1      as at the top
 scan_in        in   4      four scan chains
 scan_out       out  4      four scan chains
 =============  ===  =====  ===================================================================================================
+
+A report on ``front_valid`` is taken at the edge at which it is sampled. The slice ignores it when its head or port register holds a descriptor of ``front_stream`` at that edge, and otherwise marks the stream as moved on, at the next edge, in every held bank whose tag is older than ``front_symbol``. The top must report only an identity that is no newer than every descriptor of that stream which it still holds for the slice or offers on ``desc_data`` at that edge.
 
 The BIST data word is bit 0 of ``bist_pattern`` in every bit. With bit 1 set, bit i of the word at address a is inverted when i + a is odd. A read compares the SRAM output with the same word and sets the fail bit of that SRAM on any difference.

@@ -61,7 +61,7 @@ When the descriptor at the compare stage (the head) has an identity that
 * is older than the tag of some held bank and equals none, it is dropped and counted as stale;
 * is newer than every held tag, or no bank is held, it waits for its list. A descriptor that has waited for ``RELEASE_TIMEOUT`` cycles in this state is dropped and counted as having no list.
 
-A held bank is released to the loader (it becomes free) when every stream enabled for the slice (register ``STREAM_ENABLE``) has moved on past its tag, or when its release timer expires. A stream has moved on past a tag once the block has taken a descriptor of that stream with a newer identity and every earlier descriptor of the stream has left the head. Where that newer descriptor waits does not matter: at the head, behind the head in the slice's port register, behind other streams' descriptors, or in a queue of the top. The timer of a bank starts when the bank is ready and a newer identity has been seen anywhere in the block. The top tracks the newest identity of every descriptor that passes the format check, whether or not its steering entry is enabled, and broadcasts it to all slices (``newest_symbol``), so a slice whose own streams are idle still frees its old list in time for the other slices. One descriptor whose identity lies far ahead starts the timer of every older list at once, until the traffic catches up, so every eAxC on the ingress must follow one symbol timing.
+A held bank is released to the loader (it becomes free) when every stream enabled for the slice (register ``STREAM_ENABLE``) has moved on past its tag, or when its release timer expires. A stream has moved on past a tag once the block has taken a descriptor of that stream with a newer identity and every earlier descriptor of the stream has left the head. Where that newer descriptor waits does not matter: at the head, behind the head in the slice's port register, behind other streams' descriptors, or in a queue of the top. A descriptor that still waits in its ingress port's edge register or skid, because the port's queue for its slice is full, is seen only once it enters the queue. The timer of a bank starts when the bank is ready and a newer identity has been seen anywhere in the block. The top tracks the newest identity of every descriptor that passes the format check, whether or not its steering entry is enabled, and broadcasts it to all slices (``newest_symbol``), so a slice whose own streams are idle still frees its old list in time for the other slices. One descriptor whose identity lies far ahead starts the timer of every older list at once, until the traffic catches up, so every eAxC on the ingress must follow one symbol timing.
 
 The release rule is evaluated every cycle, so a write to ``STREAM_ENABLE`` takes effect at once. A bank is not released while the head is matched to it, nor while the descriptor behind the head in the port register is matched to it, unless the head is waiting and stays at the head in that cycle. A bank can therefore stay held past its timer while descriptors of its symbol keep coming. The default of ``RELEASE_TIMEOUT`` is 4,096 cycles (3.9 us). At 120 kHz subcarrier spacing a symbol lasts about 9,400 cycles, and loading a full list into six slices with different cells takes 6 x 257 cycles, so the next-but-one list can be in place before its symbol starts. Apart from the timer, a list is never freed while an enabled stream may still need it.
 
@@ -139,7 +139,9 @@ A descriptor at the head marks its stream as seen in its own bank and sets the s
 
 A stream's newer descriptor can be held up behind a head that waits for its list, so the slice also looks behind the head. A descriptor that is the oldest of its stream in the slice shows that every earlier descriptor of the stream has left the head, since a stream's descriptors keep their order. The slice checks its two port register entries in turn, one per cycle, and marks the stream of an entry that is the oldest of its stream as moved on in every held bank whose tag is older than the entry's identity.
 
-The top does the same for the descriptors that it holds for the slice. The crossbar visits them one per cycle: the spine register, its skid, the select register and then, while the select register is stalled, the head and the second entry of each virtual output queue, read through the queue's pop multiplexer. A queue's second entry counts only when its head was read in the cycle before. A visited descriptor that is the oldest of its stream in the top is reported to the slice with its stream and identity (``front_valid``, ``front_stream``, ``front_symbol``), and the slice applies the report when it holds no descriptor of that stream itself. A report can come late, because a stream's older descriptors are past the head by then in any case. All descriptors held for a slice are visited within 15 cycles, which is small against a symbol. The rule relies on the descriptors of one stream entering the block through one ingress port in identity order, as a radio unit sends them, because the top does not compare a stream's descriptors across queues.
+The top does the same for the descriptors that it holds for the slice. The crossbar visits them one per cycle: the spine register, its skid, the select register and then, while the select register is stalled, the head and the second entry of each virtual output queue, read through the queue's pop multiplexer. A queue's second entry counts only when its head was read in the cycle before. A visited descriptor that is the oldest of its stream in the top is reported to the slice with its stream and identity (``front_valid``, ``front_stream``, ``front_symbol``), and the slice applies the report when it holds no descriptor of that stream itself. A report can come late, because a stream's older descriptors are past the head by then in any case. While the select register stays stalled, every descriptor held for a slice is visited within 15 cycles, which is small against a symbol. The visits start again at the spine register whenever the select register moves. The rule relies on the descriptors of one stream entering the block through one ingress port in identity order, as a radio unit sends them, because the top does not compare a stream's descriptors across queues. Every steering entry that names the same slice and stream counts as that one stream.
+
+Two limits remain, and both end in a timer release. A stream whose newer descriptor is stuck behind a full queue is not seen: when port 0 alone feeds slice 0 and stream 1 leads stream 0 on that port by eight descriptors or more, the slice's head, port register, spine, skid and select registers and the port's queue are all full of stream 1's sections, and stream 0's first newer section waits in the edge register. Streams of different slices that share a port can also hold each other up: a slice that waits for its list fills the port's path with its sections, while the loader holds another slice's header, in order, behind a header for a slice whose bank is held by a stream stuck behind those sections. Streams that share a port must therefore stay within a few descriptors of each other across a symbol boundary, or have ports of their own.
 
 For example, take slice 0 with streams 0 and 1 enabled, banks holding the lists of symbols n0 and n1, and a section of stream 1 for symbol n2 waiting at the head for its list. Stream 0 has finished n0, and its first n1 section waits behind the head, in the port register or in a queue of the top. When the slice checks that entry, or the crossbar reports it, stream 0 is marked as moved on past n0, and the slice releases that bank, since stream 1 moved on past n0 with its own n1 sections. The list of n2 then loads into the freed bank, and the waiting section is matched without the timer.
 

@@ -174,6 +174,11 @@ module nassau_ulc_tb;
   int window_end = -1;
   int window_commands = 0;
 
+  // Offer and first command of each section of one slice, keyed by section ID
+  int watch_slice = -1;
+  int offered_at[int];
+  int first_at[int];
+
   // $finish lets the running process go on to its next wait, so later code checks failed
   bit failed = 0;
 
@@ -337,6 +342,8 @@ module nassau_ulc_tb;
           ingress_waited[p] = 0;
           ingress_word[p] = next_item.data;
           ingress_present[p] = 1;
+          if (watch_slice >= 0)
+            offered_at[int'(next_item.data[57:46])] = cycle + 1;
         end
       end
     if (!cplane_present && cplane_enable && cplane_queue.size() > 0) begin
@@ -440,6 +447,8 @@ module nassau_ulc_tb;
                             cycle, s, command.serial, command_text(data), command_text(command.data)));
       return;
     end
+    if (s == watch_slice && !first_at.exists(int'(data[57:46])))
+      first_at[int'(data[57:46])] = cycle;
     if (reset_window)
       return;
     if (command.due >= 0 && cycle != command.due)
@@ -1668,6 +1677,200 @@ module nassau_ulc_tb;
     departure_slot_scenarios(17950);
     repeat_start_scenarios(17990);
     pointer_handover_scenarios(17992);
+    release_wait_scenarios(18000);
+  endtask
+
+  // release_wait: a stream a symbol behind the other. On slice 0 the leading stream's
+  // first section of the next symbol waits at the head for its list, and the lagging
+  // stream's section that frees the oldest bank comes in behind it: in the port
+  // register, behind the sections of streams that the release rule does not wait for,
+  // behind a stall of cmd_ready, and in symbol timing with a fixed lag. Each time the
+  // list must load without the release timer.
+  //
+  // The bound on a section's wait, from its offer to its first command, is the 15
+  // cycles in which the crossbar visits every descriptor it holds for a slice, a full
+  // list load of 257 cycles and the 10-cycle pipeline, rounded up. The release timer
+  // would take 4,096 cycles.
+  localparam int RELEASE_WAIT_BOUND = 300;
+  localparam int RELEASE_BEAM_0 = 15'h0F0F;
+  localparam int RELEASE_BEAM_1 = 15'h70F0;
+
+  function automatic void release_list(int number, int section);
+    bit [63:0] words[$];
+    words = '{make_header(number, 0), make_entry(0, 0, 272, RELEASE_BEAM_0, section, 14'h3FFF),
+              make_entry(1, 0, 272, RELEASE_BEAM_1, section + 1, 14'h3FFF)};
+    send_words(words);
+  endfunction
+
+  // Section j of a stream covers PRBs 10j to 10j + 4 on the beam of the stream's parity
+  function automatic void release_section(int port, int stream, int number, int j, int section);
+    send_desc(port, make_desc(number, stream, section, 10 * j, 5, stream % 2 ? RELEASE_BEAM_1 : RELEASE_BEAM_0));
+  endfunction
+
+  function automatic void expect_wait(int section, int bound, string what);
+    int waited;
+    if (!offered_at.exists(section) || !first_at.exists(section)) begin
+      bench_error($sformatf("%s: section %0d was not offered or has no command", what, section));
+      return;
+    end
+    waited = first_at[section] - offered_at[section];
+    $display("%s: section %0d waited %0d cycles from its offer to its first command", what, section, waited);
+    if (waited > bound)
+      bench_error($sformatf("%s: section %0d waited %0d cycles, bound %0d", what, section, waited, bound));
+  endfunction
+
+  task automatic expect_timeout_releases(bit [31:0] expected, string what);
+    bit [31:0] after;
+    read_reg(slice_reg(0, SLICE_TIMEOUT_RELEASES), after);
+    if (after != expected)
+      bench_error($sformatf("%s: TIMEOUT_RELEASES of slice 0 went from %0d to %0d", what, expected, after));
+  endtask
+
+  // Both banks of slice 0 are freed, and lists n and n + 1 load. Stream 0 sends
+  // four sections of n, and stream 1 four of n and four of n + 1.
+  task automatic release_setup(int n, output bit [31:0] releases);
+    model.slice[0].free_mode = 0;
+    stall_slice(0);
+    // With no stream enabled every held bank is released at once
+    write_reg(slice_reg(0, SLICE_STREAM_ENABLE), 32'h0);
+    wait_cycles(8);
+    write_reg(slice_reg(0, SLICE_STREAM_ENABLE), 32'h3);
+    release_list(n, 10);
+    release_list(n + 1, 12);
+    wait_cplane(1000, "for the release wait lists");
+    wait_cycles(40);
+    for (int j = 0; j < 4; j++)
+      release_section(0, 0, n, j, 100 + j);
+    wait_idle(1000, "with stream 0 in the first symbol");
+    for (int j = 0; j < 4; j++)
+      release_section(1, 1, n, j, 110 + j);
+    for (int j = 0; j < 4; j++)
+      release_section(1, 1, n + 1, j, 120 + j);
+    wait_idle(1000, "with stream 1 a symbol ahead");
+    read_reg(slice_reg(0, SLICE_TIMEOUT_RELEASES), releases);
+    offered_at.delete();
+    first_at.delete();
+  endtask
+
+  task automatic release_wait_scenarios(int first_number);
+    int n;
+    int held;
+    int worst;
+    int worst_section;
+    bit [31:0] releases;
+    for (int k = 0; k < 4; k++)
+      steer(k, 0, k);
+    write_reg(ADDR_CELL, 32'h01);
+    write_reg(slice_reg(0, SLICE_RELEASE_TIMEOUT), 32'd4096);
+    watch_slice = 0;
+
+    // Stream 0's first section of n + 1 comes two cycles after stream 1's first
+    // of n + 2, which waits at the head
+    n = first_number;
+    release_setup(n, releases);
+    release_list(n + 2, 14);
+    wait_cycles(50);
+    release_section(1, 1, n + 2, 0, 130);
+    wait_cycles(2);
+    for (int j = 0; j < 4; j++)
+      release_section(0, 0, n + 1, j, 140 + j);
+    wait_idle(6000, "with a lagging stream behind the head");
+    expect_wait(130, RELEASE_WAIT_BOUND, "release wait behind the head");
+    expect_timeout_releases(releases, "release wait behind the head");
+
+    // Streams 2 and 3, which the release rule does not wait for, put three sections
+    // each between the two, so stream 0's section waits in a queue of the top. The
+    // order between ports is free here.
+    n = first_number + 3;
+    release_setup(n, releases);
+    model.slice[0].free_mode = 1;
+    release_list(n + 2, 14);
+    wait_cycles(50);
+    release_section(1, 1, n + 2, 0, 130);
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(1);
+      release_section(2, 2, n + 2, i, 150 + i);
+      wait_cycles(1);
+      release_section(3, 3, n + 2, i, 160 + i);
+    end
+    wait_cycles(2);
+    for (int j = 0; j < 4; j++)
+      release_section(0, 0, n + 1, j, 140 + j);
+    wait_idle(6000, "with a lagging stream in a queue of the top");
+    expect_wait(130, RELEASE_WAIT_BOUND, "release wait behind other streams");
+    expect_timeout_releases(releases, "release wait behind other streams");
+
+    // cmd_ready holds slice 0. Stream 2 sends on port 2 until that port is held
+    // up, so every stage up to the select register of the crossbar is full. Then
+    // stream 3 and stream 0 each put a section into the queue of port 0, and a cycle
+    // later stream 1's section is taken at port 1. The crossbar last served port 2,
+    // so it serves port 0, then port 1 and then stream 0's section.
+    n = first_number + 6;
+    release_setup(n, releases);
+    model.slice[0].free_mode = 1;
+    release_list(n + 2, 14);
+    wait_cycles(50);
+    ready_hold[0] = 1;
+    for (int i = 0; i < 50; i++)
+      send_desc(2, make_desc(n + 1, 2, 150 + i, 5 * i, 5, RELEASE_BEAM_0));
+    for (int waited = 0; ; waited += 3) begin
+      int accepted;
+      accepted = ingress_accepted[2];
+      wait_cycles(3);
+      if (ingress_present[2] && ingress_accepted[2] == accepted)
+        break;
+      if (waited > 300)
+        fail("port 2 was not held up by a stalled slice 0");
+    end
+    ingress_queue[2].delete();
+    release_section(0, 3, n + 1, 0, 210);
+    wait_cycles(1);
+    release_section(0, 0, n + 1, 0, 140);
+    wait_cycles(1);
+    release_section(1, 1, n + 2, 0, 130);
+    held = 40;
+    wait_cycles(held);
+    ready_hold[0] = 0;
+    for (int j = 1; j < 4; j++)
+      release_section(0, 0, n + 1, j, 140 + j);
+    wait_idle(6000, "with a lagging stream behind a stall");
+    expect_wait(130, held + RELEASE_WAIT_BOUND, "release wait behind a stall");
+    expect_timeout_releases(releases, "release wait behind a stall");
+
+    // Symbol timing of 120 kHz spacing with every time cut by ten: a symbol of 940
+    // cycles with ten sections, one every 94 cycles, and stream 0 a symbol and 47
+    // cycles behind stream 1. Every list is sent ahead, and the timer is set well
+    // above the lag. A section may wait for the lag on top of the bound.
+    n = first_number + 9;
+    write_reg(slice_reg(0, SLICE_RELEASE_TIMEOUT), 32'd2000);
+    release_setup(n, releases);
+    for (int k = 2; k < 5; k++)
+      release_list(n + k, 10 + 2 * k);
+    for (int t = 0; t < 80; t++) begin
+      int stream;
+      int k;
+      int j;
+      stream = t % 2 == 0 ? 1 : 0;
+      k = t / 20 + (stream == 1 ? 2 : 1);
+      j = (t / 2) % 10;
+      if (k < 5)
+        release_section(stream, stream, n + k, j, 200 + 20 * k + 10 * stream + j);
+      wait_cycles(47);
+    end
+    wait_idle(10000, "in symbol timing");
+    worst = -1;
+    worst_section = -1;
+    foreach (first_at[section])
+      if (offered_at.exists(section) && first_at[section] - offered_at[section] > worst) begin
+        worst = first_at[section] - offered_at[section];
+        worst_section = section;
+      end
+    expect_wait(worst_section, 47 + RELEASE_WAIT_BOUND, "release wait in symbol timing, longest");
+    expect_timeout_releases(releases, "release wait in symbol timing");
+
+    write_reg(slice_reg(0, SLICE_RELEASE_TIMEOUT), 32'd4096);
+    watch_slice = -1;
+    check_counters();
   endtask
 
   // walk_start: background moves around a behind walk, on every slice and in

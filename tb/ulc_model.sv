@@ -330,6 +330,7 @@ package ulc_model_pkg;
 
     bit [21:0] newest;
     bit newest_valid;
+    int now;
 
     function new(int index);
       this.index = index;
@@ -414,10 +415,18 @@ package ulc_model_pkg;
       end
     endfunction
 
-    // Release rules
+    // Release rules. A bank stays held while the head or the descriptor behind it
+    // is matched to it.
+    function bit release_held(int b);
+      if (head_valid && phase != PHASE_BANK && head_bank == b)
+        return 1;
+      return !free_mode && !(head_valid && phase == PHASE_BANK) && arrivals.size() > 0 &&
+             arrivals[0].arrive <= now + 1 && arrivals[0].ident == bank[b].tag;
+    endfunction
+
     function void check_moved_on();
       for (int b = 0; b < 2; b++)
-        if (bank[b].state != BANK_FREE) begin
+        if (bank[b].state == BANK_READY && !release_held(b)) begin
           bit done;
           done = 1;
           for (int s = 0; s < STREAMS; s++)
@@ -443,11 +452,49 @@ package ulc_model_pkg;
       check_moved_on();
     endfunction
 
+    // A stream whose oldest descriptor not yet past the head is newer than a tag
+    // has moved on past it, wherever that descriptor waits. The model counts a
+    // descriptor from its acceptance and across ports, and the block only once it
+    // is in a queue and never across queues, so tests keep within those limits.
+    function void mark_behind();
+      bit [21:0] oldest[STREAMS];
+      bit found[STREAMS];
+      if (bank[0].state == BANK_FREE && bank[1].state == BANK_FREE)
+        return;
+      for (int s = 0; s < STREAMS; s++)
+        found[s] = 0;
+      if (head_valid)
+        found[head.stream] = 1;
+      if (free_mode) begin
+        for (int p = 0; p < PORTS; p++)
+          foreach (by_port[p][i])
+            if (!found[by_port[p][i].stream] || ident_older(by_port[p][i].ident, oldest[by_port[p][i].stream])) begin
+              oldest[by_port[p][i].stream] = by_port[p][i].ident;
+              found[by_port[p][i].stream] = 1;
+            end
+      end else begin
+        foreach (arrivals[i])
+          if (!found[arrivals[i].stream]) begin
+            oldest[arrivals[i].stream] = arrivals[i].ident;
+            found[arrivals[i].stream] = 1;
+          end
+      end
+      if (head_valid)
+        found[head.stream] = 0;
+      for (int s = 0; s < STREAMS; s++)
+        if (found[s])
+          for (int b = 0; b < 2; b++)
+            if (bank[b].state != BANK_FREE && ident_older(bank[b].tag, oldest[s]))
+              bank[b].moved_on[s] = 1;
+      check_moved_on();
+    endfunction
+
     function void tick_timers();
       for (int b = 0; b < 2; b++)
         if (bank[b].state == BANK_READY && newest_valid && ident_older(bank[b].tag, newest)) begin
-          bank[b].timer++;
-          if (bank[b].timer >= timeout_cycles())
+          if (bank[b].timer < timeout_cycles())
+            bank[b].timer++;
+          if (bank[b].timer >= timeout_cycles() && !release_held(b))
             release_bank(b, 1);
         end
     endfunction
@@ -720,6 +767,7 @@ package ulc_model_pkg;
       int walking;
       walking = -1;
       here_bank = -1;
+      now = cycle;
 
       if (!free_mode) begin
         if (!head_valid && arrivals.size() > 0 && arrivals[0].arrive <= cycle) begin
@@ -744,6 +792,7 @@ package ulc_model_pkg;
         bank[head_bank].current_start[pending_stream] = pending_start;
       end
 
+      mark_behind();
       tick_timers();
 
       // The model times the slice again after a quiet spell with nothing owed
