@@ -103,14 +103,24 @@ if {[catch {repair_design -slew_margin 0 -cap_margin 0 -verbose} message]} {
 # A loaded guide that does not join all its net's pins stops the resizer's
 # buffering (RSZ-0074 on slice run 14, a tree that reached 1 of 5 pins):
 # setup repair then goes on without new buffers.
+# Gate cloning splits routed nets too, and a clone from a stopped first
+# repair stopped every later one (slice run 15, clone8952), so no repair
+# here clones. A repeat that stops as well leaves the rest to the swap and
+# closing stages.
 if {$setup_worst < 10} {
-  if {[catch {repair_timing -setup -setup_margin 10 -verbose} message]} {
+  if {[catch {repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose} message]} {
     puts "ECO: setup repair stopped ($message), repeated without buffering"
-    repair_timing -setup -setup_margin 10 -skip_buffering -verbose
+    if {[catch {repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -verbose} message]} {
+      puts "ECO: setup repair stopped again ($message)"
+    }
   }
 }
+# The hold repair can stop on the same error. What it leaves goes to the
+# endpoint buffers below.
 if {$hold_worst < $::env(HOLD_MARGIN) + 3} {
-  repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 3}] -verbose
+  if {[catch {repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 3}] -verbose} message]} {
+    puts "ECO: hold repair stopped ($message), endpoint buffers follow"
+  }
 }
 
 # Endpoints that the hold repair leaves below zero (RSZ-0064: in the release
