@@ -1695,10 +1695,14 @@ module nassau_ulc_tb;
   localparam int RELEASE_BEAM_0 = 15'h0F0F;
   localparam int RELEASE_BEAM_1 = 15'h70F0;
 
-  function automatic void release_list(int number, int section);
+  // Each beam gets count full-band intervals
+  function automatic void release_list(int number, int section, int count = 1);
     bit [63:0] words[$];
-    words = '{make_header(number, 0), make_entry(0, 0, 272, RELEASE_BEAM_0, section, 14'h3FFF),
-              make_entry(1, 0, 272, RELEASE_BEAM_1, section + 1, 14'h3FFF)};
+    words = '{make_header(number, 0)};
+    for (int i = 0; i < count; i++) begin
+      words.push_back(make_entry(0, 0, 272, RELEASE_BEAM_0, section + 2 * i, 14'h3FFF));
+      words.push_back(make_entry(i == count - 1, 0, 272, RELEASE_BEAM_1, section + 2 * i + 1, 14'h3FFF));
+    end
     send_words(words);
   endfunction
 
@@ -1750,6 +1754,67 @@ module nassau_ulc_tb;
     read_reg(slice_reg(0, SLICE_TIMEOUT_RELEASES), releases);
     offered_at.delete();
     first_at.delete();
+  endtask
+
+  // release chain: the first test for every stream in both banks. Step k works on
+  // lists m, m + 1 and m + 2 with m = n + k. The lagging stream's section of m overlaps
+  // four intervals, so it holds the head for four cycles while the leading stream's
+  // section of m + 2 and the lagging stream's section of m + 1 pass the top into the
+  // port register. The top's report of the latter is void because the slice still
+  // holds the stream, so only the slice's check of its port entries can release list m.
+  // One bank is free at each load, so list m sits in bank k % 2. Each stream lags once
+  // in each bank and leads the step after.
+  task automatic release_chain(int n);
+    int lagging[16] = '{0, 1, 2, 3, 4, 5, 6, 7, 1, 0, 3, 2, 5, 4, 7, 6};
+    int port[8] = '{0, 1, 2, 3, 4, 5, 2, 3};
+    int leading;
+    int lag;
+    bit [31:0] status;
+    bit [31:0] releases;
+    // Keys 4 to 7 move from slice 1 to slice 0 for the rest of the run
+    for (int k = 4; k < 8; k++)
+      steer(k, 0, k);
+    model.slice[0].free_mode = 1;
+    stall_slice(0);
+    write_reg(slice_reg(0, SLICE_STREAM_ENABLE), 32'h0);
+    wait_cycles(8);
+    leading = 7;
+    write_reg(slice_reg(0, SLICE_STREAM_ENABLE), (32'h1 << leading) | (32'h1 << lagging[0]));
+    release_list(n, 10, 4);
+    wait_cplane(1000, "for the first list of the chain");
+    wait_cycles(20);
+    read_reg(slice_reg(0, SLICE_BANK_STATUS), status);
+    if (status != 32'h2)
+      bench_error($sformatf("release chain: BANK_STATUS of slice 0 reads 0x%0h, expected list %0d alone in bank 0",
+                            status, n));
+    release_list(n + 1, 12, 4);
+    wait_cplane(1000, "for the second list of the chain");
+    wait_cycles(20);
+    read_reg(slice_reg(0, SLICE_TIMEOUT_RELEASES), releases);
+    offered_at.delete();
+    first_at.delete();
+
+    for (int k = 0; k < 16; k++) begin
+      lag = lagging[k];
+      if (k > 0) begin
+        leading = lagging[k - 1];
+        write_reg(slice_reg(0, SLICE_STREAM_ENABLE), (32'h1 << leading) | (32'h1 << lag));
+      end
+      release_list(n + k + 2, 14, 4);
+      wait_cycles(20);
+      release_section(port[lag], lag, n + k, 0, 150 + k);
+      wait_cycles(1);
+      release_section(port[leading], leading, n + k + 2, 0, 170 + k);
+      wait_cycles(1);
+      release_section(port[lag], lag, n + k + 1, 1, 190 + k);
+      wait_idle(6000, "in the release chain");
+      expect_wait(170 + k, RELEASE_WAIT_BOUND,
+                  $sformatf("release chain, stream %0d in the port register, list in bank %0d", lag, k % 2));
+      // A late release puts the model out of step, so later steps would only add noise
+      if (ulc_log::error_count > 0)
+        break;
+    end
+    expect_timeout_releases(releases, "release chain");
   endtask
 
   task automatic release_wait_scenarios(int first_number);
@@ -1869,6 +1934,7 @@ module nassau_ulc_tb;
     expect_timeout_releases(releases, "release wait in symbol timing");
 
     write_reg(slice_reg(0, SLICE_RELEASE_TIMEOUT), 32'd4096);
+    release_chain(first_number + 14);
     watch_slice = -1;
     check_counters();
   endtask
