@@ -124,9 +124,9 @@ Test access
 
 In the ``shift`` and ``capture`` modes the tester drives ``scan_clk`` and reaches every chain through the top's ``scan_in`` and ``scan_out`` ports.
 
-``scan_en`` changes only between shift and capture. It reaches the scan enable of every flop and the test enable of every clock gate on both levels. The ``capture`` mode leaves it free and bounds its settle time like an asynchronous input, with a maximum delay that ignores clock latency and no hold check: 2.0 ns from the top's ``scan_en`` pin to every pin that it drives. Of that, 1.2 ns is the top's, to each slice's ``scan_en`` pin, and 0.8 ns the slice's, from its pin to its scan enables. The bound includes the setup time of the enable.
+``scan_en`` changes only between shift and capture. It reaches the scan enable of every flop and the test enable of every clock gate on both levels. The ``capture`` mode leaves it free and bounds its settle time like an asynchronous input, with a maximum delay that ignores clock latency and no hold check: 4.0 ns from the top's ``scan_en`` pin to every pin that it drives. The top takes 2.0 ns of that, to its own scan enables and to each slice's ``scan_en`` pin, and the slice takes 2.0 ns from its pin to its scan enables. Each bound includes the setup time of the enable.
 
-The tester must leave at least 2.5 ns from a ``scan_en`` change at the pin to the next ``scan_clk`` rising edge at the pin. That is the 2.0 ns bound, plus the largest setup time of a scan enable in the kit's SS tables (155 ps, the RVT clock gate) and the 28 ps setup uncertainty, rounded up. The clock insertion delay only adds to this margin, since the bound counts as if the clock reached the registers with no latency. ``scan_en`` must not change until 1 ns after the ``scan_clk`` edge that ends the last shift or capture cycle, which covers the ``scan_clk`` insertion delay (595 ps at most) and the hold time of the scan enables. This figure is derived and not timed, since the settle-time bound has no hold check. Changing ``scan_en`` with the other inputs, half a ``scan_clk`` period from the edges, meets both.
+The tester must leave at least 4.5 ns from a ``scan_en`` change at the pin to the next ``scan_clk`` rising edge at the pin. That is the 4.0 ns bound, plus the largest setup time of a scan enable in the kit's SS tables (155 ps, the RVT clock gate) and the 28 ps setup uncertainty, rounded up. The clock insertion delay only adds to this margin, since the bound counts as if the clock reached the registers with no latency. ``scan_en`` must not change until 1 ns after the ``scan_clk`` edge that ends the last shift or capture cycle, which covers the ``scan_clk`` insertion delay (595 ps at most) and the hold time of the scan enables. This figure is derived and not timed, since the settle-time bound has no hold check. Changing ``scan_en`` with the other inputs, half a ``scan_clk`` period from the edges, meets both.
 
 ===================  ==================================  ==========  ============
 Chain                ``scan_in`` and ``scan_out`` index  Flops       Run
@@ -161,7 +161,7 @@ What the chip provides
 
 * ``core_clk`` at 1.06 GHz, ``axi_clk`` divided from it with each rising edge within 30 ps of a ``core_clk`` rising edge at the block's pins, either clock leading, and ``scan_clk`` at 100 MHz in test mode.
 * A clock tree that reaches the registers on the far side of each port with the block's internal latency, and paths outside the block within the budgets above, with drivers at least as strong as ``BUFx4_ASAP7_75t_R`` and loads of at most 10 fF.
-* Static levels on ``test_mode`` and ``mbist_mode`` in each mode (both 0 in operation), ``scan_en`` at 0 in operation and changed only between shift and capture, at least 2.5 ns before the next ``scan_clk`` edge and 1 ns after the last, and ``mbist_start`` synchronous to ``core_clk``.
+* Static levels on ``test_mode`` and ``mbist_mode`` in each mode (both 0 in operation), ``scan_en`` at 0 in operation and changed only between shift and capture, at least 4.5 ns before the next ``scan_clk`` edge and 1 ns after the last, and ``mbist_start`` synchronous to ``core_clk``.
 * Resets held low for at least six cycles of their clocks, with the clocks running.
 * Bumps and 16 um M9 pads at the centres above, the package, and the supply at 0.7 V. Other bump places need a new IR analysis of the block.
 * The process and thermal monitor in the keep-out, on M1 to M7 only.

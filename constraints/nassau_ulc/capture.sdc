@@ -12,13 +12,13 @@ source constraints/nassau_ulc/test.tcl
 # checked. The scan flops still capture their functional data, which no other mode times with
 # the bypasses in place, and their shift paths are timed as in the shift mode.
 # The tester changes scan_en only between shift and capture, so it is bounded like an
-# asynchronous input: 2.0 ns from the pin to every scan enable and clock gate test enable,
-# whatever the clock latency. The input delay of 0 at the ideal scan_clk edge only gives the timer
-# a clocked arrival, without which every scan enable would be listed as unconstrained.
+# asynchronous input, whatever the clock latency: 2.0 ns from the pin to every scan enable and
+# clock gate test enable of the top and to each slice's scan_en pin, from which the slice's own
+# tree takes up to 2.0 ns more (4.0 ns flat). The input delay of 0 at the ideal scan_clk edge only
+# gives the timer a clocked arrival, without which every scan enable would be listed as
+# unconstrained.
 set_input_delay -clock scan_clk 0 [get_ports scan_en]
 set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_en]
-# 1.2 ns of that reaches each slice's scan_en pin, and the slice's own tree takes the rest.
-set_max_delay -ignore_clock_latency 1200 -from [get_ports scan_en] -to [get_pins u_slice*/scan_en]
 # The slice's timing view has only a hold check on scan_en, and the timer ends no setup path at
 # such a pin. An output delay of 0 with no clock makes each slice pin an endpoint of the bound above.
 set_output_delay 0 [get_pins u_slice*/scan_en]

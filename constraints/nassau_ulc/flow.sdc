@@ -17,12 +17,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # scan_en settles between shift and capture, on the 10 ns scan_clk, so its setup at core_clk
 # is false. The build meets the top's part of the settle time that the capture mode checks
-# instead: 2.0 ns to every pin it drives and 1.2 ns to each slice's scan_en pin, whose own tree
-# takes the remaining 0.8 ns. The input delay counts from core_clk's mean arrival, so the build
-# meets both bounds with that latency to spare.
+# instead: 2.0 ns to every pin it drives, each slice's scan_en pin among them, where the slice's
+# own tree takes up to 2.0 ns more. The input delay counts from core_clk's mean arrival, so the
+# build meets the bound with that latency to spare.
 set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_en]
-# The slices' pins get a bound of their own, inside the top's 2.0 ns.
-set_max_delay -ignore_clock_latency 1200 -from [get_ports scan_en] -to [get_pins u_slice*/scan_en]
 # The slice's timing view has only a hold check on scan_en, and the timer ends no setup path at
 # such a pin. An output delay of 0 with no clock makes each slice pin an endpoint of the bound above.
 set_output_delay 0 [get_pins u_slice*/scan_en]

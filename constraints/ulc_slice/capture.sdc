@@ -17,11 +17,11 @@ source constraints/ulc_slice/common.tcl
 # checked. The scan flops still capture their functional data, which no other mode times at
 # scan_clk with the bypass in place, and their shift paths are timed as in the shift mode.
 # scan_en changes only between shift and capture, so it is bounded like an asynchronous input:
-# the slice's share of the top's 2.0 ns is 0.8 ns from its pin to every scan enable and clock
-# gate test enable, whatever the clock latency. The input delay of 0 at the ideal clock edge only
+# the slice's share of the 4.0 ns from the top's pin is 2.0 ns from its own pin to every scan
+# enable and clock gate test enable, whatever the clock latency. The input delay of 0 at the ideal clock edge only
 # gives the timer a clocked arrival, without which every scan enable would be listed as unconstrained.
 set_input_delay -clock $clock_name 0 [get_ports scan_en]
-set_max_delay -ignore_clock_latency 800 -from [get_ports scan_en]
+set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_en]
 # scan_en is steady for many scan_clk periods around each change, so it has no hold relation
 # to scan_clk.
 set_false_path -hold -from [get_ports scan_en]
