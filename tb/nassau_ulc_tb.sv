@@ -174,8 +174,8 @@ module nassau_ulc_tb;
   int window_end = -1;
   int window_commands = 0;
 
-  // Offer and first command of each section of one slice, keyed by section ID
-  int watch_slice = -1;
+  // Offer and first command of each section of the watched slices, keyed by section ID
+  bit [5:0] watch_slices = '0;
   int offered_at[int];
   int first_at[int];
 
@@ -342,7 +342,7 @@ module nassau_ulc_tb;
           ingress_waited[p] = 0;
           ingress_word[p] = next_item.data;
           ingress_present[p] = 1;
-          if (watch_slice >= 0)
+          if (watch_slices != 0)
             offered_at[int'(next_item.data[57:46])] = cycle + 1;
         end
       end
@@ -447,7 +447,7 @@ module nassau_ulc_tb;
                             cycle, s, command.serial, command_text(data), command_text(command.data)));
       return;
     end
-    if (s == watch_slice && !first_at.exists(int'(data[57:46])))
+    if (watch_slices[s] && !first_at.exists(int'(data[57:46])))
       first_at[int'(data[57:46])] = cycle;
     if (reset_window)
       return;
@@ -1678,6 +1678,7 @@ module nassau_ulc_tb;
     repeat_start_scenarios(17990);
     pointer_handover_scenarios(17992);
     release_wait_scenarios(18000);
+    release_probe_scenarios(18040);
   endtask
 
   // release_wait: a stream a symbol behind the other. On slice 0 the leading stream's
@@ -1696,9 +1697,9 @@ module nassau_ulc_tb;
   localparam int RELEASE_BEAM_1 = 15'h70F0;
 
   // Each beam gets count full-band intervals
-  function automatic void release_list(int number, int section, int count = 1);
+  function automatic void release_list(int number, int section, int count = 1, int cell_index = 0);
     bit [63:0] words[$];
-    words = '{make_header(number, 0)};
+    words = '{make_header(number, cell_index)};
     for (int i = 0; i < count; i++) begin
       words.push_back(make_entry(0, 0, 272, RELEASE_BEAM_0, section + 2 * i, 14'h3FFF));
       words.push_back(make_entry(i == count - 1, 0, 272, RELEASE_BEAM_1, section + 2 * i + 1, 14'h3FFF));
@@ -1723,11 +1724,11 @@ module nassau_ulc_tb;
       bench_error($sformatf("%s: section %0d waited %0d cycles, bound %0d", what, section, waited, bound));
   endfunction
 
-  task automatic expect_timeout_releases(bit [31:0] expected, string what);
+  task automatic expect_timeout_releases(bit [31:0] expected, string what, int s = 0);
     bit [31:0] after;
-    read_reg(slice_reg(0, SLICE_TIMEOUT_RELEASES), after);
+    read_reg(slice_reg(s, SLICE_TIMEOUT_RELEASES), after);
     if (after != expected)
-      bench_error($sformatf("%s: TIMEOUT_RELEASES of slice 0 went from %0d to %0d", what, expected, after));
+      bench_error($sformatf("%s: TIMEOUT_RELEASES of slice %0d went from %0d to %0d", what, s, expected, after));
   endtask
 
   // Both banks of slice 0 are freed, and lists n and n + 1 load. Stream 0 sends
@@ -1771,7 +1772,7 @@ module nassau_ulc_tb;
     int lag;
     bit [31:0] status;
     bit [31:0] releases;
-    // Keys 4 to 7 move from slice 1 to slice 0 for the rest of the run
+    // Keys 4 to 7 move from slice 1 to slice 0
     for (int k = 4; k < 8; k++)
       steer(k, 0, k);
     model.slice[0].free_mode = 1;
@@ -1827,7 +1828,7 @@ module nassau_ulc_tb;
       steer(k, 0, k);
     write_reg(ADDR_CELL, 32'h01);
     write_reg(slice_reg(0, SLICE_RELEASE_TIMEOUT), 32'd4096);
-    watch_slice = 0;
+    watch_slices = 6'h01;
 
     // Stream 0's first section of n + 1 comes two cycles after stream 1's first
     // of n + 2, which waits at the head
@@ -1935,7 +1936,99 @@ module nassau_ulc_tb;
 
     write_reg(slice_reg(0, SLICE_RELEASE_TIMEOUT), 32'd4096);
     release_chain(first_number + 14);
-    watch_slice = -1;
+    watch_slices = '0;
+    check_counters();
+  endtask
+
+  // release probe: the crossbar's visits of the queues, on every port of every
+  // slice. The six slices run side by side, each with its own cell and lists, and
+  // each round works on lists n, n + 1 and n + 2 with n = first_number + round.
+  // Stream 0 sends sections of n + 2 on a port of its own until the slice and the
+  // crossbar are full up to the select register behind its head, which waits for its
+  // list. Then four lagging streams each put their section of n + 1 into the queue of
+  // their port, two of them on ports p and p ^ 1 and two on another such pair, and
+  // only the visits of these queues free list n in time. Neither stream number of a
+  // pair has all the bits of the other (1 and 2, 4 and 3), so a read that took both
+  // entries of a pair at once would report neither stream. The second round moves
+  // the pairs on by one, so the two rounds cover every port of every slice.
+  localparam int PROBE_FILL = 7;
+
+  function automatic int probe_section_id(int s, int round, int j);
+    return 1000 + 100 * s + 20 * round + j;
+  endfunction
+
+  task automatic release_probe_scenarios(int first_number);
+    int stream_of[5] = '{0, 1, 2, 4, 3};
+    bit [31:0] releases[6];
+    int n;
+    int port;
+    for (int s = 0; s < 6; s++) begin
+      model.slice[s].free_mode = 1;
+      stall_slice(s);
+      write_reg(slice_reg(s, SLICE_STREAM_ENABLE), 32'h0);
+    end
+    wait_cycles(8);
+
+    // Key 5s + k is stream stream_of[k] of slice s
+    for (int s = 0; s < 6; s++) begin
+      for (int k = 0; k < 5; k++)
+        steer(5 * s + k, s, stream_of[k]);
+      write_reg(ADDR_CELL + 12'(4 * s), 32'(1 << s));
+      write_reg(slice_reg(s, SLICE_RELEASE_TIMEOUT), 32'd4096);
+      write_reg(slice_reg(s, SLICE_STREAM_ENABLE), 32'h1F);
+    end
+    for (int s = 0; s < 6; s++) begin
+      release_list(first_number, 10, 1, s);
+      release_list(first_number + 1, 12, 1, s);
+    end
+    wait_cplane(1000, "for the release probe lists");
+    wait_cycles(40);
+
+    // Stream 0 leads by a symbol. Its section of n + 1 starts the timer of list n
+    // alone, so a list that is not freed in time runs out before the other.
+    for (int s = 0; s < 6; s++)
+      send_desc(2 * ((s + 2) % 3) + s / 3, make_desc(first_number + 1, 5 * s, probe_section_id(s, 0, 9), 0, 5,
+                                                     RELEASE_BEAM_0));
+    wait_idle(1000, "with stream 0 a symbol ahead");
+    for (int s = 0; s < 6; s++)
+      read_reg(slice_reg(s, SLICE_TIMEOUT_RELEASES), releases[s]);
+    offered_at.delete();
+    first_at.delete();
+    watch_slices = 6'h3F;
+
+    for (int round = 0; round < 2; round++) begin
+      n = first_number + round;
+      for (int s = 0; s < 6; s++)
+        release_list(n + 2, 14, 1, s);
+      wait_cycles(20);
+
+      // Head, both port register entries, spine, skid and select, and one in the queue
+      for (int s = 0; s < 6; s++) begin
+        port = 2 * ((s + round + 2) % 3) + s / 3;
+        for (int j = 0; j < PROBE_FILL; j++)
+          send_desc(port, make_desc(n + 2, 5 * s, probe_section_id(s, round, j), 10 * j, 5, RELEASE_BEAM_0));
+      end
+      wait_cycles(30);
+
+      // Lagging streams, once every select register is stalled
+      for (int s = 0; s < 6; s++)
+        for (int k = 1; k < 5; k++) begin
+          port = 2 * ((s + round + (k - 1) / 2) % 3) + (k - 1) % 2;
+          send_desc(port, make_desc(n + 1, 5 * s + k, probe_section_id(s, round, 10 + k), 0, 5,
+                                    stream_of[k] % 2 ? RELEASE_BEAM_1 : RELEASE_BEAM_0));
+        end
+      wait_idle(6000, "in the release probe");
+      for (int s = 0; s < 6; s++)
+        expect_wait(probe_section_id(s, round, 0), RELEASE_WAIT_BOUND,
+                    $sformatf("release probe, slice %0d, lagging streams on ports %0d, %0d, %0d and %0d", s,
+                              2 * ((s + round) % 3), 2 * ((s + round) % 3) + 1,
+                              2 * ((s + round + 1) % 3), 2 * ((s + round + 1) % 3) + 1));
+      if (ulc_log::error_count > 0)
+        break;
+    end
+    for (int s = 0; s < 6; s++)
+      expect_timeout_releases(releases[s], "release probe", s);
+    watch_slices = '0;
     check_counters();
   endtask
 
