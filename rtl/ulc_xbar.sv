@@ -5,8 +5,8 @@
 // slice, because the slice's desc_ready is a register and may fall at any edge.
 // For the slices' release rule, each slice's descriptors held here are visited in turn, one a
 // cycle: the spine register, its skid, the select register and, while the select register is
-// stalled, the head and second entry of each queue through the pop read. A visited descriptor
-// that is the oldest of its stream here is reported to the slice with its identity.
+// stalled, the head and second entry of each queue through the pop read. The oldest descriptor
+// held here of the visited one's stream is reported to the slice with its identity.
 module ulc_xbar (
   input  logic               clk,
   input  logic               rst_n,
@@ -168,8 +168,12 @@ module ulc_xbar (
 
     // Release reports. Visits 0 to 2 are the spine register, its skid and
     // the select register, and visit 3 + 2p + h is entry h of the queue of
-    // port p. A queue's second entry is reported only when its head was read
-    // in the cycle before, so that the head's stream is known.
+    // port p. A queue's second entry counts only when its head was read in
+    // the cycle before, so that the head's stream is known. The visited
+    // descriptor is registered, and in the next cycle the oldest descriptor
+    // of its stream still held here is reported, which keeps the queues'
+    // read multiplexer out of the compare. A descriptor that left in that
+    // cycle has gone to the slice, which then holds its stream.
     logic [3:0]  visit;
     logic        queue_visit;
     logic        probe;
@@ -180,13 +184,15 @@ module ulc_xbar (
     logic        second_now;
     logic [2:0]  spine_stream;
     logic [2:0]  probed_stream;
-    logic [21:0] probed_symbol;
+    logic        visited;
+    logic [2:0]  visited_stream;
+    logic [21:0] visited_symbol;
+    logic        candidate;
+    logic [2:0]  candidate_stream;
+    logic [21:0] candidate_symbol;
     logic        spine_holds;
     logic        skid_holds;
     logic        select_holds;
-    logic        report;
-    logic [2:0]  report_stream;
-    logic [21:0] report_symbol;
 
     assign queue_visit = visit >= 4'd3;
     assign visit_port = 3'((visit - 4'd3) >> 1);
@@ -201,43 +207,44 @@ module ulc_xbar (
 
     assign spine_stream = ~spine_data_n[47:45];
     assign probed_stream = queue_read[s][47:45];
-    assign probed_symbol = queue_read[s][69:48];
 
-    // Stream of the visited descriptor, and whether an older one of the same
-    // stream is held here
     always_comb begin
-      report = 1'b0;
-      report_stream = probed_stream;
-      report_symbol = probed_symbol;
       case (visit)
         4'd0: begin
-          report = spine_valid;
-          report_stream = spine_stream;
+          visited = spine_valid;
+          visited_stream = spine_stream;
+          visited_symbol = ~spine_data_n[69:48];
         end
         4'd1: begin
-          report = skid_valid & ~(spine_valid & (spine_stream == skid_data[47:45]));
-          report_stream = skid_data[47:45];
+          visited = skid_valid;
+          visited_stream = skid_data[47:45];
+          visited_symbol = skid_data[69:48];
         end
         4'd2: begin
-          report = select_valid[s] & ~(spine_valid & (spine_stream == select_data[47:45])) &
-                   ~(skid_valid & (skid_data[47:45] == select_data[47:45]));
-          report_stream = select_data[47:45];
+          visited = select_valid[s];
+          visited_stream = select_data[47:45];
+          visited_symbol = select_data[69:48];
         end
         default: begin
-          report = probe & probe_held[s] & ~(second_now & (head_stream == probed_stream));
+          visited = probe & probe_held[s] & ~(second_now & (head_stream == probed_stream));
+          visited_stream = probed_stream;
+          visited_symbol = queue_read[s][69:48];
         end
       endcase
     end
 
-    assign spine_holds = spine_valid & (spine_stream == report_stream);
-    assign skid_holds = skid_valid & (skid_data[47:45] == report_stream);
-    assign select_holds = select_valid[s] & (select_data[47:45] == report_stream);
+    assign spine_holds = spine_valid & (spine_stream == candidate_stream);
+    assign skid_holds = skid_valid & (skid_data[47:45] == candidate_stream);
+    assign select_holds = select_valid[s] & (select_data[47:45] == candidate_stream);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         visit <= '0;
         head_fresh <= 1'b0;
         head_stream <= '0;
+        candidate <= 1'b0;
+        candidate_stream <= '0;
+        candidate_symbol <= '0;
         front_valid[s] <= 1'b0;
         front_stream[s] <= '0;
         front_symbol[s] <= '0;
@@ -259,8 +266,11 @@ module ulc_xbar (
           head_fresh <= 1'b0;
           visit <= (visit_port == 3'd5) ? 4'd0 : 4'd5 + {visit_port, 1'b0};
         end
-        front_valid[s] <= report;
-        front_stream[s] <= report_stream;
+        candidate <= visited;
+        candidate_stream <= visited_stream;
+        candidate_symbol <= visited_symbol;
+        front_valid[s] <= candidate;
+        front_stream[s] <= candidate_stream;
         if (spine_holds) begin
           front_symbol[s] <= ~spine_data_n[69:48];
         end else if (skid_holds) begin
@@ -268,7 +278,7 @@ module ulc_xbar (
         end else if (select_holds) begin
           front_symbol[s] <= select_data[69:48];
         end else begin
-          front_symbol[s] <= probed_symbol;
+          front_symbol[s] <= candidate_symbol;
         end
       end
     end
