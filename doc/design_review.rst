@@ -260,7 +260,7 @@ The first finding below (L1) was found after the release run, in a case worked t
      - Slice 0 with streams 0 and 1 enabled and banks holding n0 and n1. Stream 1's first section of n2 reaches the head and waits for its list, which the loader holds for a free bank. Stream 0's first n1 section is taken two cycles later and waits behind the head. A stream counted as moved on only when one of its descriptors reached the head, so nothing freed bank n0 until its timer expired 4,044 cycles later (``TIMEOUT_RELEASES`` 2). The same followed with the n1 section behind other streams' sections or in a queue of the top.
      - High
      - A stream has moved on once its oldest descriptor not yet past the head is newer than the tag, wherever it waits. The slice checks its port register entries in turn, and the crossbar reports the oldest descriptor of each stream that it holds for the slice (``front_valid``, ``front_stream``, ``front_symbol``).
-     - ``+test=late_stream``, whose four release tests (the report's input, the n1 section behind other streams' sections in a queue of the top, behind a stall with the crossbar serving the n2 section first, and symbol timing with the radio units a symbol and a half apart, scaled down tenfold) each waited 1,980 to 4,024 cycles before the fix and 22 to 66 after it, with ``TIMEOUT_RELEASES`` unchanged
+     - ``+test=late_stream``, whose four release tests (the report's input, the n1 section behind other streams' sections in a queue of the top, behind a stall with the crossbar serving the n2 section first, and symbol timing with the radio units a symbol and a half apart, scaled down tenfold) each waited 1,980 to 4,024 cycles before the fix and 22 to 66 after it, with ``TIMEOUT_RELEASES`` unchanged; the release chain (every stream lagging once in each bank with its newer section in the slice's port register) and the probe test (all six slices stalled with lagging sections in the queues of port pairs), which answer two mutants of the fix
    * - L2
      - A newer descriptor in the ingress edge register is not seen
      - Streams 0 and 1 of slice 0 on port 0 alone, banks n0 and n1. Stream 1 sends eight or more n2 sections before stream 0's first n1 section, which then waits in the port's edge register behind a full queue. No report covers it, and bank n0 waited for its timer (4,050 cycles). With seven, the section reached the queue, was reported, and n0 was released at once.

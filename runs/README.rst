@@ -1,7 +1,7 @@
 Implementation runs
 ===================
 
-Every run here was made with the Makefile at the repository root, the slice at eight threads and the top at twelve (top run 12, the release run and top runs 13 and 14; the count of earlier top runs is not recorded), from a clean build folder or from the stage whose inputs changed. The place step of top run 2 was run by hand, as its record explains. Figures at placement use ideal clocks and the parasitic estimates of placement, with the build constraints of the level (``constraints/LEVEL/flow.sdc``) unless the record says otherwise. Setup is at SS and hold the worse of SS and FF. Slice runs 8 and 10 to 14 and top runs 8 and 10 went through whole sign-off runs as routed; the DRC count is open for the others. For a sign-off row, hold is the worst of every mode and corner. Figures marked sign-off are the command's own, with the sign-off constraints.
+Every run here was made with the Makefile at the repository root, the slice at eight threads and the top at twelve (top run 12, the release run and top runs 13 to 15; the count of earlier top runs is not recorded), from a clean build folder or from the stage whose inputs changed. The place step of top run 2 was run by hand, as its record explains. Figures at placement use ideal clocks and the parasitic estimates of placement, with the build constraints of the level (``constraints/LEVEL/flow.sdc``) unless the record says otherwise. Setup is at SS and hold the worse of SS and FF. Slice runs 8 and 10 to 14 and top runs 8 and 10 went through whole sign-off runs as routed; the DRC count is open for the others. For a sign-off row, hold is the worst of every mode and corner. Figures marked sign-off are the command's own, with the sign-off constraints.
 
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 Run                 Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC   Area
@@ -46,6 +46,10 @@ top run 13          final      +2.6      0           -22.4      --        0     
 top run 13          sign-off   -16.3     -16.3       -17.6      --        0     59,427 um2 (67%)
 top run 14          final      +3.7      0           -14.2      --        0     59,493 um2 (67%)
 top run 14          sign-off   +3.2      0           +3.2       --        0     59,493 um2 (67%)
+slice run 15        placement  -4.4      -47.0       +6.1       0.0993    open  5,510 um2 (64%)
+slice run 15        global rt  -17.6     -243.3      +5.4       0         open  5,799 um2 (68%)
+slice run 15        sign-off   +0.8      0           +4.0       --        0     5,828 um2 (68%)
+top run 15          placement  -2.8      -6.1        +5.0       0.0997    open  58,767 um2 (66%)
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 
 The overflow is that of global placement at its end. The area is the design area with SRAMs, slices and taps, and the share of the die it covers.
@@ -63,6 +67,7 @@ Records:
 - ``release_run.rst``: the release run from an empty build folder, its fixes, the top's stages, and its ECO routing that ended at 3,261 violations.
 - ``top_run13.rst``: the release run's routed top through the ECO stage of commit 0651c29 (clock edits before the repairs, group delays for port skew, routing retried in fresh sessions), with its whole sign-off run and own checks: port skew closed, two new misses traced to the port budgets' reference register.
 - ``top_run14.rst``: top run 13's swapped top through the closing ECO stage of commits 8521368 to aea82d4 (find sessions per mode and corner read as sign-off reads, the clock gates' condition taken out of the libraries, two passes), with its sign-off runs and own checks: setup, hold and slew closed at sign-off; flat timing open.
+- ``run15.rst``: slice run 15 and top run 15 on the RTL of commit 3009438 (the mended release rule) from an empty build folder, with the clock phase tolerance and the ``scan_en`` settle bound: the slice routed and signed off but for ``record``, the ECO stage's stops on RSZ-0074, the first ``scan_en`` bound that the slice missed, and the top to its placement and the north port check of its tree stage.
 - ``ir_hotspots.rst``: each IR hot spot found and cleared from the top's first grid on, with the drop and the sign-off timing on either side of each fix.
 - ``slice_eco.rst``: the ECO stage written on a rebuild of run 8 (run 9).
 - ``top_place.rst``: the top synthesized flat, with 11.988 um channels and repaired ``scan_en`` and ``test_mode`` trees (runs 3 and 4).

@@ -18,15 +18,16 @@ nassau_ulc,wire_length_um,538573.889
 ulc_slice,bench_cycles,4761
 ulc_slice,bench_descriptors_per_cycle,6
 ulc_slice,bench_mixed_descriptors_per_cycle,6
-ulc_slice,cell_area_um2,4267.47852
+ulc_slice,cell_area_um2,4385.62026
 ulc_slice,core_area_um2,8576.30592
 ulc_slice,die_area_um2,8781.2424
-ulc_slice,excepted_endpoints,0
-ulc_slice,exceptions,12
-ulc_slice,hold_slack_ns,0.00645
+ulc_slice,excepted_endpoints,8108
+ulc_slice,exceptions,13
+ulc_slice,hold_slack_ns,0.003977
 ulc_slice,period_ns,0.943
-ulc_slice,power_mw,21.460384
-ulc_slice,setup_slack_ns,0.003558
-ulc_slice,synth_cells,26913
-ulc_slice,timed_endpoints,32811
-ulc_slice,wire_length_um,186774.916
+ulc_slice,power_mw,21.902177
+ulc_slice,setup_slack_ns,0.000765
+ulc_slice,synth_cells,27207
+ulc_slice,timed_endpoints,37289
+ulc_slice,wire_length_um,198597.467
+ulc_slice,max_delays_ns,2

@@ -1,0 +1,54 @@
+Slice run 15 and top run 15: the mended release rule
+=====================================================
+
+Slice run 15 and top run 15 build both levels from synthesis on the RTL of commits 3009438 (slice) and f522524 (top), in which a stream counts as moved on once its oldest descriptor not yet past the head is newer than a bank's tag, wherever that descriptor waits (design review L1). The slice gained the inputs ``front_valid``, ``front_stream`` and ``front_symbol``, and the top the crossbar's visits of the descriptors that it holds for each slice. The constraints carry two new bounds: a 30 ps phase tolerance between the ``core_clk`` and ``axi_clk`` pins, as inter-clock uncertainty on the paths between the two clocks (58 ps setup, 38 ps hold), and the ``scan_en`` settle time, free in the ``capture`` mode with a bound of 2.0 ns in each level (4.0 ns flat). The build folder was empty, since the build machine had been replaced. The slice ran at eight threads and the top at twelve.
+
+Synthesis
+---------
+
+=====  ===========================  ============  ===========================================
+Level  Cells (flops, clock gates)   Cell area     Against the RTL before the change
+=====  ===========================  ============  ===========================================
+slice  27,207 (4,001, 53)           4,906.4 um2   26,913 cells in slice run 11
+top    26,612 (10,579, 179)         4,738.8 um2   24,425 cells and 4,472.4 um2 (commit bcfc217)
+=====  ===========================  ============  ===========================================
+
+A first version of the top's report searched every entry of the 36 queues for the named stream and gave 30,243 cells (+5,818). The final version reads one queue entry a cycle through the queue's pop multiplexer while the slice's select register is stalled, for +2,187 cells, 204 of them flops.
+
+The slice's outline is held at the RTL freeze's 77.436 x 113.400 um, since the top's die is built on it and its area is one of the specification's goals. The floorplan printed::
+
+    Slice outline: cells 3838.3 um2 / 0.53 + SRAMs 1404.5 um2 = 8646.6 um2 gives 77.868 x 113.940 um; held at 77.436 x 113.400 um, starting utilization 53.5%
+
+(the cell area after scan replacement of the first slice version; the final one is smaller).
+
+Slice run 15
+------------
+
+==========  ==============  ==============  ====================  ========================================
+Stage       Setup SS (ps)   Hold (ps)       Other                 Notes
+==========  ==============  ==============  ====================  ========================================
+placement   -4.4            +6.1 (FF)       overflow 0.0993       64% utilization (5,510 um2)
+tree        -15.5           +6.0 (FF)
+global rt   -17.6           +5.4 (FF)       no overflow           23 endpoints, ``desc_data[29]`` to ``port_entry1[18]_reg/D``
+routed      --              --              0 violations          41 min 32 s, 196,480 um of wire
+ECO         -13.2           +4.0 (FF)       382 instances         extracted figures before the edits; 813 nets routed again
+swap        -6.1            -14.2 (FF)      139 swaps kept        guard sessions per mode
+closing     +0.8            +4.0 (FF)       35 instances          first pass: 32 hold buffers, 75 nets routed again; second pass edited nothing
+==========  ==============  ==============  ====================  ========================================
+
+The closing figures are those of the second pass's find sessions, which read as sign-off does; the final stage's own report reads -2.5 ps at SS, the known misreading of port paths. ``capture`` at SS reads +291.8 ps with the ``scan_en`` bound.
+
+The ECO stage stopped twice on RSZ-0074 (a loaded guide that does not join all of its net's pins). Its first setup repair cloned a gate (``clone8952``) before it stopped, and the repeat without buffering and then the hold repair stopped on that clone's net. The stage no longer clones on the routed database, and a repeat that stops as well is reported and left to the later stages (commit b58ad4f). On the third try both setup repairs still stopped on RSZ-0074, and the stage ended at -13.2 ps, which the swaps and the closing stage recovered.
+
+The first ``scan_en`` bound inside the slice was 0.8 ns. The swap guard and the closing stage's find sessions read ``capture`` at -908.4 ps at SS on 2,317 scan enables (``g_bank[1].u_refill.queue2_entry[37]_reg/SE`` first), since the slice's build constraints time only ``scan_en``'s hold and its tree reaches the far scan enables in about 1.7 ns at SS. The tester drives the pins half a 10 ns scan period from the edges, so the bound became 2.0 ns in each level (commit 9735146), and the swap and closing stages ran again.
+
+The slice's sign-off run (``scripts/signoff.sh`` with ``SIGNOFF_LEVELS=ulc_slice``) ran beside the top's stages.
+
+Top run 15
+----------
+
+The top was placed on slice run 15's views: setup -2.8 ps at SS and hold +5.0 ps at FF with placement parasitics, global placement overflow 0.0997, 58,767 um2 (66%). The worst paths run from the crossbar's round-robin state to its select registers and through the pop multiplexer to the new report registers (-0.8 ps at ``front_symbol``).
+
+The tree stage stopped on its own check of the north port cells: legalization after hold repair left three of them 15.1 to 16.0 um from their pins (``output1070`` on ``s_axil_bvalid``, ``output1084`` on ``s_axil_rdata[21]``, ``hold8927`` on ``s_axil_wdata[26]``), over the 15 um that the check allows. The stage now returns any port cell more than 10 um from its pin beside it and legalizes the rows around it with the other port cells locked, before the check. On the second try it returned 17 cells and passed.
+
+In that second try the setup repair after the tree worked for several hundred iterations at -18.6 ps on 201 endpoints of the new report registers (``front_symbol[50]_reg/D`` first), whose paths ran from the crossbar's round-robin state through the queues' pop multiplexer, the stream compares with the spine, skid and select registers and the identity multiplexer. The stage ended at -0.0 ps at SS and -0.7 ps of hold at FF. Rather than carry those paths into routing, the crossbar now registers the visited descriptor first and does the compares from registers in the next cycle (commit f522524), which adds 156 flops and 444 cells (27,056 cells, 10,735 flops). The top was started again from synthesis on it.
