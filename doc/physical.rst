@@ -8,7 +8,7 @@ Every measured figure below names its run (document "Implementation runs"). The 
 Slice floorplan
 ---------------
 
-The slice is built at ``WINDOW_DEPTH`` 12, the depth nearest the planned 25,000 cells. ``flow/floorplan_slice.tcl`` sizes its core for the standard cells after scan replacement at the starting utilization of 0.53, plus two ``fakeram_256x64`` SRAMs of 16.72 x 42.00 um. The netlist of slice run 11, which slice runs 13 and 14 still use, has 26,913 cells, of which 3,948 are flops.
+The slice is built at ``WINDOW_DEPTH`` 12, the depth nearest the planned 25,000 cells. The outline was sized at RTL freeze for the standard cells after scan replacement at the starting utilization of 0.53, plus two ``fakeram_256x64`` SRAMs of 16.72 x 42.00 um, with the netlist of slice run 11 (26,913 cells, 3,948 of them flops), and ``flow/floorplan_slice.tcl`` holds it since, because the top's die is built on it. The release-rule change of commit 3009438 brought the netlist to 27,207 cells and 4,001 flops (slice run 15), whose cells after scan replacement fill 53.5% of the free core.
 
 =====================================================  ==========
 Item                                                   Area (um2)
@@ -25,7 +25,7 @@ The plan's 75 x 110 um sets the aspect ratio, and the core lies two rows (0.54 u
 
 The SRAMs stand at the south edge of the core, one in each corner, raised by less than one M4 pitch so that their pins lie on tracks. Their signal pins are on the macro's west edge, so the west SRAM is placed MY and the east one R0, and both face inward. The SRAM obstructs M1 to M4, so the slice crosses it only on M5 and M6. No unit has a region, so the placer fills the 42.9 um between the SRAMs.
 
-The 356 signal pins are on the north edge on M5, in six groups from west to east: descriptor (``desc_``), load (``ld_``), clock and reset, register (``reg_``, ``newest_``, ``idle``), BIST and test, and command (``cmd_``). Each pin takes three M5 tracks (0.144 um) and eight empty slots separate the groups, so the pins span x = 2.03 to 58.91 um, with the scan pins about 47 um from the west edge. The slice routes on M1 to M6, and the top crosses it on M7.
+The 382 signal pins are on the north edge on M5, in six groups from west to east: descriptor (``desc_``, ``front_``), load (``ld_``), clock and reset, register (``reg_``, ``newest_``, ``idle``), BIST and test, and command (``cmd_``). Each pin takes three M5 tracks (0.144 um) and eight empty slots separate the groups. The slice routes on M1 to M6, and the top crosses it on M7.
 
 Top floorplan
 -------------
@@ -283,11 +283,11 @@ Mode      Clock               test_mode    scan_en    mbist_mode    Paths timed
 ========  ==================  ===========  =========  ============  ======================================
 func      core_clk, axi_clk   0            0          0             functional
 shift     scan_clk            1            1          0             scan chains
-capture   scan_clk            1            0          0             functional logic and bypass registers
+capture   scan_clk            1            free       0             functional logic, bypass registers and the scan_en settle time
 mbist     core_clk, axi_clk   0            0          1             SRAMs from and to the BIST collars
 ========  ==================  ===========  =========  ============  ======================================
 
-In ``shift`` and ``capture`` the core and AXI registers share ``scan_clk`` at 10 ns. The ``capture`` mode times, for example, the path from an SRAM bypass register through the read-data multiplexer into a prefetch flop, which no other mode sees.
+In ``shift`` and ``capture`` the core and AXI registers share ``scan_clk`` at 10 ns. ``capture`` leaves ``scan_en`` free, with a bound of 2.0 ns from each level's pin to every scan enable and clock gate test enable (4.0 ns flat), so that its settle time between shift and capture is timed (integration notes, "Test access"). The ``capture`` mode times, for example, the path from an SRAM bypass register through the read-data multiplexer into a prefetch flop, which no other mode sees.
 
 Memory BIST runs March C- with a solid and a checkerboard background on all twelve SRAMs at once, at ``core_clk``, and each slice's collar keeps one sticky fail bit per SRAM. The own BIST check on the top's final netlist with six copies of the slice's passes on top run 12 after its ECO with slice run 14.
 
