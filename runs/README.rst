@@ -49,7 +49,8 @@ top run 14          sign-off   +3.2      0           +3.2       --        0     
 slice run 15        placement  -4.4      -47.0       +6.1       0.0993    open  5,510 um2 (64%)
 slice run 15        global rt  -17.6     -243.3      +5.4       0         open  5,799 um2 (68%)
 slice run 15        sign-off   +0.8      0           +4.0       --        0     5,828 um2 (68%)
-top run 15          placement  -2.8      -6.1        +5.0       0.0997    open  58,767 um2 (66%)
+top run 15 (first)  placement  -2.8      -6.1        +5.0       0.0997    open  58,767 um2 (66%)
+top run 15          placement  +5.9      0           +5.0       0.0991    open  58,809 um2 (66%)
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 
 The overflow is that of global placement at its end. The area is the design area with SRAMs, slices and taps, and the share of the die it covers.
