@@ -42,7 +42,32 @@ The ECO stage stopped twice on RSZ-0074 (a loaded guide that does not join all o
 
 The first ``scan_en`` bound inside the slice was 0.8 ns. The swap guard and the closing stage's find sessions read ``capture`` at -908.4 ps at SS on 2,317 scan enables (``g_bank[1].u_refill.queue2_entry[37]_reg/SE`` first), since the slice's build constraints time only ``scan_en``'s hold and its tree reaches the far scan enables in about 1.7 ns at SS. The tester drives the pins half a 10 ns scan period from the edges, so the bound became 2.0 ns in each level (commit 9735146), and the swap and closing stages ran again.
 
-The slice's sign-off run (``scripts/signoff.sh`` with ``SIGNOFF_LEVELS=ulc_slice``) ran beside the top's stages.
+The slice's sign-off runs (``scripts/signoff.sh`` with ``SIGNOFF_LEVELS=ulc_slice``) ran beside the top's stages. The first, at commit 9735146, failed only ``record``, whose figures had moved with the change::
+
+    fail cell_area_um2: 4385.6, recorded as 4267.5 (within 85.3)
+    fail excepted_endpoints: 8108, recorded as 0 (within 0.02)
+    fail power_mw: 21.902, recorded as 21.46 (within 0.429)
+    SIGNOFF FAIL ulc_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``runs/signoff.csv`` took the slice's figures from that run's report (``scripts/signoff_figures.py``), with the new figure ``max_delays_ns`` added, and the second run on the same database ended::
+
+    SIGNOFF PASS ulc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+================================  ==================  ==================
+Figure                            Slice run 14        Slice run 15
+================================  ==================  ==================
+Setup at SS, every mode           +3.6 ps             +0.8 ps
+Hold, every mode and corner       +6.45 ps (FF)       +4.0 ps (FF)
+``capture`` setup at SS           (scan_en tied)      +291.8 ps
+Clock latency and skew at SS      --                  230.2 ps, 46.3 ps
+Clock pin slew at TT              --                  54.3 ps
+Static IR drop, virus load        0.348%              0.348% (2.44 mV)
+Power, virus load, TT             21.46 mW            21.90 mW
+Wire                              186,775 um          198,597 um
+Mutants (general, control)        90%, 75%            90%, 75%
+================================  ==================  ==================
+
+The 8,108 excepted endpoints are those of the ``scan_en`` settle bound in ``capture``. Hold at +4.0 ps is short of the 6 ps that the plan keeps inside a slice for the flat run.
 
 Top run 15
 ----------
