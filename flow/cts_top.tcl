@@ -870,6 +870,50 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
+# North port cells that legalization pushed away from their pins go back
+# beside them. The cells within reach are locked while the rest of the rows
+# are legalized around the returned ones, so that other cells give way. In
+# top run 15 the rows beside the AXI pins were full after hold repair, and
+# three port cells stood 15.1 to 16.0 um from their pins.
+proc north_port_strays {block reach_dbu} {
+  set strays {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(cp_|s_axil_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set dx [expr {max(0, max([$box xMin] - [$pin_box xMax], [$pin_box xMin] - [$box xMax]))}]
+      set dy [expr {max(0, max([$box yMin] - [$pin_box yMax], [$pin_box yMin] - [$box yMax]))}]
+      lappend strays [list $bterm [$iterm getInst] [expr {hypot($dx, $dy)}] [expr {hypot($dx, $dy) > $reach_dbu}]]
+    }
+  }
+  return $strays
+}
+set port_cells [north_port_strays $block [expr {10.0 * $dbu}]]
+set returned 0
+foreach entry $port_cells {
+  lassign $entry bterm inst distance far
+  if {$far} {
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    $inst setLocation [$pin_box xMin] [expr {$core_top - 2 * $row_height_dbu}]
+    incr returned
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+if {$returned} {
+  detailed_placement
+  foreach entry $port_cells {
+    set inst [lindex $entry 1]
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+puts "north port cells returned beside their pins: $returned"
+
 # Every north port's cell must stand within 15 um of its pin. Hold repair
 # after the tree puts delay buffers on the AXI inputs (the scan modes' early
 # minimum input delay of the build constraints), and with the rows beside
