@@ -51,6 +51,7 @@ slice run 15        global rt  -17.6     -243.3      +5.4       0         open  
 slice run 15        sign-off   +0.8      0           +4.0       --        0     5,828 um2 (68%)
 top run 15 (first)  placement  -2.8      -6.1        +5.0       0.0997    open  58,767 um2 (66%)
 top run 15          placement  +5.9      0           +5.0       0.0991    open  58,809 um2 (66%)
+top run 15          global rt  -7.2      -12.5       +2.7       0         open  59,794 um2 (67%)
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 
 The overflow is that of global placement at its end. The area is the design area with SRAMs, slices and taps, and the share of the die it covers.

@@ -77,3 +77,13 @@ The first top placement, on slice run 15's views and the RTL of commit 3009438, 
 The tree stage stopped on its own check of the north port cells: legalization after hold repair left three of them 15.1 to 16.0 um from their pins (``output1070`` on ``s_axil_bvalid``, ``output1084`` on ``s_axil_rdata[21]``, ``hold8927`` on ``s_axil_wdata[26]``), over the 15 um that the check allows. The stage now returns any port cell more than 10 um from its pin beside it and legalizes the rows around it with the other port cells locked, before the check. On the second try it returned 17 cells and passed.
 
 In that second try the setup repair after the tree worked for several hundred iterations at -18.6 ps on 201 endpoints of the new report registers (``front_symbol[50]_reg/D`` first), whose paths ran from the crossbar's round-robin state through the queues' pop multiplexer, the stream compares with the spine, skid and select registers and the identity multiplexer. The stage ended at -0.0 ps at SS and -0.7 ps of hold at FF. Rather than carry those paths into routing, the crossbar now registers the visited descriptor first and does the compares from registers in the next cycle (commit f522524), which adds 156 flops and 444 cells (27,056 cells, 10,735 flops). The top was started again from synthesis on it, and its placement met setup: +5.9 ps at SS and +5.0 ps of hold at FF, overflow 0.0991, 58,809 um2 (66%), with no failing endpoint.
+
+==========  ==============  ==============  =======================  ==============================================================
+Stage       Setup SS (ps)   Hold (ps)       Other                    Notes
+==========  ==============  ==============  =======================  ==============================================================
+placement   +5.9            +5.0 (FF)       overflow 0.0991          58,809 um2 (66%)
+tree        -71.0           +4.8 (FF)       2 port cells returned    two endpoints, ``ing_desc[509]`` to ``u_ingress.g_port[5].main_data[45]_reg/D``
+global rt   -7.2            +2.7 (FF)       no overflow              ``u_slice2/scan_out[2]`` to ``scan_out[10]`` in func; 777 hold buffers; 59,794 um2 (67%)
+==========  ==============  ==============  =======================  ==============================================================
+
+The tree stage's -71.0 ps sat on two format-check inputs of ingress port 5, whose edge register the tree clocked early against the port budgets' reference register; global routing's timing repair took it back. Detailed routing started from the global route at twelve threads, and the ECO, swap and closing stages and the top's sign-off follow it.
