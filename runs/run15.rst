@@ -67,7 +67,7 @@ Wire                              186,775 um          198,597 um
 Mutants (general, control)        90%, 75%            90%, 75%
 ================================  ==================  ==================
 
-The scan shift check on the slice's final netlist alone (``scripts/scan_shift.py --level ulc_slice``) passed its four chains and two spoiled copies (6 passed). The other own checks need the top's final netlist. The 8,108 excepted endpoints are those of the ``scan_en`` settle bound in ``capture``. Hold at +4.0 ps is short of the 6 ps that the plan keeps inside a slice for the flat run.
+The scan shift check on the slice's final netlist alone (``scripts/scan_shift.py --level ulc_slice``) passed (6 passed: every clock gate has its test enable on ``scan_en`` or ``test_mode``, the chain reports match the netlist's 4,001 scan flops, and chains of 1,000, 1,000, 1,000 and 1,001 flops shift with the expected lengths and inversion in Icarus). The other own checks need the top's final netlist. The 8,108 excepted endpoints are those of the ``scan_en`` settle bound in ``capture``. Hold at +4.0 ps is short of the 6 ps that the plan keeps inside a slice for the flat run.
 
 Top run 15
 ----------
