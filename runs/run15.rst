@@ -86,4 +86,6 @@ tree        -71.0           +4.8 (FF)       2 port cells returned    two endpoin
 global rt   -7.2            +2.7 (FF)       no overflow              ``u_slice2/scan_out[2]`` to ``scan_out[10]`` in func; 777 hold buffers; 59,794 um2 (67%)
 ==========  ==============  ==============  =======================  ==============================================================
 
-The tree stage's -71.0 ps sat on two format-check inputs of ingress port 5, whose edge register the tree clocked early against the port budgets' reference register; global routing's timing repair took it back. Detailed routing started from the global route at twelve threads, and the ECO, swap and closing stages and the top's sign-off follow it.
+The tree stage's -71.0 ps sat on two format-check inputs of ingress port 5, whose edge register the tree clocked early against the port budgets' reference register; global routing's timing repair took it back. The tree's register groups ended with means of 449.1 to 484.9 ps at SS (the release run's 448.0 to 484.4 ps), with 822 clock delay buffers. The global route's clock report reads ``core_clk`` from 237.0 ps at ``u_slice3/core_clk`` to 647.0 ps at ``u_xbar.g_slice[5].select_data[33]_reg/CLK``, behind the select register's clock gate, whose two leaf drivers were already BUFx16f and were not taken up. These are estimated wires; the flat clock check (595 ps insertion, 100 ps skew) judges the final database.
+
+Detailed routing started from the global route at twelve threads, and the ECO, swap and closing stages and the top's sign-off follow it.
