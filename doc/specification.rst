@@ -197,4 +197,10 @@ Change                                 Reason
 Three-entry prefetch queue, exact      ``+test=far_streams`` failed on the frozen RTL with
 early read for a behind walk (T1 in    commands up to 12 cycles late (design review, T1)
 the design review)
+A stream moves on once its oldest      a head that waited for its list held the slice until a
+descriptor not yet past the head is    release timer expired, 4,044 cycles in the reported case,
+newer than a bank's tag; the slice     when two streams of a slice were a symbol apart; the four
+checks its port register and the       release tests of ``+test=late_stream`` failed on the RTL
+crossbar reports what it holds (L1     before the change (design review, L1)
+in the design review)
 =====================================  ==========================================================
