@@ -254,10 +254,15 @@ if {[catch {repair_design -slew_margin 0 -cap_margin 0 -verbose} message]} {
 }
 
 # Setup at SS against the budgets as sign-off takes them
+# A repeat that stops as well (RSZ-0074 on a net that the first repair
+# cloned, as in slice run 15's ECO stage) is reported, and the session goes
+# on to the hold buffers.
 if {[worst_slack -max] < 0} {
   if {[catch {repair_timing -setup -setup_margin $::env(CLOSE_SETUP_TARGET) -verbose} message]} {
-    puts "close edit: setup repair stopped ($message), repeated without buffering"
-    repair_timing -setup -setup_margin $::env(CLOSE_SETUP_TARGET) -skip_buffering -verbose
+    puts "close edit: setup repair stopped ($message), repeated without buffering and cloning"
+    if {[catch {repair_timing -setup -setup_margin $::env(CLOSE_SETUP_TARGET) -skip_buffering -skip_gate_cloning -verbose} message]} {
+      puts "close edit: setup repair stopped again ($message)"
+    }
   }
 }
 
