@@ -69,6 +69,19 @@ Mutants (general, control)        90%, 75%            90%, 75%
 
 The scan shift check on the slice's final netlist alone (``scripts/scan_shift.py --level ulc_slice``) passed (6 passed: every clock gate has its test enable on ``scan_en`` or ``test_mode``, the chain reports match the netlist's 4,001 scan flops, and chains of 1,000, 1,000, 1,000 and 1,001 flops shift with the expected lengths and inversion in Icarus). The other own checks need the top's final netlist. The 8,108 excepted endpoints are those of the ``scan_en`` settle bound in ``capture``. Hold at +4.0 ps is short of the 6 ps that the plan keeps inside a slice for the flat run.
 
+The slice's hand-off views were written from its final database (``make -f mk/handoff.mk handoff-level HANDOFF_LEVEL=ulc_slice``, three threads) and timed from those files alone (``handoff-check-level``), every mode at every corner:
+
+=======  =============  =============  =============  =============
+Mode     Setup SS (ps)  Setup TT (ps)  Setup FF (ps)  Hold (ps)
+=======  =============  =============  =============  =============
+func     +0.3           +112.4         +165.1         +4.0 (FF)
+shift    +4,097.9       +4,191.6       +4,241.4       +8.6 (FF)
+capture  +291.8         +793.4         +1,024.0       +4.0 (FF)
+mbist    +0.3           +112.4         +171.5         +4.0 (FF)
+=======  =============  =============  =============  =============
+
+Setup at SS reads 0.5 ps below sign-off's +0.8 ps. The check reads the flat SDC's one reference register for SS and FF together and the kit's clock gates, where sign-off chooses the register at each corner and reads the gates without their condition; which of the two gives this difference was not traced.
+
 Top run 15
 ----------
 
@@ -88,4 +101,22 @@ global rt   -7.2            +2.7 (FF)       no overflow              ``u_slice2/
 
 The tree stage's -71.0 ps sat on two format-check inputs of ingress port 5, whose edge register the tree clocked early against the port budgets' reference register; global routing's timing repair took it back. The tree's register groups ended with means of 449.1 to 484.9 ps at SS (the release run's 448.0 to 484.4 ps), with 822 clock delay buffers. The global route's clock report reads ``core_clk`` from 237.0 ps at ``u_slice3/core_clk`` to 647.0 ps at ``u_xbar.g_slice[5].select_data[33]_reg/CLK``, behind the select register's clock gate, whose two leaf drivers were already BUFx16f and were not taken up. These are estimated wires; the flat clock check (595 ps insertion, 100 ps skew) judges the final database.
 
-Detailed routing started from the global route at twelve threads, and the ECO, swap and closing stages and the top's sign-off follow it.
+The global route also left nine clock pins over the slew limit at SS, all on one leaf net of ``u_xbar.g_slice[5]``'s select-register clock gate (482.8 ps against 320, estimated wires; ``grt_electrical.txt``). The gate stands at x = 144 um, beside slice 4, while slice 5's ``select_data`` registers were placed from x = 41.6 um in the west column, beside the queues that feed them, to x = 144 um; one leaf driver (BUFx16f) reaches sinks over 98 um in x, and a repair buffer and three clock delay buffers stand on the branch to ``select_data[33]_reg``. Slice 5 itself lies at x = 240 to 318 um. The ECO stage's clock edits split a leaf whose sinks span more than 60 um, but no stage has yet shown the routed figure. The insertion of 647.0 ps at that register is over the 595 ps that flat timing allows.
+
+Detailed routing started from the global route at twelve threads (``make gds LEVEL=nassau_ulc``, commit f0fcaa2, no stage input changed since f522524). It converged far more slowly than in earlier top runs:
+
+=========  ==========  ========  ==========
+Iteration  Violations  Elapsed   CPU time
+=========  ==========  ========  ==========
+0          25,668      25 min    4 h 06 min
+1          6,868       36 min    5 h 39 min
+2          6,004       31 min    4 h 17 min
+3          2,195       44 min    3 h 20 min
+4          1,610       33 min    1 h 28 min
+5          1,272       27 min    55 min
+6          1,202       26 min    54 min
+7          1,141       26 min    50 min
+=========  ==========  ========  ==========
+
+Top run 12's routing fell to 235 violations after its third optimization iteration and ended clean after 2 h 17 min, and the release run's ended clean after 8 iterations in 2 h 1 min; here the count stands above 1,100 after 4 h, and from the fifth iteration on about two of the twelve threads are busy, so a few tiles take most of each iteration. The last breakdown by layer is mostly end-of-line keep-out, spacing and shorts on M2 to M4 (150, 129 and 120 end-of-line keep-out markers on M2, M3 and M4). The router writes no marker file before it ends, so the tiles are not known. A count of the global-route database in 10 um tiles gives the densest pin areas on the west edge (x = 0 to 10 um, y = 100 to 160 um: about 2,800 cell pins a tile, of which 268 to 337 hold buffers on the ingress port inputs in each) and at the north AXI pins (x = 140 to 150 um, y = 260 to 280 um: 246 hold buffers and 54 clock delay buffers in one tile); whether the slow tiles are these was not checked.
+
