@@ -69,7 +69,7 @@ Records:
 - ``release_run.rst``: the release run from an empty build folder, its fixes, the top's stages, and its ECO routing that ended at 3,261 violations.
 - ``top_run13.rst``: the release run's routed top through the ECO stage of commit 0651c29 (clock edits before the repairs, group delays for port skew, routing retried in fresh sessions), with its whole sign-off run and own checks: port skew closed, two new misses traced to the port budgets' reference register.
 - ``top_run14.rst``: top run 13's swapped top through the closing ECO stage of commits 8521368 to aea82d4 (find sessions per mode and corner read as sign-off reads, the clock gates' condition taken out of the libraries, two passes), with its sign-off runs and own checks: setup, hold and slew closed at sign-off; flat timing open.
-- ``run15.rst``: slice run 15 and top run 15 on the RTL of commit 3009438 (the mended release rule) from an empty build folder, with the clock phase tolerance and the ``scan_en`` settle bound: the slice routed and signed off but for ``record``, the ECO stage's stops on RSZ-0074, the first ``scan_en`` bound that the slice missed, the slice's hand-off views and their timing check, and the top through its placement, the north port check of its tree stage, the long clock leaf of ``u_xbar.g_slice[5]``'s select registers at global route, and a detailed routing that stood above 1,100 violations after eight iterations (4 h 13 min).
+- ``run15.rst``: slice run 15 and top run 15 on the RTL of commit 3009438 (the mended release rule) from an empty build folder, with the clock phase tolerance and the ``scan_en`` settle bound: the slice routed and signed off but for ``record``, the ECO stage's stops on RSZ-0074, the first ``scan_en`` bound that the slice missed, the slice's hand-off views and their timing check, and the top through its placement, the north port check of its tree stage, the long clock leaf of ``u_xbar.g_slice[5]``'s select registers at global route, and a detailed routing that stood above 1,100 violations from its seventh to its ninth iteration and was stopped, with a diagnostic routing that reports the markers of each iteration.
 - ``ir_hotspots.rst``: each IR hot spot found and cleared from the top's first grid on, with the drop and the sign-off timing on either side of each fix.
 - ``slice_eco.rst``: the ECO stage written on a rebuild of run 8 (run 9).
 - ``top_place.rst``: the top synthesized flat, with 11.988 um channels and repaired ``scan_en`` and ``test_mode`` trees (runs 3 and 4).

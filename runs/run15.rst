@@ -116,7 +116,10 @@ Iteration  Violations  Elapsed   CPU time
 5          1,272       27 min    55 min
 6          1,202       26 min    54 min
 7          1,141       26 min    50 min
+8          1,136       32 min    48 min
 =========  ==========  ========  ==========
 
-Top run 12's routing fell to 235 violations after its third optimization iteration and ended clean after 2 h 17 min, and the release run's ended clean after 8 iterations in 2 h 1 min; here the count stands above 1,100 after 4 h, and from the fifth iteration on about two of the twelve threads are busy, so a few tiles take most of each iteration. The last breakdown by layer is mostly end-of-line keep-out, spacing and shorts on M2 to M4 (150, 129 and 120 end-of-line keep-out markers on M2, M3 and M4). The router writes no marker file before it ends, so the tiles are not known. A count of the global-route database in 10 um tiles gives the densest pin areas on the west edge (x = 0 to 10 um, y = 100 to 160 um: about 2,800 cell pins a tile, of which 268 to 337 hold buffers on the ingress port inputs in each) and at the north AXI pins (x = 140 to 150 um, y = 260 to 280 um: 246 hold buffers and 54 clock delay buffers in one tile); whether the slow tiles are these was not checked.
+Top run 12's routing fell to 235 violations after its third optimization iteration and ended clean after 2 h 17 min, and the release run's ended clean after 8 iterations in 2 h 1 min; here the count stands above 1,100 after 4 h, and from the fifth iteration on about two of the twelve threads are busy, so a few tiles take most of each iteration. The last breakdown by layer is mostly end-of-line keep-out, spacing and shorts on M2 to M4 (150, 129 and 120 end-of-line keep-out markers on M2, M3 and M4). The stage's router writes no marker file before it ends, so the tiles were not known when it was stopped. A count of the global-route database in 10 um tiles gives the densest pin areas on the west edge (x = 0 to 10 um, y = 100 to 160 um: about 2,800 cell pins a tile, of which 268 to 337 hold buffers on the ingress port inputs in each) and at the north AXI pins (x = 140 to 150 um, y = 260 to 280 um: 246 hold buffers and 54 clock delay buffers in one tile); whether the slow tiles are these was not checked.
+
+The routing was stopped after its eighth optimization iteration (1,136 violations, 4 h 44 min), as not converging. No routed database of the top was written, so the ECO, swap, closing and final stages, the top's sign-off and the own checks that need the top have not been run on top run 15. A diagnostic routing of the same global route was then started outside the flow, in a scratch folder, with the same settings and thread count and a marker report after every iteration (``detailed_route -drc_report_iter_step 1 -droute_end_iter 4``). Its first iteration repeated the stage's count exactly (25,668 violations); the later counts are compared below as they come.
 
