@@ -121,8 +121,10 @@ Iteration  Violations  Elapsed   CPU time
 
 Top run 12's routing fell to 235 violations after its third optimization iteration and ended clean after 2 h 17 min, and the release run's ended clean after 8 iterations in 2 h 1 min; here the count stands above 1,100 after 4 h, and from the fifth iteration on about two of the twelve threads are busy, so a few tiles take most of each iteration. The last breakdown by layer is mostly end-of-line keep-out, spacing and shorts on M2 to M4 (150, 129 and 120 end-of-line keep-out markers on M2, M3 and M4). The stage's router writes no marker file before it ends, so the tiles were not known when it was stopped. A count of the global-route database in 10 um tiles gives the densest pin areas on the west edge (x = 0 to 10 um, y = 100 to 160 um: about 2,800 cell pins a tile, of which 268 to 337 hold buffers on the ingress port inputs in each) and at the north AXI pins (x = 140 to 150 um, y = 260 to 280 um: 246 hold buffers and 54 clock delay buffers in one tile); whether the slow tiles are these was not checked.
 
-The routing was stopped after its eighth optimization iteration (1,136 violations, 4 h 44 min), as not converging. No routed database of the top was written, so the ECO, swap, closing and final stages, the top's sign-off and the own checks that need the top have not been run on top run 15. A diagnostic routing of the same global route was then started outside the flow, in a scratch folder, with the same settings and thread count and a marker report after every iteration (``detailed_route -drc_report_iter_step 1 -droute_end_iter 4``). Its first two iterations repeated the stage's counts exactly (25,668 and 6,868 violations).
+The routing was stopped after its eighth optimization iteration (1,136 violations, 4 h 44 min), as not converging. No routed database of the top was written, so the ECO, swap, closing and final stages, the top's sign-off and the own checks that need the top have not been run on top run 15. A diagnostic routing of the same global route was then started outside the flow, in a scratch folder, with the same settings and thread count and a marker report after every iteration (``detailed_route -drc_report_iter_step 1 -droute_end_iter 4``). Its first three iterations repeated the stage's counts exactly (25,668, 6,868 and 6,004 violations).
 
 The markers after the diagnostic routing's first optimization iteration (``route_drc.rpt-1.rpt``), binned in 10 um tiles by their centres, put 2,933 of the 6,868 in five tiles at x = 110 to 140 um, y = 140 to 160 um, at the top of the spine under ``u_slice0``'s east end and beside the first upper channel's mouth. Tile x = 120 to 130 um, y = 150 to 160 um alone holds 1,341; the next densest tiles elsewhere hold about 120 (on the west edge). In that spot, a window of 12 x 9 um (x = 120 to 132, y = 148 to 157 um) of the global-route database holds 30 of the 32 clock gates of the ingress steering table (``u_ingress.g_table[k].u_table_gate``), their 30 root buffers (``clkbuf_0_u_ingress.g_table[k].table_clk``, BUFx12f) and 9 more BUFx12f of their trees, 93 clock delay buffers and 109 OA222x2 of the table's read multiplexer, 67 um2 of cells in 108 um2. The markers there are end-of-line keep-out, spacing and shorts on M2 to M4 between the table clocks' root nets, the delay buffers' nets, the supply rails and the read multiplexer's nets. The tree stage's group balance puts each delay buffer at the location of the branch's driver, so the delay buffers of the 30 gated branches land on the gates' one spot. The top's earlier runs had the same balance and routed in about two hours; whether their table gates stood together was not checked.
+
+After the second optimization iteration (``route_drc.rpt-2.rpt``) the same five tiles hold 2,951 of the 6,004 markers (49%), 1,468 of them in the tile at x = 120 to 130 um, y = 150 to 160 um, while the count elsewhere fell. The mend to try is in the tree stage: delay buffers and clock gates spread rather than stacked at the branch's driver (or a placement padding on them), judged by the cell count of that window at global route before routing again.
 
 
