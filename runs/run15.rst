@@ -125,6 +125,6 @@ The routing was stopped after its eighth optimization iteration (1,136 violation
 
 The markers after the diagnostic routing's first optimization iteration (``route_drc.rpt-1.rpt``), binned in 10 um tiles by their centres, put 2,933 of the 6,868 in five tiles at x = 110 to 140 um, y = 140 to 160 um, at the top of the spine under ``u_slice0``'s east end and beside the first upper channel's mouth. Tile x = 120 to 130 um, y = 150 to 160 um alone holds 1,341; the next densest tiles elsewhere hold about 120 (on the west edge). In that spot, a window of 12 x 9 um (x = 120 to 132, y = 148 to 157 um) of the global-route database holds 30 of the 32 clock gates of the ingress steering table (``u_ingress.g_table[k].u_table_gate``), their 30 root buffers (``clkbuf_0_u_ingress.g_table[k].table_clk``, BUFx12f) and 9 more BUFx12f of their trees, 93 clock delay buffers and 109 OA222x2 of the table's read multiplexer, 67 um2 of cells in 108 um2. The markers there are end-of-line keep-out, spacing and shorts on M2 to M4 between the table clocks' root nets, the delay buffers' nets, the supply rails and the read multiplexer's nets. The tree stage's group balance puts each delay buffer at the location of the branch's driver, so the delay buffers of the 30 gated branches land on the gates' one spot. The top's earlier runs had the same balance and routed in about two hours; whether their table gates stood together was not checked.
 
-After the second optimization iteration (``route_drc.rpt-2.rpt``) the same five tiles hold 2,951 of the 6,004 markers (49%), 1,468 of them in the tile at x = 120 to 130 um, y = 150 to 160 um, while the count elsewhere fell. The mend to try is in the tree stage: delay buffers and clock gates spread rather than stacked at the branch's driver (or a placement padding on them), judged by the cell count of that window at global route before routing again.
+After the second optimization iteration (``route_drc.rpt-2.rpt``) the same five tiles hold 2,951 of the 6,004 markers (49%), 1,468 of them in the tile at x = 120 to 130 um, y = 150 to 160 um, while the count elsewhere fell. The cluster is the tree stage's: in the placed database the same window held 38.6 um2 of cells and none of the table's gates, which stood together 15 to 20 um to the south-east (for example ``g_table[0]`` at x = 142.5, y = 145.5 um and ``g_table[29]`` at 144.7, 142.6 um); the tree stage's database has them at x = 124.0 to 128.8 um, y = 149.9 to 153.6 um, with the 93 delay buffers and 39 BUFx12f beside them and 66.8 um2 in the window. Which step of the stage moved the gates (the legalizations after the tree and after the port-cell return, or the leaf-driver moves) was not traced. The mend to try is in the tree stage: delay buffers and clock gates spread rather than stacked at the branch's driver (or a placement padding on them), judged by the cell count of that window at global route before routing again.
 
 
