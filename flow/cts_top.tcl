@@ -156,11 +156,18 @@ $slice_mux setLocation {*}[$core_mux getLocation]
 $slice_mux setPlacementStatus PLACED
 global_connect
 
+# No dummy loads: the tree builder balanced its branches with 823 of them
+# in top run 15, inverters up to CKINVDCx20 beside its buffers. A leaf
+# with a dummy load was passed over by the moves and splits below (its
+# sinks are not all clock pins), so a leaf of u_xbar.g_slice[5]'s select
+# gate kept registers 98 um apart; and the register groups counted the
+# CKINVDC loads as registers. The register groups below balance the tree.
+# The builder puts each clock gate at the centre of its registers.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -repair_clock_nets -no_insertion_delay
+  -repair_clock_nets -no_insertion_delay -dont_use_dummy_load
 
 # Far leaf drivers
 # Right after the tree is built, a leaf driver goes to the centre of its
@@ -593,6 +600,8 @@ for {set round 0} {$round < 5} {incr round} {
   puts [format "register groups %d: %d groups, %d registers, means %.1f to %.1f ps, target %.1f ps" \
     $round [dict size $groups] $count $low $high $target]
   set added 0
+  set chains {}
+  set shared {}
   dict for {key group} $groups {
     set mean [dict get $means $key]
     if {$mean >= $target - $pin_step / 2} continue
@@ -617,6 +626,35 @@ for {set round 0} {$round < 5} {incr round} {
         set cell $leaf_delay_buffer
       }
     }
+    # Rounded down, since a buffer that drives the registers themselves
+    # adds more than the step
+    set buffers [expr {max(1, int(($target - $mean) / $pin_step))}]
+    # Groups with one pad (a clock gate, or a leaf delayed in front of its
+    # driver) on one net that need the same delay share one chain. The
+    # tree builder puts each gate at the centre of its registers, and the
+    # steering table's 32 gates share the same 12 x 9 um: in top run 15 a
+    # chain of three in front of each gate put 93 delay buffers there,
+    # with the gates and their root buffers, and detailed routing did not
+    # converge over that spot. The 16 leaf drivers of axi_clk stand
+    # together at the tree's root, and a chain of nine in front of each
+    # put 144 delay buffers in 10 x 10 um.
+    if {[llength $pads] == 1} {
+      dict lappend shared [list [[lindex $pads 0] getNet] $buffers] [list [lindex $pads 0] $cell]
+      continue
+    }
+    lappend chains [list $cell $pads $buffers]
+  }
+  dict for {shared_key members} $shared {
+    lassign $shared_key net buffers
+    if {[llength $members] > 1} {
+      lappend chains [list $leaf_delay_buffer [lmap member $members {lindex $member 0}] $buffers]
+    } else {
+      lappend chains [list [lindex $members 0 1] [list [lindex $members 0 0]] $buffers]
+    }
+  }
+  set shared_chains [dict size $shared]
+  foreach chain $chains {
+    lassign $chain cell pads buffers
     set pins [lmap iterm $pads {sta_pin $iterm}]
     set x 0.0
     set y 0.0
@@ -626,9 +664,6 @@ for {set round 0} {$round < 5} {incr round} {
       set y [expr {$y + double([$box yMin]) / $dbu}]
     }
     set location [list [expr {$x / [llength $pads]}] [expr {$y / [llength $pads]}]]
-    # Rounded down, since a buffer that drives the registers themselves
-    # adds more than the step
-    set buffers [expr {max(1, int(($target - $mean) / $pin_step))}]
     for {set i 0} {$i < $buffers} {incr i} {
       incr delay_count
       insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
@@ -636,7 +671,7 @@ for {set round 0} {$round < 5} {incr round} {
       incr added
     }
   }
-  puts "register groups $round: $added delay buffers"
+  puts "register groups $round: $added delay buffers, $shared_chains chains in front of single pads"
   if {!$added} break
 }
 
@@ -774,7 +809,19 @@ puts "clock leaves split: $split_leaves"
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Clock cells keep two sites clear on each side, other cells one, so
+# that the tree's cells do not stand shoulder to shoulder where it is
+# dense: gates, tree buffers and delay buffers filled 62% of the 12 x 9 um
+# over the steering table's registers in top run 15.
 set_placement_padding -global -left 1 -right 1
+set clock_cells 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clkbuf_|clock_delay_)} [$inst getName]]} {
+    dpl::set_padding_inst $inst 2 2
+    incr clock_cells
+  }
+}
+puts "clock cells with two sites of padding: $clock_cells"
 detailed_placement
 estimate_parasitics -placement
 
