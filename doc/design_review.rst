@@ -265,13 +265,13 @@ The first finding below (L1) was found after the release run, in a case worked t
      - A newer descriptor in the ingress edge register is not seen
      - Streams 0 and 1 of slice 0 on port 0 alone, banks n0 and n1. Stream 1 sends eight or more n2 sections before stream 0's first n1 section, which then waits in the port's edge register behind a full queue. No report covers it, and bank n0 waited for its timer (4,050 cycles). With seven, the section reached the queue, was reported, and n0 was released at once.
      - Medium
-     - None in the logic. The specification states the limit and the interface asks that streams sharing a port stay within a few descriptors of each other across a symbol boundary.
+     - None in the logic. The specification states the limit, and the interface's ingress section gives the rule that streams sharing a port must keep.
      - Review's own simulation; the seven-section case is not in the bench
    * - L3
      - Streams of two slices on one port hold each other up
      - Port 0 carries stream 0 of slice 0 and stream 0 of slice 1. Slice 1 frees both banks and waits for its n2 list, whose header the loader holds behind cell 0's n2 header, and cell 0's header waits for a bank of slice 0. Slice 0's bank n0 waits for its stream's n1 section, which cannot enter port 0 past slice 1's sections. Both slices waited for their timers, and two sections were then dropped (one as having no list, one as stale).
      - Medium
-     - None in the logic, since the loader keeps headers in order. The specification states the limit, and the interface asks that streams which share a port stay within a few descriptors of each other or have ports of their own.
+     - None in the logic, since the loader keeps headers in order. The specification states the limit, and the interface's ingress section gives the rule that streams sharing a port must keep.
      - Review's own simulation only
    * - L4
      - Two steering entries for one slice and stream on different ports

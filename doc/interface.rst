@@ -46,7 +46,7 @@ Bits   Field      Description
 12:0   --         ignored
 =====  =========  ========================
 
-The section covers PRBs start_prb to start_prb + num_prb - 1, saturated at 511. A descriptor with num_prb equal to 0 or a symbol above 13 is dropped at the ingress and counted in ``ING_DROP_FORMAT`` only, whatever its steering entry. The steering key is (eaxc >> ``STEER_SHIFT``) & 31, formed with the ``STEER_SHIFT`` value of the edge at which the descriptor is accepted. The steering entry is read in the cycle in which the descriptor is written into its queue, which is later than the acceptance while that queue is full. A key whose steering table entry is not enabled drops the descriptor and counts it in ``ING_DROP_STEER``. Descriptors of one port to one slice keep their order. Descriptors of different ports to one slice are taken round-robin, so their order is free. The descriptors of one stream (every steering entry that names one slice and stream) must therefore arrive on one port and in symbol identity order, since the slices release a list once each enabled stream has sent a newer identity (specification, "Stream tracking and release"). Streams that share a port should stay within a few descriptors of each other across a symbol boundary, because a newer descriptor that waits behind a full queue is not seen by that rule.
+The section covers PRBs start_prb to start_prb + num_prb - 1, saturated at 511. A descriptor with num_prb equal to 0 or a symbol above 13 is dropped at the ingress and counted in ``ING_DROP_FORMAT`` only, whatever its steering entry. The steering key is (eaxc >> ``STEER_SHIFT``) & 31, formed with the ``STEER_SHIFT`` value of the edge at which the descriptor is accepted. The steering entry is read in the cycle in which the descriptor is written into its queue, which is later than the acceptance while that queue is full. A key whose steering table entry is not enabled drops the descriptor and counts it in ``ING_DROP_STEER``. Descriptors of one port to one slice keep their order. Descriptors of different ports to one slice are taken round-robin, so their order is free. The descriptors of one stream (every steering entry that names one slice and stream) must therefore arrive on one port and in symbol identity order, since the slices release a list once each enabled stream has sent a newer identity (specification, "Stream tracking and release"). The release rule sees a descriptor once it is in its port's queue for its slice, which holds two descriptors; a descriptor that waits in the port's edge register behind a full queue is not seen, and the slice then waits for a release timer. Streams that share a port must therefore keep to this rule: a stream's first descriptor of a symbol must reach the port before any other stream on that port sends a descriptor of a later symbol, and, while other ports hold the slice's input with descriptors of a later symbol, it may follow at most one descriptor of other streams on that port that the slice has not yet taken. Streams that cannot keep to it must have ports of their own.
 
 Inside the block the ingress replaces the eaxc field with the stream index, in bits 60:58 with bits 73:61 zero. This is the format at the slice's ``desc_data``.
 

@@ -141,7 +141,7 @@ A stream's newer descriptor can be held up behind a head that waits for its list
 
 The top does the same for the descriptors that it holds for the slice. The crossbar visits them one per cycle: the spine register, its skid, the select register and then, while the select register is stalled, the head and the second entry of each virtual output queue, read through the queue's pop multiplexer. A queue's second entry counts only when its head was read in the cycle before. The visited descriptor is registered, and in the next cycle the crossbar reports to the slice the stream and identity of the oldest descriptor of that stream that it still holds (``front_valid``, ``front_stream``, ``front_symbol``), or the visited one's own identity if that has just gone to the slice. The slice applies a report when it holds no descriptor of that stream itself. A report can come late, because a stream's older descriptors are past the head by then in any case. While the select register stays stalled, every descriptor held for a slice is visited within 15 cycles, which is small against a symbol. The visits start again at the spine register whenever the select register moves. The rule relies on the descriptors of one stream entering the block through one ingress port in identity order, as a radio unit sends them, because the top does not compare a stream's descriptors across queues. Every steering entry that names the same slice and stream counts as that one stream.
 
-Two limits remain, and both end in a timer release. A stream whose newer descriptor is stuck behind a full queue is not seen: when port 0 alone feeds slice 0 and stream 1 leads stream 0 on that port by eight descriptors or more, the slice's head, port register, spine, skid and select registers and the port's queue are all full of stream 1's sections, and stream 0's first newer section waits in the edge register. Streams of different slices that share a port can also hold each other up: a slice that waits for its list fills the port's path with its sections, while the loader holds another slice's header, in order, behind a header for a slice whose bank is held by a stream stuck behind those sections. Streams that share a port must therefore stay within a few descriptors of each other across a symbol boundary, or have ports of their own.
+Two limits remain, and both end in a timer release. A stream whose newer descriptor is stuck behind a full queue is not seen: when port 0 alone feeds slice 0 and stream 1 leads stream 0 on that port by eight descriptors or more, the slice's head, port register, spine, skid and select registers and the port's queue are all full of stream 1's sections, and stream 0's first newer section waits in the edge register. When other ports keep the slice's input full, a lead of two descriptors is enough, because a port's queue for a slice holds two. Streams of different slices that share a port can also hold each other up: a slice that waits for its list fills the port's path with its sections, while the loader holds another slice's header, in order, behind a header for a slice whose bank is held by a stream stuck behind those sections. The interface's ingress rule for streams that share a port keeps clear of both.
 
 For example, take slice 0 with streams 0 and 1 enabled, banks holding the lists of symbols n0 and n1, and a section of stream 1 for symbol n2 waiting at the head for its list. Stream 0 has finished n0, and its first n1 section waits behind the head, in the port register or in a queue of the top. When the slice checks that entry, or the crossbar reports it, stream 0 is marked as moved on past n0, and the slice releases that bank, since stream 1 moved on past n0 with its own n1 sections. The list of n2 then loads into the freed bank, and the waiting section is matched without the timer.
 
