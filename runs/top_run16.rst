@@ -91,4 +91,4 @@ Latest core_clk sink at SS          647.0 ps         687.6 ps         685.9 ps
 
 Run 17's worst setup path at global route runs from ``u_ingress.g_queue[34].filled_reg`` to ``u_xbar.g_slice[5].select_data[40]_reg/D``. Its electrical report holds one data pin over the slew limit, ``u_xbar.g_slice[5].select_data[5]_reg/D`` at 405.2 ps against 320 at SS, and no clock pin. The latest ``core_clk`` sink is ``u_xbar.g_slice[5].select_data[33]_reg`` at 685.9 ps, behind the same long branch of slice 5's select gate as in run 16.
 
-Run 17's detailed routing (``make route``, twelve threads) read 26,662 violations after iteration 0 and 6,904 after the first optimization iteration, about as many as runs 15 (25,668 and 6,868) and 16 (24,582 and 6,252), so the counts do not show the hot spot cleared. It was stopped at the start of its second optimization iteration (1 h 13 min). A diagnostic routing of the same global route, outside the flow with the same settings and thread count and a marker report after each iteration (``detailed_route -drc_report_iter_step 1 -droute_end_iter 3``), was started in its place, so that the markers show where the violations now stand.
+Run 17's detailed routing (``make route``, twelve threads) read 26,662 violations after iteration 0 and 6,904 after the first optimization iteration, about as many as runs 15 (25,668 and 6,868) and 16 (24,582 and 6,252), so the counts do not show the hot spot cleared. It was stopped at the start of its second optimization iteration (1 h 13 min), and the stage was given a marker report after every optimization iteration (``-drc_report_iter_step 1``, commit e77dbd0), the option with which top run 15's diagnostic routing had repeated the stage's counts exactly. Top run 12's routing, which ended clean, had read 4,847 and 3,855 violations after its first two optimization iterations and 235 after the third, so the first iterations' counts alone do not show whether a routing converges. The routing of run 17 was then started again from its global route with the new stage.
