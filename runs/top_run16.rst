@@ -92,3 +92,7 @@ Latest core_clk sink at SS          647.0 ps         687.6 ps         685.9 ps
 Run 17's worst setup path at global route runs from ``u_ingress.g_queue[34].filled_reg`` to ``u_xbar.g_slice[5].select_data[40]_reg/D``. Its electrical report holds one data pin over the slew limit, ``u_xbar.g_slice[5].select_data[5]_reg/D`` at 405.2 ps against 320 at SS, and no clock pin. The latest ``core_clk`` sink is ``u_xbar.g_slice[5].select_data[33]_reg`` at 685.9 ps, behind the same long branch of slice 5's select gate as in run 16.
 
 Run 17's detailed routing (``make route``, twelve threads) read 26,662 violations after iteration 0 and 6,904 after the first optimization iteration, about as many as runs 15 (25,668 and 6,868) and 16 (24,582 and 6,252), so the counts do not show the hot spot cleared. It was stopped at the start of its second optimization iteration (1 h 13 min), and the stage was given a marker report after every optimization iteration (``-drc_report_iter_step 1``, commit e77dbd0), the option with which top run 15's diagnostic routing had repeated the stage's counts exactly. Top run 12's routing, which ended clean, had read 4,847 and 3,855 violations after its first two optimization iterations and 235 after the third, so the first iterations' counts alone do not show whether a routing converges. The routing of run 17 was then started again from its global route with the new stage.
+
+The stage's marker report after the restarted routing's first optimization iteration (``route_drc.rpt-1.rpt``, 6,904 markers, the same count as the first try), binned in 10 um tiles by marker centre, puts 2,994 markers in the same 30 x 20 um at x = 110 to 140, y = 140 to 160 um as in run 15 (2,933 of 6,868 there), 798 of them in the tile at x = 120 to 130, y = 150 to 160 um (run 15: 1,341); the next densest tiles elsewhere hold about 150 (on the west edge). The spot is not cleared. Its markers are end-of-line keep-out, shorts and spacing on M2 to M4 (891 end-of-line keep-out on M2 alone). Counted by the nets that they name, 3,313 name synthesized logic nets (``_N_``), 1,857 repair and buffer nets (``netN``), 463 the table's gated clocks (``u_ingress.g_table[k].table_clk``, which now run from each gate to its 13 registers), 49 the gates' enables and 159 the supply rails. The clock cells were therefore not the main cause: the spot is signal congestion of the steering table's registers and read logic, which global routing (no overflow with 25% of each layer's capacity held back) does not see. The next mend to try is at placement, a lower density or cell padding for the table and its read logic, judged by the marker report of the first optimization iteration.
+
+The restarted routing was still running when this record was last written (its second optimization iteration, 21:16 UTC).
