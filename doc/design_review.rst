@@ -271,8 +271,8 @@ The first finding below (L1) was found after the release run, in a case worked t
      - Streams of two slices on one port hold each other up
      - Port 0 carries stream 0 of slice 0 and stream 0 of slice 1. Slice 1 frees both banks and waits for its n2 list, whose header the loader holds behind cell 0's n2 header, and cell 0's header waits for a bank of slice 0. Slice 0's bank n0 waits for its stream's n1 section, which cannot enter port 0 past slice 1's sections. Both slices waited for their timers, and two sections were then dropped (one as having no list, one as stale).
      - Medium
-     - None in the logic, since the loader keeps headers in order. The specification states the limit, and the interface's ingress section gives the rule that streams sharing a port must keep.
-     - Review's own simulation only
+     - None in the logic, since the loader keeps headers in order. The specification states the limit, and the interface's ingress section lets streams of different slices share a port only while none of their descriptors waits for its list, and otherwise requires ports of their own. The earlier rule, that streams sharing a port keep in step, does not keep clear of it: with the lists of two cells out of identity order, or with a third stream a symbol ahead on a port of its own, streams that kept that rule still waited for the timers and lost sections.
+     - Review's own simulation of the first case only. None of the cases is in the bench.
    * - L4
      - Two steering entries for one slice and stream on different ports
      - Keys 0 and 8 both name slice 0, stream 0, on ports 0 and 1. A visit of port 1's queue reports n1 while port 0's queue still holds the stream's n0 section, which is then stale. Order at the head between ports had the same gap before the change.

@@ -46,7 +46,7 @@ Bits   Field      Description
 12:0   --         ignored
 =====  =========  ========================
 
-The section covers PRBs start_prb to start_prb + num_prb - 1, saturated at 511. A descriptor with num_prb equal to 0 or a symbol above 13 is dropped at the ingress and counted in ``ING_DROP_FORMAT`` only, whatever its steering entry. The steering key is (eaxc >> ``STEER_SHIFT``) & 31, formed with the ``STEER_SHIFT`` value of the edge at which the descriptor is accepted. The steering entry is read in the cycle in which the descriptor is written into its queue, which is later than the acceptance while that queue is full. A key whose steering table entry is not enabled drops the descriptor and counts it in ``ING_DROP_STEER``. Descriptors of one port to one slice keep their order. Descriptors of different ports to one slice are taken round-robin, so their order is free. The descriptors of one stream (every steering entry that names one slice and stream) must therefore arrive on one port and in symbol identity order, since the slices release a list once each enabled stream has sent a newer identity (specification, "Stream tracking and release"). The release rule sees a descriptor once it is in its port's queue for its slice, which holds two descriptors; a descriptor that waits in the port's edge register behind a full queue is not seen, and the slice then waits for a release timer. Streams that share a port must therefore keep to this rule: a stream's first descriptor of a symbol must reach the port before any other stream on that port sends a descriptor of a later symbol, and, while other ports hold the slice's input with descriptors of a later symbol, it may follow at most one descriptor of other streams on that port that the slice has not yet taken. Streams that cannot keep to it must have ports of their own.
+The section covers PRBs start_prb to start_prb + num_prb - 1, saturated at 511. A descriptor with num_prb equal to 0 or a symbol above 13 is dropped at the ingress and counted in ``ING_DROP_FORMAT`` only, whatever its steering entry. The steering key is (eaxc >> ``STEER_SHIFT``) & 31, formed with the ``STEER_SHIFT`` value of the edge at which the descriptor is accepted. The steering entry is read in the cycle in which the descriptor is written into its queue, which is later than the acceptance while that queue is full. A key whose steering table entry is not enabled drops the descriptor and counts it in ``ING_DROP_STEER``. Descriptors of one port to one slice keep their order. Descriptors of different ports to one slice are taken round-robin, so their order is free. The descriptors of one stream (every steering entry that names one slice and stream) must therefore arrive on one port and in symbol identity order, since the slices release a list once each enabled stream has sent a newer identity (specification, "Stream tracking and release"). The release rule sees a descriptor once it is in its port's queue for its slice, which holds two descriptors; a descriptor that waits in the port's edge register behind a full queue is not seen, and the slice then waits for a release timer. Streams of one slice that share a port must therefore keep to this rule: a stream's first descriptor of a symbol must reach the port before any other stream on that port sends a descriptor of a later symbol, and, while other ports hold the slice's input with descriptors of a later symbol, it may follow at most one descriptor of other streams on that port that the slice has not yet taken. Streams that cannot keep to it must have ports of their own. Streams of different slices may share a port only while no descriptor of their slices waits at the head for its list, that is, while each of their lists is loaded before the first descriptor of its symbol reaches the slice. The list loader sends headers in order and loads a list only into a free bank, so a slice that waits for its list can wait on a bank of another slice. When that slice's lagging stream shares a port with the waiting slice's streams, its newer descriptor cannot pass the waiting slice's descriptors on that port. Both slices then wait for their release timers, and descriptors are dropped as stale or as having no list. Keeping the streams of the shared port in one symbol does not prevent this. Where the lists cannot be promised in time, for example when the radio units of a slice may run a symbol apart, the streams of each slice must use ports that no other slice's streams use. Each of the six ports then carries the streams of at most one slice, and a slice's streams may use several ports. Evenly mixed steering, for which the block keeps one descriptor per cycle per slice, has every list in place.
 
 Inside the block the ingress replaces the eaxc field with the stream index, in bits 60:58 with bits 73:61 zero. This is the format at the slice's ``desc_data``.
 

@@ -141,7 +141,7 @@ A stream's newer descriptor can be held up behind a head that waits for its list
 
 The top does the same for the descriptors that it holds for the slice. The crossbar visits them one per cycle: the spine register, its skid, the select register and then, while the select register is stalled, the head and the second entry of each virtual output queue, read through the queue's pop multiplexer. A queue's second entry counts only when its head was read in the cycle before. The visited descriptor is registered, and in the next cycle the crossbar reports to the slice the stream and identity of the oldest descriptor of that stream that it still holds (``front_valid``, ``front_stream``, ``front_symbol``), or the visited one's own identity if that has just gone to the slice. The slice applies a report when it holds no descriptor of that stream itself. A report can come late, because a stream's older descriptors are past the head by then in any case. While the select register stays stalled, every descriptor held for a slice is visited within 15 cycles, which is small against a symbol. The visits start again at the spine register whenever the select register moves. The rule relies on the descriptors of one stream entering the block through one ingress port in identity order, as a radio unit sends them, because the top does not compare a stream's descriptors across queues. Every steering entry that names the same slice and stream counts as that one stream.
 
-Two limits remain, and both end in a timer release. A stream whose newer descriptor is stuck behind a full queue is not seen: when port 0 alone feeds slice 0 and stream 1 leads stream 0 on that port by eight descriptors or more, the slice's head, port register, spine, skid and select registers and the port's queue are all full of stream 1's sections, and stream 0's first newer section waits in the edge register. When other ports keep the slice's input full, a lead of two descriptors is enough, because a port's queue for a slice holds two. Streams of different slices that share a port can also hold each other up: a slice that waits for its list fills the port's path with its sections, while the loader holds another slice's header, in order, behind a header for a slice whose bank is held by a stream stuck behind those sections. The interface's ingress rule for streams that share a port keeps clear of both.
+Two limits remain, and both end in a timer release. A stream whose newer descriptor is stuck behind a full queue is not seen: when port 0 alone feeds slice 0 and stream 1 leads stream 0 on that port by eight descriptors or more, the slice's head, port register, spine, skid and select registers and the port's queue are all full of stream 1's sections, and stream 0's first newer section waits in the edge register. When other ports keep the slice's input full, a lead of two descriptors is enough, because a port's queue for a slice holds two. Streams of different slices that share a port can also hold each other up. The loader sends headers in order, so a slice that waits for its list also waits for every header ahead of it, and each of those waits for a bank of its own slice and so for that slice's lagging stream. When the lagging stream's newer section enters through a port that the waiting slice's sections fill, it stands in the port's edge register or outside the block, where the release rule cannot see it, and only the timers end the wait. Keeping the streams on the shared port in step does not help. With the lists of every cell in identity order, slice 1 can wait for its list of n2 because its stream on a port of its own runs a symbol ahead, while its stream 0 and slice 0's stream 0 share port 0 and are both in n1. Slice 0's first n1 section then cannot pass slice 1's sections on port 0, cell 0's n2 header waits for slice 0's bank n0, and cell 1's n2 header waits behind it. The timers free the banks and sections are lost. The interface's ingress rules keep clear of both limits. Streams of one slice that share a port keep an order between them, and streams of different slices share a port only while none of their descriptors waits for its list.
 
 For example, take slice 0 with streams 0 and 1 enabled, banks holding the lists of symbols n0 and n1, and a section of stream 1 for symbol n2 waiting at the head for its list. Stream 0 has finished n0, and its first n1 section waits behind the head, in the port register or in a queue of the top. When the slice checks that entry, or the crossbar reports it, stream 0 is marked as moved on past n0, and the slice releases that bank, since stream 1 moved on past n0 with its own n1 sections. The list of n2 then loads into the freed bank, and the waiting section is matched without the timer.
 
