@@ -62,7 +62,7 @@ ECO_GROUP_BAND ?=
 export FLOW_HOME THREADS DESIGN RTL_FILES PARAMS BLACKBOXES CLOCK_PERIOD_PS SDC CORNERS ECO_CLOCK_SLEW ECO_ROUTE \
   ECO_CLOCK_FIRST ECO_GROUP_BAND CLOSE_HOLD_TARGET CLOSE_SETUP_TARGET CLOSE_BLOCK_SLEW CLOSE_CORNERS MODES \
   BLOCKS BLOCK_DIR TOP_LAYER PLACE_DENSITY PLACE_RELIEF HOLD_MARGIN REPAIR_TNS SCAN_CHAINS STATIC_PORTS \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER ROUTE_ADJUSTMENT
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER ROUTE_ADJUSTMENT ROUTE_RESUME
 export OUT := $(BUILD)
 
 SESSION_FILES := flow/platform.tcl flow/load.tcl $(SDC_FILES)
@@ -158,6 +158,8 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(GRT_STAMP)
 	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/grt.tcl > $(LOGS)/5_1_grt.log 2>&1 || (tail -n 30 $(LOGS)/5_1_grt.log; exit 1)
 	@cat $(BUILD)/reports/grt_summary.txt
 
+# ROUTE_RESUME=<snapshot>: go on from a database that a stopped routing
+# wrote after one of its iterations (flow/route.tcl); not part of the stamp
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_STAMP)
 	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 || (tail -n 30 $(LOGS)/5_2_route.log; exit 1)
 
