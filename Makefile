@@ -159,9 +159,20 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(GRT_STAMP)
 	@cat $(BUILD)/reports/grt_summary.txt
 
 # ROUTE_RESUME=<snapshot>: go on from a database that a stopped routing
-# wrote after one of its iterations (flow/route.tcl); not part of the stamp
+# wrote after one of its iterations (flow/route.tcl); not part of the stamp.
+# A resumed routing that stops on pins without access points is started
+# again with those nets' wires taken up, up to four times.
+ROUTE_LOG := $(LOGS)/5_2_route$(if $(ROUTE_RESUME),_resume).log
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(ROUTE_STAMP)
-	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 || (tail -n 30 $(LOGS)/5_2_route.log; exit 1)
+	@rm -f $(BUILD)/route_resume_retry; status=0; log=$(ROUTE_LOG); \
+	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl > $$log 2>&1 || status=$$?; try=0; \
+	while [ $$status -ne 0 ] && [ -f $(BUILD)/route_resume_retry ] && [ $$try -lt 4 ]; do \
+	  try=$$((try + 1)); log=$(LOGS)/5_2_route_resume$$try.log; status=0; \
+	  echo "route: resuming again ($$try of 4), nets in $(BUILD)/route_resume_access.txt"; \
+	  rm -f $(BUILD)/route_resume_retry; \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/route.tcl > $$log 2>&1 || status=$$?; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -n 30 $$log; rm -f $@; exit 1; fi
 
 # Timing ECO on the routed database: extraction in a session of its own, then
 # clock slew, setup and hold against the extracted wires, and routing of the

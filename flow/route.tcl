@@ -34,11 +34,65 @@ file mkdir $snapshots
 set_debug_level DRT snapshot 1
 detailed_route_debug -snapshot_dir $snapshots
 
+# A resumed routing can stop on a pin that has no access point beside the
+# wires already there (DRT-1231), as the ECO's routing can. The nets of such
+# pins are listed in route_resume_access.txt, their wires are taken up in the
+# next session, and make starts that session.
+set access_list $out/route_resume_access.txt
+if {$resume eq ""} {
+  file delete $access_list
+} elseif {[file exists $access_list]} {
+  set listing [open $access_list]
+  set names [lsort -unique [split [string trim [read $listing]] \n]]
+  close $listing
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "route: no net $name, listed in $access_list"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route: [llength $names] nets without access points taken up: $names"
+}
+
 # A marker report after every optimization iteration (route_drc.rpt-N.rpt),
 # so that a routing that converges slowly shows where its markers stand
 # while it runs. Top run 15's diagnostic routing with the same option
 # repeated the stage's counts exactly.
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
-  -save_guide_updates -verbose 1
+if {$resume eq ""} {
+  detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
+    -save_guide_updates -verbose 1
+} else {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
+    -save_guide_updates -verbose 1} message]
+  set text "[utl::teeStringEnd]\n$message"
+  if {$failed} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "route: no instance for $pin"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "route: no net on $pin"
+      }
+      lappend names [[$iterm getNet] getName]
+    }
+    if {[llength $names] == 0} {
+      error "route: detailed routing failed: $message"
+    }
+    set listing [open $access_list a]
+    puts $listing [join $names \n]
+    close $listing
+    close [open $out/route_resume_retry w]
+    error "route: stopped on pins without access points; nets [lsort -unique $names] listed in $access_list"
+  }
+}
 
 write_db $out/5_2_route.odb

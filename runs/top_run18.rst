@@ -56,9 +56,13 @@ Iteration   Top run 12  Top run 15  Top run 16  Top run 18
 8           --          1,136       --          91
 9           --          --          --          58
 10          --          --          --          16
+11          --          --          --          12
+12          --          --          --          8
+13          --          --          --          8
+14 to 17    --          --          --          1
 ==========  ==========  ==========  ==========  ==========
 
-Run 12 ended clean after 2 h 17 min in all (its counts after the third iteration are not recorded), and run 15 was stopped after its eighth. Run 18's count falls by a quarter or more an iteration from the fourth on. Its iterations took about ten minutes up to the eighth and about twenty from the ninth, when one thread worked on the table's spot alone. The routing was in its eleventh optimization iteration (12 violations at 80%) at the last commit, and a script outside the repository starts ``make eco`` once it writes the routed database. After the third optimization iteration the spot's tiles held 224 (x = 90 to 100, y = 140 to 150 um), 117, 71 and 65 markers, against 1,468 in run 15's densest tile after its second.
+Run 12 ended clean after 2 h 17 min in all (its counts after the third iteration are not recorded), and run 15 was stopped after its eighth. Run 18's count falls by a quarter or more an iteration from the fourth on. Its iterations took about ten minutes up to the eighth and about twenty from the ninth, when one thread worked on the table's spot alone. The first routing was stopped in its thirteenth optimization iteration, before it wrote a database. The routing stage now writes one after every iteration (``route_snapshots/full/drt_iterN.odb``), and ``make gds LEVEL=nassau_ulc`` routed again from the same global route at twelve threads: every count up to the thirteenth iteration repeated exactly, and iterations 0 to 8 took the same 3 h 4 min. From the fourteenth iteration one marker remained, and each iteration took two to three minutes. It is an M6 spacing marker between net ``net11929`` and the routing obstruction of the keep-out for the chip's monitor, at its east edge (x = 43.000 um, y = 163.9 um). The net runs from ``wire11930`` (x = 2.6, y = 162.5 um, just south of the keep-out) to ``place6558`` (x = 43.25, y = 176.9 um), whose row starts 0.25 um east of the keep-out, so the net must climb along the keep-out's edge. After the third optimization iteration the spot's tiles held 224 (x = 90 to 100, y = 140 to 150 um), 117, 71 and 65 markers, against 1,468 in run 15's densest tile after its second.
 
 ==================================  ===============  ===============
 Figure                              Top run 17       Top run 18
@@ -70,3 +74,21 @@ Densest tile, signal pins (place)   1,355 (run 15)   1,270
 Densest tile, M2 to M5 guide share  0.82             0.75
 Design area                         59,535 um2       59,675 um2
 ==================================  ===============  ===============
+
+Resuming a stopped routing
+--------------------------
+
+``ROUTE_RESUME`` was tried on slice run 15's global route in a scratch folder at three threads. The routing was stopped after its first snapshot (10,724 violations after iteration 0, as in slice run 15) and resumed from it. The first resumed session stopped within six minutes on a pin without an access point (DRT-1231 on ``g_bank[1].u_refill.queue2_entry[9]_reg/SI``), and the stage listed the pin's net. The second session, with that net's wires taken up, ended clean after 2 h 14 min:
+
+==============  ===============================  ==========================
+Iteration       Slice run 15 (eight threads)     Resumed (three threads)
+==============  ===============================  ==========================
+0               10,724                           8,085
+1               1,777                            8,080
+2               1,504                            8,080
+3               32                               3,277
+4 and later     1, 1, 0                          39, 1, 1, 0
+CPU time        4 h 56 min                       6 h 31 min
+==============  ===============================  ==========================
+
+In its first three iterations the router keeps the standing wires of an incremental routing and only adds to them, so a resume from an early snapshot costs more than it saves. The option is meant for a routing stopped late, with few markers left. The resumed slice database was not compared with slice run 15's.
