@@ -93,3 +93,18 @@ CPU time        4 h 56 min                       6 h 31 min
 ==============  ===============================  ==========================
 
 In its first three iterations the router keeps the standing wires of an incremental routing and only adds to them, so a resume from an early snapshot costs more than it saves. The option is meant for a routing stopped late, with few markers left. The resumed slice database was not compared with slice run 15's.
+
+Timing of the routed snapshot
+-----------------------------
+
+The snapshot after the full routing's twentieth iteration (one marker) was extracted and reported with the ECO stage's own script in a scratch folder (``ECO_PHASE=extract``, then ``ECO_PHASE=repair`` with ``ECO_ROUTE=0``, which reports and edits nothing). It shows what the ECO stage will meet; the resumed routing's database will differ in detail.
+
+======  ==========================  ==========================
+Corner  Setup WNS and TNS           Hold WNS and TNS
+======  ==========================  ==========================
+SS      -59.4 ps, -1,198.5 ps       -0.6 ps, -0.6 ps
+TT      +78.3 ps                    +2.0 ps
+FF      +168.0 ps                   -14.5 ps, -33.2 ps
+======  ==========================  ==========================
+
+At SS, 45 endpoints fail from ``u_ingress`` to ``u_xbar`` and 21 inside ``u_xbar``. The worst, ``u_ingress.g_queue[28].filled_reg`` to ``u_xbar.g_slice[4].select_data[24]_reg``, ends on a net of 57.9 fF from ``place5023`` (BUFx12) with 893 ps of slew and 297 ps of wire delay at the register's input. Eleven pins break the 320 ps slew limit at SS: nine inputs of ``select_data`` registers of slices 1, 4 and 5 (899 ps at the worst), the input of a buffer on slice 5's select clock (338 ps, the long branch named in the README's weaknesses) and one gate output. Those long nets are the ECO's first repair. Routing cost 32 ps of setup against global route (-27.4 ps), less than the 60 ps of earlier runs.
