@@ -63,7 +63,7 @@ Iteration   Top run 12  Top run 15  Top run 16  Top run 18
 21          --          --          --          0
 ==========  ==========  ==========  ==========  ==========
 
-Run 12 ended clean after 2 h 17 min in all (its counts after the third iteration are not recorded), and run 15 was stopped after its eighth. Run 18's count falls by a quarter or more an iteration from the fourth on. Its iterations took about ten minutes up to the eighth and about twenty from the ninth, when one thread worked on the table's spot alone. The first routing was stopped in its thirteenth optimization iteration, before it wrote a database. The routing stage now writes one after every iteration (``route_snapshots/full/drt_iterN.odb``), and ``make gds LEVEL=nassau_ulc`` routed again from the same global route at twelve threads: every count up to the thirteenth iteration repeated exactly, and iterations 0 to 8 took the same 3 h 4 min. From the fourteenth iteration one marker remained, and each iteration took half a minute to five minutes. The twenty-first ended clean, 4 h 39 min after the routing started (peak memory 27.7 GB). The session then stopped on its next line without writing ``5_2_route.odb``: ``flow/route.tcl`` had been changed and committed while the stage ran, and OpenROAD reads its script as it goes. The stage was resumed from the snapshot of the twentieth iteration (``ROUTE_RESUME``). Its first session stopped after 6 minutes on a pin without an access point (DRT-1231 on ``u_ingress.g_port[3].main_data[70]_reg/SE``), and the second, with that net's wires taken up, read 1,930, 1,909 and 1,907 violations after its first three iterations (about 33, 15 and 15 minutes), then 42, 19, 9, 7 and 7; it was in its ninth iteration at the last commit, 2 h 20 min after the resume began. The first three iterations of a resumed routing keep the standing wires and only add to them, as on the slice (below). The last marker was an M6 spacing marker between net ``net11929`` and the routing obstruction of the keep-out for the chip's monitor, at its east edge (x = 43.000 um, y = 163.9 um). The net runs from ``wire11930`` (x = 2.6, y = 162.5 um, just south of the keep-out) to ``place6558`` (x = 43.25, y = 176.9 um), whose row starts 0.25 um east of the keep-out, so the net climbs along the keep-out's edge. After the third optimization iteration the spot's tiles held 224 (x = 90 to 100, y = 140 to 150 um), 117, 71 and 65 markers, against 1,468 in run 15's densest tile after its second.
+Run 12 ended clean after 2 h 17 min in all (its counts after the third iteration are not recorded), and run 15 was stopped after its eighth. Run 18's count falls by a quarter or more an iteration from the fourth on. Its iterations took about ten minutes up to the eighth and about twenty from the ninth, when one thread worked on the table's spot alone. The first routing was stopped in its thirteenth optimization iteration, before it wrote a database. The routing stage now writes one after every iteration (``route_snapshots/full/drt_iterN.odb``), and ``make gds LEVEL=nassau_ulc`` routed again from the same global route at twelve threads: every count up to the thirteenth iteration repeated exactly, and iterations 0 to 8 took the same 3 h 4 min. From the fourteenth iteration one marker remained, and each iteration took half a minute to five minutes. The twenty-first ended clean, 4 h 39 min after the routing started (peak memory 27.7 GB). The session then stopped on its next line without writing ``5_2_route.odb``: ``flow/route.tcl`` had been changed and committed while the stage ran, and OpenROAD reads its script as it goes. The stage was resumed from the snapshot of the twentieth iteration (``ROUTE_RESUME``). Its first session stopped after 6 minutes on a pin without an access point (DRT-1231 on ``u_ingress.g_port[3].main_data[70]_reg/SE``), and the second, with that net's wires taken up, read 1,930, 1,909 and 1,907 violations after its first three iterations (about 33, 15 and 15 minutes), then 42, 19, 9, 7 and 7, and 1 from the eighth iteration to the fifteenth, the same marker against the keep-out's edge that the full routing cleared in its twenty-first. It was still routing at the last commit, 2 h 45 min after the resume began. The first three iterations of a resumed routing keep the standing wires and only add to them, as on the slice (below). The last marker was an M6 spacing marker between net ``net11929`` and the routing obstruction of the keep-out for the chip's monitor, at its east edge (x = 43.000 um, y = 163.9 um). The net runs from ``wire11930`` (x = 2.6, y = 162.5 um, just south of the keep-out) to ``place6558`` (x = 43.25, y = 176.9 um), whose row starts 0.25 um east of the keep-out, so the net climbs along the keep-out's edge. After the third optimization iteration the spot's tiles held 224 (x = 90 to 100, y = 140 to 150 um), 117, 71 and 65 markers, against 1,468 in run 15's densest tile after its second.
 
 ==================================  ===============  ===============
 Figure                              Top run 17       Top run 18
