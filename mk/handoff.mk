@@ -109,12 +109,14 @@ $(BASE)_%.sdc: constraints/$(HANDOFF_LEVEL)/%.sdc flow/handoff_sdc.tcl $(SESSION
 	  > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
 
 # Timing from the hand-off alone. A warning, such as a constraint that
-# matches nothing in the netlist, fails the check. Slack is only reported.
+# matches nothing in the netlist, fails the check. Slack and the clock
+# latency at the port budgets' reference registers are only reported.
 CHECKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/check_$(mode)_$(corner).log))
 BLOCK_HANDOFF := $(foreach block,$(BLOCKS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(block)/$(block)_$(corner).lib))
 
 handoff-check-level: $(CHECKS)
 	@grep -h ' setup ' $^ | tee $(HANDOFF_LOGS)/check.txt
+	@grep -h ' latency ' $^ | tee $(HANDOFF_LOGS)/latency.txt
 
 $(HANDOFF_LOGS)/check_%.log: flow/handoff_check.tcl $(HANDOFF_FILES) $(BLOCK_HANDOFF)
 	@mkdir -p $(@D)
