@@ -31,8 +31,11 @@ puts [format "%-10s %-8s %-3s setup %9.1f ps  hold %9.1f ps" $level $mode $corne
 set sdc_file [open $handoff/$level/${level}_$mode.sdc]
 set references {}
 foreach line [split [read $sdc_file] "\n"] {
-  if {[regexp -- {-clock \[get_clocks \{?([^\]\}]+)\}?\].*-reference_pin \[get_pins \{?([^\]\}]+)\}?\]} $line -> clock pin]} {
-    dict set references "$clock $pin" 1
+  # A name in braces may hold brackets (a bus bit); a bare one holds none
+  set name {(?:\{([^\}]+)\}|([^\]\s\{\}]+))}
+  if {[regexp -- "-clock \\\[get_clocks $name\\\].*-reference_pin \\\[get_pins $name\\\]" $line \
+         -> clock_braced clock_bare pin_braced pin_bare]} {
+    dict set references "$clock_braced$clock_bare $pin_braced$pin_bare" 1
   } elseif {[string match "*-reference_pin*" $line]} {
     error "unparsed reference pin: $line"
   }
