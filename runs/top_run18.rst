@@ -108,3 +108,27 @@ FF      +168.0 ps                   -14.5 ps, -33.2 ps
 ======  ==========================  ==========================
 
 At SS, 45 endpoints fail from ``u_ingress`` to ``u_xbar`` and 21 inside ``u_xbar``. The worst, ``u_ingress.g_queue[28].filled_reg`` to ``u_xbar.g_slice[4].select_data[24]_reg``, ends on a net of 57.9 fF from ``place5023`` (BUFx12) with 893 ps of slew and 297 ps of wire delay at the register's input. Eleven pins break the 320 ps slew limit at SS: nine inputs of ``select_data`` registers of slices 1, 4 and 5 (899 ps at the worst), the input of a buffer on slice 5's select clock (338 ps, the long branch named in the README's weaknesses) and one gate output. Those long nets are the ECO's first repair. Routing cost 32 ps of setup against global route (-27.4 ps), less than the 60 ps of earlier runs.
+
+Rebuild on a replaced build machine
+-----------------------------------
+
+The build machine was replaced while the resumed routing ran, and its build folder, with the routing's snapshots, was lost. The new machine has 15 cores of an AMD EPYC at 2.0 GHz and 47 GB. Both levels were built again from an empty build folder at commit 4a6bb66, whose stage scripts differ from those that built slice run 15 and top run 18 only in the routing stage's snapshots and resume (commits 4bc0a55 and af925eb), the slice at eight threads and the top at twelve, with ``make gds views LEVEL=ulc_slice`` and then ``make gds LEVEL=nassau_ulc``.
+
+The slice repeated slice run 15's record at every stage:
+
+==========  ===============  ===============  =============================================
+Stage       Slice run 15     Rebuild          Time on the new machine
+==========  ===============  ===============  =============================================
+synthesis   27,207 cells     27,207 cells     2 min
+tree        -15.5 / +6.0 ps  -15.5 / +6.0 ps  floorplan to tree 25 min
+global rt   -17.6 / +5.4 ps  -17.6 / +5.4 ps  8 min
+routing     0 violations     0 violations     58 min (10,724, 1,777, 1,504 after iterations 0 to 2, as before)
+ECO         -13.2 / +4.0 ps  -13.2 / +4.0 ps  35 min
+swap        139 swaps        139 swaps        5 min, guards -6.1 ps at SS and -14.2 ps at FF in func
+closing     +0.8 / +4.0 ps   +0.8 / +4.0 ps   32 min for both passes (the second edited nothing)
+final       -2.5 / +4.0 ps   -2.5 / +4.0 ps   GDS and views by 2 h 48 min after the start
+==========  ===============  ===============  =============================================
+
+(setup at SS / hold at FF with the build constraints, but the closing row, which gives the find sessions' reading as sign-off reads.) Its sign-off run (``signoff run signoff/ulc_slice.toml -j 4``, beside the top's stages) ended ``SIGNOFF PASS ulc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` in 43 minutes, with setup +0.765 ps at SS, hold +3.977 ps at FF, clock slew 54.3 ps at TT, IR 0.348% (2.44 mV) on VDD, and power 21.921 mW against 21.902 mW in slice run 15's first sign-off run (within the record's tolerance; the cause of the 0.02 mW was not looked for). The slice's hand-off views were built again (``make -f mk/handoff.mk handoff-level HANDOFF_LEVEL=ulc_slice``), and ``handoff-check-level`` timed every mode and corner from them alone: setup +0.3 ps at SS in func and mbist, hold +4.0 ps at FF in func, capture and mbist, and at least +8.6 ps elsewhere. The clock latency at the port budgets' reference register, which the check now reports, is 210.2 ps early and 250.2 ps late at SS, 155.3 and 183.1 ps at TT and 124.8 and 146.0 ps at FF for ``core_clk`` at ``u_split.command[57]_reg`` (func, mbist; ``scan_clk`` in capture), and 247.6 ps late at SS for ``scan_clk`` in shift at ``g_bank[0].u_refill.read_index[1]_reg``. Early and late differ by the constraints' 5% derates.
+
+The top, started once the slice's views were written, repeated top run 18 up to its global route: the same 30 extra global-route iterations, then setup -27.4 ps at SS (TNS -189.7 ps) and hold +3.9 ps at FF with the build constraints. Floorplan and power grid took 15 minutes, global placement 10, repair and legalization 1.5, the tree stage 6 and global route with its repairs 54. Detailed routing started at 18:48 on the global route written at 18:47, with the same settings and twelve threads. On the former machine it took 4 h 39 min to end clean, and the slice's routing here took 1.4 times its former time, so it was still running at the last commit. Its snapshots (``route_snapshots/full/drt_iterN.odb``) are the way on: ``make gds LEVEL=nassau_ulc ROUTE_RESUME=...`` from the latest one, if the build folder survives, or the whole routing again from this global route.
