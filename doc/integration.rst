@@ -3,7 +3,7 @@ Nassau-ULC integration notes
 
 ``nassau_ulc`` reaches the chip as one hardened block. It holds six placements of the hardened slice ``ulc_slice`` (``u_slice0`` to ``u_slice5``), each with two ``fakeram_256x64`` SRAMs, in two rows on either side of a horizontal spine. The top's own logic sits in the spine and in a column on the west side. The chip sees only the top's ports. The function is given in the specification (document "Nassau-ULC specification"), the ports and registers in the interface specification (document "Nassau-ULC interface"), and the floorplan, power grid and budgets in the physical design chapter (document "Nassau-ULC physical design").
 
-The views described here are those of top run 14 and of its slice, whose netlist and views are those of slice run 14 byte for byte. They are of the RTL before the change to the list-bank release rule (commits 3009438 and f522524), which gave the slice the inputs ``front_valid``, ``front_stream`` and ``front_symbol``, and before the clock phase tolerance and the ``scan_en`` settle bound below were constrained. The top's ports and their budgets did not change. Views of the current RTL will come from top run 18 with slice run 15, whose top had not been routed when these notes were written (top run 15 did not finish its routing). Both levels of run 14 pass their own sign-off runs. Flat timing across the two levels, one of the block's own checks, does not, so the block is not signed off, and the section "Open items at hand-off" lists what the chip team will meet. Every timing, IR and power figure measured on the block stands once, with the run that gave it, in the section "Measured figures".
+The views described here are those of top run 14 and of its slice, whose netlist and views are those of slice run 14 byte for byte. They are of the RTL before the change to the list-bank release rule (commits 3009438 and f522524), which gave the slice the inputs ``front_valid``, ``front_stream`` and ``front_symbol``, and before the clock phase tolerance and the ``scan_en`` settle bound below were constrained. The top's ports and their budgets did not change. What that means for the chip is stated under "Open items at hand-off". Views of the current RTL will come from top run 18 with slice run 15. The slice's views of slice run 15 are built; the top of run 18 was being routed again from an empty build folder when these notes were written (its first routing was lost with the former build machine), so no view of the current RTL's top exists. Both levels of run 14 pass their own sign-off runs. Flat timing across the two levels, one of the block's own checks, does not, so the block is not signed off, and the section "Open items at hand-off" lists what the chip team will meet. Every timing, IR and power figure measured on the block stands once, with the run that gave it, in the section "Measured figures".
 
 Views
 -----
@@ -195,7 +195,7 @@ Power at the virus load, TT (estimate)                  --                    14
 Clock arrival in the slice after its ``core_clk`` pin   --                    231.6 ps (SS), 169.9 ps (TT), 136.2 ps (FF)                                 slice run 13, not recorded for slice run 14
 ======================================================  ====================  ==========================================================================  ===========================================
 
-The chip's clock tree must reach the registers beyond each port with the block's internal latency at the reference register of the hand-off SDC. That latency is not recorded for the hand-off files of top run 14, whose SDC may name other reference registers than those below. Until it is, the table gives top run 11's, measured in ``sta`` on that run's hand-off files.
+The chip's clock tree must reach the registers beyond each port with the block's internal latency at the reference register of the hand-off SDC. That latency was not measured on the hand-off files of top run 14, and those files were lost with the former build machine, so it cannot be measured on them now; their SDC may name other reference registers than those below. The table gives top run 11's, measured in ``sta`` on that run's hand-off files, and is not that of the views described here. ``make handoff-check`` now reports the early and late latency at each reference register from the hand-off files alone (``build/handoff/logs/LEVEL/latency.txt``), and the table of the next views will be taken from it.
 
 =====================  ========  ========  ========  ===================================================
 Clock                  SS        TT        FF        Reference register
@@ -220,5 +220,7 @@ flat setup       ``scan_in[1]`` to a window slot's scan input in ``u_slice0``, i
 flat hold        ``cp_req[26]`` to ``u_cplane_dist.skid_word[26]_reg`` in shift and capture, 63 endpoints at SS and 233 at FF (down to -15.6 ps there), and a smaller miss in func  Counted from the register nearest the mean over both levels' registers, the C-plane inputs need more hold time than their budget gives. Against the hand-off SDC's reference register they meet, as they do at the top's sign-off.
 flat clock skew  from ``u_slice3``'s earliest sinks (416.0 ps) to ``u_ingress.g_queue[15].g_entry[1]`` (536.7 ps)                                                                   None outside the block. Flat timing includes it in its setup and hold figures.
 ===============  =================================================================================================================================================================  ==================================================================================================================================================================================================================================
+
+The views described here are of the RTL before commit 3009438. They have the release fault that the change mends (design review L1: a slice held until its release timer expires when two of its streams are a symbol apart), and their layout was not timed with the 30 ps phase tolerance between ``core_clk`` and ``axi_clk`` nor with the ``scan_en`` settle bound, so neither figure above is shown to hold for them.
 
 The README lists every open item of the block with its cause.
