@@ -2563,6 +2563,7 @@ module nassau_ulc_tb;
     check_counters();
 
     no_list_reset_sweep(12);
+    queue_wrap_reset(52);
   endtask
 
   // A descriptor without a list is dropped and counted just as a core reset comes in.
@@ -2615,6 +2616,57 @@ module nassau_ulc_tb;
     if (dropped_first || !dropped_last)
       bench_error($sformatf("model: the no-list drop falls outside the reset sweep (first %0b, last %0b)",
                             dropped_first, dropped_last));
+    check_counters();
+  endtask
+
+  // Every port to every slice, one slice per port in each round. Key p steers
+  // port p to slice (p + round) mod 6 as stream p, and entry p of the list is
+  // the only interval with that port's beam.
+  localparam int PAIR_DESC = 6;
+  localparam int PAIR_BEAM = 15'h1230;
+
+  function automatic void pair_list(int number);
+    bit [63:0] words[$];
+    words.push_back(make_header(number, 0));
+    for (int p = 0; p < 6; p++)
+      words.push_back(make_entry(p == 5, 0, 272, PAIR_BEAM + p, 800 + p, 14'h3FFF));
+    send_words(words);
+  endfunction
+
+  task automatic pair_rounds(int number, string when);
+    write_reg(ADDR_CELL, 32'h3F);
+    pair_list(number);
+    wait_cplane(1000, $sformatf("for the list %s", when));
+    wait_cycles(40);
+
+    for (int round = 0; round < 6; round++) begin
+      for (int p = 0; p < 6; p++)
+        steer(p, (p + round) % 6, p);
+      for (int p = 0; p < 6; p++)
+        for (int j = 0; j < PAIR_DESC; j++)
+          send_desc(p, make_desc(number, p, 64 * round + 8 * p + j, 40 * j, 8, PAIR_BEAM + p));
+      wait_idle(2000, $sformatf("%s, round %0d", when, round));
+    end
+  endtask
+
+  // Six descriptors per pair take each two-entry queue through three full laps,
+  // so its pointers are back at the start but an odd number of laps on when the
+  // core reset comes. The reset must leave every queue empty, or a queue that
+  // reads as full stalls its port in the second pass.
+  task automatic queue_wrap_reset(int first_number);
+    pair_rounds(first_number, "before the queue reset");
+
+    @(posedge core_clk);
+    #1ps;
+    core_rst_n = 1'b0;
+    untime_all();
+    wait_cycles(12);
+    @(posedge axi_clk);
+    #1ps;
+    core_rst_n = 1'b1;
+    model.core_reset();
+
+    pair_rounds(first_number + 1, "after the queue reset");
     check_counters();
   endtask
 
