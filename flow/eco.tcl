@@ -89,15 +89,24 @@ if {$clock_first} {
 # routing made the net from u_slice0/scan_out[0] to its output buffer 46 fF,
 # and the buffer's input read 364.7 ps at SS against 320 after the ECO,
 # which did not run this repair. A repair that stops on a route loaded from
-# the guides (RSZ-0074) is reported and the stage goes on.
+# the guides (RSZ-0074) is reported and the stage goes on. One that the
+# estimator refuses to start (EST-0104) has repaired nothing, and the stage
+# stops on it.
+proc refused {message} {
+  if {[string match *EST-0104* $message]} {
+    error "ECO: the resizer refused to start ($message)"
+  }
+}
 if {[catch {repair_design -slew_margin 0 -cap_margin 0 -verbose} message]} {
+  refused $message
   puts "ECO: electrical repair stopped ($message)"
 }
 
 # Setup, then hold, on the extracted wires of the routed level, which the
-# resizer re-estimates on each net that it changes. The repairs come before
-# the clock and port edits below, since the resizer refuses to start with
-# nets that other commands have changed (EST-0104). The margins stay those
+# resizer re-estimates on each net that it changes. The resizer refuses to
+# start with nets that other commands have changed (EST-0104), so the
+# slice's clock edits and the port buffers follow the repairs, and the top's
+# clock edits above make the estimate again when they end. The margins stay those
 # of the rerouting ECO (setup 10 ps, hold HOLD_MARGIN + 3): slice run 11 lost
 # 2.9 ps of setup and 2.3 ps of hold in its second routing.
 # A loaded guide that does not join all its net's pins stops the resizer's
@@ -109,8 +118,10 @@ if {[catch {repair_design -slew_margin 0 -cap_margin 0 -verbose} message]} {
 # closing stages.
 if {$setup_worst < 10} {
   if {[catch {repair_timing -setup -setup_margin 10 -skip_gate_cloning -verbose} message]} {
+    refused $message
     puts "ECO: setup repair stopped ($message), repeated without buffering"
     if {[catch {repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -verbose} message]} {
+      refused $message
       puts "ECO: setup repair stopped again ($message)"
     }
   }
@@ -119,6 +130,7 @@ if {$setup_worst < 10} {
 # endpoint buffers below.
 if {$hold_worst < $::env(HOLD_MARGIN) + 3} {
   if {[catch {repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 3}] -verbose} message]} {
+    refused $message
     puts "ECO: hold repair stopped ($message), endpoint buffers follow"
   }
 }

@@ -26,11 +26,13 @@ foreach pin [sta::all_registers -clock_pins] {
     }
   }
   if {$worst < $slew_target} continue
+  # Drivers go by their database names, which keep the brackets of
+  # hierarchical names escaped (g_slice\[5\]) where the timer's do not.
   set net [$pin net]
   foreach driver [get_pins -of_objects [get_nets [sta::get_full_name $net]] -filter "direction == output"] {
-    dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] \
-      [expr {max($worst, [dict exists $slow_drivers [get_full_name [get_cells -of_objects $driver]]] ? \
-        [dict get $slow_drivers [get_full_name [get_cells -of_objects $driver]]] : 0)}]
+    set name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+    set earlier [expr {[dict exists $slow_drivers $name] ? [dict get $slow_drivers $name] : 0}]
+    dict set slow_drivers $name [expr {max($worst, $earlier)}]
   }
 }
 # A driver far from its sinks is moved to their centre: in top run 12 the
@@ -46,11 +48,29 @@ proc sta_pin {iterm} {
   }
   return $pin
 }
+
+# Moves and resizes made outside the resizer leave nets whose parasitics the
+# estimator holds invalid, and its next command (a split here, the group
+# delays, the repairs or the port buffers) then stops on EST-0104. The
+# estimate is made again first. Before the repairs the extracted wires,
+# which a resize leaves as they were, are read over it once more.
+proc parasitics_again {} {
+  estimate_parasitics -placement
+  if {$::clock_first} {
+    foreach corner $::corners {
+      read_spef -corner $corner $::out/5_3_eco_before.spef
+    }
+  }
+}
 set dbu [$block getDbUnitsPerMicron]
 set clock_moves 0
 set clock_splits 0
+set database_edits 0
 dict for {name slew} $slow_drivers {
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: slow clock driver $name is not in the database"
+  }
   set master [[$inst getMaster] getName]
   set output ""
   foreach iterm [$inst getITerms] {
@@ -81,11 +101,12 @@ dict for {name slew} $slow_drivers {
     $inst setLocation [expr {round($cx * $dbu) - $width}] [expr {round($cy * $dbu) - $height}]
     $inst setPlacementStatus PLACED
     incr clock_moves
+    incr database_edits
     puts [format "ECO: %s (%s) moved %.1f um to the centre of its %d sinks, clock slew %.1f ps at TT" \
       $name $master $distance [llength $points] $slew]
     continue
   }
-  if {$dx + $dy > 60.0 && [llength $points] > 1} {
+  if {!$clock_first && $dx + $dy > 60.0 && [llength $points] > 1} {
     set axis [expr {$dx > $dy ? 0 : 1}]
     set points [lsort -real -index $axis $points]
     set gap 0.0
@@ -103,6 +124,10 @@ dict for {name slew} $slow_drivers {
     set far [expr {abs($at - [lindex $low 0 $axis]) > abs($at - [lindex $high end $axis]) ? $low : $high}]
     set x [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 0}]] / [llength $far]}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / [llength $far]}]
+    if {$database_edits} {
+      parasitics_again
+      set database_edits 0
+    }
     incr clock_splits
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
       -load_pins [lmap point $far {sta_pin [lindex $point 2]}] \
@@ -119,6 +144,10 @@ dict for {name slew} $slow_drivers {
   set larger [lindex $clock_buffers [expr {$step + 1}]]
   puts "ECO: $name $master -> $larger, clock slew [format %.1f $slew] ps at TT"
   replace_cell $name $larger
+  incr database_edits
+}
+if {$database_edits} {
+  parasitics_again
 }
 
 

@@ -248,8 +248,16 @@ foreach inst [$block getInsts] {
 # Slew, capacitance and fanout at SS, where top run 13's sign-off found 5
 # pins over the slew limit on the net of u_ingress.skid_valid[0]_reg/QN
 # (343 ps against 320) after the swap stage had made its driver RVT. It
-# comes after the block input buffers, whose inputs it judges too.
+# comes after the block input buffers, whose inputs it judges too. A repair
+# that the estimator refuses to start (EST-0104) has repaired nothing, and
+# the session stops on it.
+proc refused {message} {
+  if {[string match *EST-0104* $message]} {
+    error "close edit: the resizer refused to start ($message)"
+  }
+}
 if {[catch {repair_design -slew_margin 0 -cap_margin 0 -verbose} message]} {
+  refused $message
   puts "close edit: electrical repair stopped ($message)"
 }
 
@@ -259,8 +267,10 @@ if {[catch {repair_design -slew_margin 0 -cap_margin 0 -verbose} message]} {
 # on to the hold buffers.
 if {[worst_slack -max] < 0} {
   if {[catch {repair_timing -setup -setup_margin $::env(CLOSE_SETUP_TARGET) -verbose} message]} {
+    refused $message
     puts "close edit: setup repair stopped ($message), repeated without buffering and cloning"
     if {[catch {repair_timing -setup -setup_margin $::env(CLOSE_SETUP_TARGET) -skip_buffering -skip_gate_cloning -verbose} message]} {
+      refused $message
       puts "close edit: setup repair stopped again ($message)"
     }
   }

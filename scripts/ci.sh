@@ -59,10 +59,15 @@ step ulc_slice-floorplan env LEVEL=ulc_slice ODB=build/ulc_slice/3_1_global.odb 
   openroad -exit -no_init -threads "$jobs" scripts/check_floorplan.tcl
 step floorplan-spoiled env OUT="$out/check_floorplan" PLACED=build/ulc_slice/3_1_global.odb bash tests/check_floorplan/run_bad.sh ulc_slice
 
+# The ECO stage's clock edits on a small routed tree with bracketed names, and
+# the same test on spoiled copies of the edits
+step eco_clock env OUT="$out/eco_clock" bash tests/eco_clock/run.sh
+step eco_clock-spoiled env OUT="$out/eco_clock_spoiled" bash tests/eco_clock/run_bad.sh
+
 wait "$background"
 cat "$out/background.txt"
 
 passed=$(grep -c '^PASS' "$out/results")
 failed=$(grep -c '^FAIL' "$out/results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]

@@ -1,0 +1,36 @@
+// Clock leaves with bracketed hierarchical names, for tests/eco_clock/run.tcl
+module eco_clock_tree (core_clk, d, q);
+  input core_clk;
+  input d;
+  output [15:0] q;
+  wire clknet_0_core_clk;
+  wire delay_1_net;
+  wire delay_2_net;
+  wire delay_3_net;
+  wire \clknet_1_0__leaf_u_xbar.g_slice[5].gated_clk ;
+  wire \clknet_1_1__leaf_u_ingress.g_queue[3].gated_clk ;
+  wire \clknet_1_2__leaf_u_cmd_egress.edge_clk ;
+  BUFx4_ASAP7_75t_L clkbuf_0_core_clk (.A(core_clk), .Y(clknet_0_core_clk));
+  BUFx4_ASAP7_75t_L \clkbuf_1_0__f_u_xbar.g_slice[5].gated_clk  (.A(clknet_0_core_clk), .Y(\clknet_1_0__leaf_u_xbar.g_slice[5].gated_clk ));
+  BUFx2_ASAP7_75t_L delay_1 (.A(clknet_0_core_clk), .Y(delay_1_net));
+  BUFx2_ASAP7_75t_L delay_2 (.A(delay_1_net), .Y(delay_2_net));
+  BUFx2_ASAP7_75t_L delay_3 (.A(delay_2_net), .Y(delay_3_net));
+  BUFx4_ASAP7_75t_L \clkbuf_1_1__f_u_ingress.g_queue[3].gated_clk  (.A(delay_3_net), .Y(\clknet_1_1__leaf_u_ingress.g_queue[3].gated_clk ));
+  BUFx4_ASAP7_75t_L \clkbuf_1_2__f_u_cmd_egress.edge_clk  (.A(delay_3_net), .Y(\clknet_1_2__leaf_u_cmd_egress.edge_clk ));
+  DFFHQNx1_ASAP7_75t_L \u_xbar.g_slice[5].select_data[0]_reg  (.CLK(\clknet_1_0__leaf_u_xbar.g_slice[5].gated_clk ), .D(d), .QN(q[0]));
+  DFFHQNx1_ASAP7_75t_L \u_xbar.g_slice[5].select_data[1]_reg  (.CLK(\clknet_1_0__leaf_u_xbar.g_slice[5].gated_clk ), .D(d), .QN(q[1]));
+  DFFHQNx1_ASAP7_75t_L \u_xbar.g_slice[5].select_data[2]_reg  (.CLK(\clknet_1_0__leaf_u_xbar.g_slice[5].gated_clk ), .D(d), .QN(q[2]));
+  DFFHQNx1_ASAP7_75t_L \u_xbar.g_slice[5].select_data[3]_reg  (.CLK(\clknet_1_0__leaf_u_xbar.g_slice[5].gated_clk ), .D(d), .QN(q[3]));
+  DFFHQNx1_ASAP7_75t_L \u_ingress.g_queue[3].value_n[0]_reg  (.CLK(\clknet_1_1__leaf_u_ingress.g_queue[3].gated_clk ), .D(d), .QN(q[4]));
+  DFFHQNx1_ASAP7_75t_L \u_ingress.g_queue[3].value_n[1]_reg  (.CLK(\clknet_1_1__leaf_u_ingress.g_queue[3].gated_clk ), .D(d), .QN(q[5]));
+  DFFHQNx1_ASAP7_75t_L \u_ingress.g_queue[3].value_n[2]_reg  (.CLK(\clknet_1_1__leaf_u_ingress.g_queue[3].gated_clk ), .D(d), .QN(q[6]));
+  DFFHQNx1_ASAP7_75t_L \u_ingress.g_queue[3].value_n[3]_reg  (.CLK(\clknet_1_1__leaf_u_ingress.g_queue[3].gated_clk ), .D(d), .QN(q[7]));
+  DFFHQNx1_ASAP7_75t_L \u_ingress.g_queue[3].value_n[4]_reg  (.CLK(\clknet_1_1__leaf_u_ingress.g_queue[3].gated_clk ), .D(d), .QN(q[8]));
+  DFFHQNx1_ASAP7_75t_L \u_ingress.g_queue[3].value_n[5]_reg  (.CLK(\clknet_1_1__leaf_u_ingress.g_queue[3].gated_clk ), .D(d), .QN(q[9]));
+  DFFHQNx1_ASAP7_75t_L \u_ingress.g_queue[3].value_n[6]_reg  (.CLK(\clknet_1_1__leaf_u_ingress.g_queue[3].gated_clk ), .D(d), .QN(q[10]));
+  DFFHQNx1_ASAP7_75t_L \u_ingress.g_queue[3].value_n[7]_reg  (.CLK(\clknet_1_1__leaf_u_ingress.g_queue[3].gated_clk ), .D(d), .QN(q[11]));
+  DFFHQNx1_ASAP7_75t_L \u_cmd_egress.edge[0]_reg  (.CLK(\clknet_1_2__leaf_u_cmd_egress.edge_clk ), .D(d), .QN(q[12]));
+  DFFHQNx1_ASAP7_75t_L \u_cmd_egress.edge[1]_reg  (.CLK(\clknet_1_2__leaf_u_cmd_egress.edge_clk ), .D(d), .QN(q[13]));
+  DFFHQNx1_ASAP7_75t_L \u_cmd_egress.edge[2]_reg  (.CLK(\clknet_1_2__leaf_u_cmd_egress.edge_clk ), .D(d), .QN(q[14]));
+  DFFHQNx1_ASAP7_75t_L \u_cmd_egress.edge[3]_reg  (.CLK(\clknet_1_2__leaf_u_cmd_egress.edge_clk ), .D(d), .QN(q[15]));
+endmodule
