@@ -238,7 +238,7 @@ Timing after routing
 
 Routing costs the top about 50 ps of setup against its global route (top run 12, -10.0 to -61.1 ps at SS), so three stages follow detailed routing at both levels.
 
-The ECO stage (``flow/eco.tcl``) extracts the routed level in a session of its own, because extraction drops the router's patches. A fresh session reads those parasitics and repairs slew and capacitance, then setup with a 10 ps margin and hold with the level's margin plus 3 ps. An endpoint that hold repair leaves below zero gets a hold buffer in front of its pin, where its setup slack leaves 25 ps. The clock edits (``flow/eco_clock.tcl``) come after the repairs at the slice, as in slice run 14, and before them at the top (``ECO_CLOCK_FIRST``), so that the top's repairs see the tree that will be routed. A clock leaf driver whose register sinks come within 3 ps of the slew limit at TT moves to its sinks' centre if it stands more than 20 um away, splits its leaf if the sinks span more than 60 um, or else goes one size up; before the repairs it is only upsized, since a move would leave the extracted wires that the repairs read stale. The slices' clock pins are not among those sinks: sign-off judges clock slew at the registers, and in the release run the ECO's move of two drivers of the slices' tree after hold repair clocked four slices 40 ps before the other two. At the top, every register group (the registers on one leaf net) that the routed tree clocks more than 4% of the period before the clock's mean at SS gets a buffer of its leaf driver's master between the driver and the leaf, up to two in turn (``ECO_GROUP_BAND``), since sign-off holds the port registers within 5% of that mean; the leaf keeps its extracted wires, driven from the new buffer. Only the cells that the stage added, resized or moved are legalized, and only their nets are routed again, beside the standing wires. If the router stops on a pin without an access point (DRT-1231), that pin's net is listed and make routes again from the database written before routing, in a fresh session with the listed nets taken up, up to twice. The stage fails if routing ends with any violation by the router's count.
+The ECO stage (``flow/eco.tcl``) extracts the routed level in a session of its own, because extraction drops the router's patches. A fresh session reads those parasitics and repairs slew and capacitance, then setup with a 10 ps margin and hold with the level's margin plus 3 ps. An endpoint that hold repair leaves below zero gets a hold buffer in front of its pin, where its setup slack leaves 25 ps. The clock edits (``flow/eco_clock.tcl``) come after the repairs at the slice, as in slice run 14, and before them at the top (``ECO_CLOCK_FIRST``), so that the top's repairs see the tree that will be routed. A clock leaf driver whose register sinks come within 3 ps of the slew limit at TT moves to its sinks' centre if it stands more than 20 um away, splits its leaf if the sinks span more than 60 um, or else goes one size up; before the repairs it is only upsized, since a move or a split would leave the extracted wires that the repairs read stale. Drivers are found by their database names, in which the brackets of generate scopes stay escaped (``g_slice\[5\]``). A move or a resize is made outside the resizer, whose next command would then refuse to start (EST-0104), so the estimate is made again after such edits, and before the repairs the extracted wires are read over it once more. A repair that the estimator refuses stops the stage. ``tests/eco_clock`` routes and extracts a tree of 23 cells with bracketed names and runs the clock edits on it in both orders; CI runs it, and it fails on spoiled copies of the edits. The slices' clock pins are not among those sinks: sign-off judges clock slew at the registers, and in the release run the ECO's move of two drivers of the slices' tree after hold repair clocked four slices 40 ps before the other two. At the top, every register group (the registers on one leaf net) that the routed tree clocks more than 4% of the period before the clock's mean at SS gets a buffer of its leaf driver's master between the driver and the leaf, up to two in turn (``ECO_GROUP_BAND``), since sign-off holds the port registers within 5% of that mean; the leaf keeps its extracted wires, driven from the new buffer. Only the cells that the stage added, resized or moved are legalized, and only their nets are routed again, beside the standing wires. If the router stops on a pin without an access point (DRT-1231), that pin's net is listed and make routes again from the database written before routing, in a fresh session with the listed nets taken up, up to twice. The stage fails if routing ends with any violation by the router's count.
 
 The swap stage (``flow/vt_swap.tcl``) then changes the threshold-voltage flavour of single cells, which needs no placement or routing. Cells of setup paths within 2 ps of failing go one step faster, and cells of hold paths within the hold margin one step slower, each only if the other check still holds at the cell. A guard session for each sign-off mode drops any swap that breaks that mode. The guard reads the kit's sequential libraries as they are, so in the scan modes it does not see the registers behind clock gates (below), and it reads timing only, not the slew limit.
 
