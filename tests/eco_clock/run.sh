@@ -14,9 +14,10 @@ for clock_first in ${ORDERS:-1 0}; do
   [ "$clock_first" = 1 ] && band=0.01
   log=$out/clock_first_$clock_first.log
   status=0
+  # A hung run fails after ten minutes
   env OUT="$out/clock_first_$clock_first" ECO_CLOCK_SCRIPT="$script" ECO_CLOCK_FIRST=$clock_first \
     ECO_GROUP_BAND=$band ECO_CLOCK_SLEW=0 \
-    openroad -exit -no_init -threads 4 tests/eco_clock/run.tcl >"$log" 2>&1 || status=$?
+    timeout 600 openroad -exit -no_init -threads 4 tests/eco_clock/run.tcl >"$log" 2>&1 || status=$?
   grep -E '^(PASS|FAIL|ECO:|Error)' "$log"
   if [ "$status" -ne 0 ] || ! tail -n 1 "$log" | grep -q "^eco_clock: clock_first $clock_first passed"; then
     echo "FAIL clock edits with ECO_CLOCK_FIRST = $clock_first (exit $status, $log)"
