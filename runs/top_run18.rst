@@ -132,3 +132,5 @@ final       -2.5 / +4.0 ps   -2.5 / +4.0 ps   GDS and views by 2 h 48 min after 
 (setup at SS / hold at FF with the build constraints, but the closing row, which gives the find sessions' reading as sign-off reads.) Its sign-off run (``signoff run signoff/ulc_slice.toml -j 4``, beside the top's stages) ended ``SIGNOFF PASS ulc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` in 43 minutes, with setup +0.765 ps at SS, hold +3.977 ps at FF, clock slew 54.3 ps at TT, IR 0.348% (2.44 mV) on VDD, and power 21.921 mW against 21.902 mW in slice run 15's first sign-off run (within the record's tolerance; the cause of the 0.02 mW was not looked for). The slice's hand-off views were built again (``make -f mk/handoff.mk handoff-level HANDOFF_LEVEL=ulc_slice``), and ``handoff-check-level`` timed every mode and corner from them alone: setup +0.3 ps at SS in func and mbist, hold +4.0 ps at FF in func, capture and mbist, and at least +8.6 ps elsewhere. The clock latency at the port budgets' reference register, which the check now reports, is 210.2 ps early and 250.2 ps late at SS, 155.3 and 183.1 ps at TT and 124.8 and 146.0 ps at FF for ``core_clk`` at ``u_split.command[57]_reg`` (func, mbist; ``scan_clk`` in capture), and 247.6 ps late at SS for ``scan_clk`` in shift at ``g_bank[0].u_refill.read_index[1]_reg``. Early and late differ by the constraints' 5% derates.
 
 The top, started once the slice's views were written, repeated top run 18's figures up to its global route: the same 30 extra global-route iterations, then setup -27.4 ps at SS (TNS -189.7 ps) and hold +3.9 ps at FF with the build constraints. Floorplan and power grid took 15 minutes, global placement 10, repair and legalization 1.5, the tree stage 6 and global route with its repairs 54. Detailed routing started at 18:48 on the global route written at 18:47, with the same settings and twelve threads. Its first iteration took 29 minutes and left 26,240 violations, against 26,269 in top run 18, its second 43 minutes and 6,420, against 6,162, and its third and fourth 4,834 and 963, against 5,093 and 875, so the rebuilt global route equals run 18's in its figures but not in every wire, and the routing need not repeat run 18's course. On the former machine it took 4 h 39 min to end clean, and the slice's routing here took 1.4 times its former time. Read from its log while it ran, the fifth to ninth iterations left 394, 213, 184, 77 and 72 violations (run 18: 452, 311, 236, 175 and 91). The routing was stopped after its ninth iteration, the build machine was then replaced again, and the build folder with the routing's snapshots was lost, so this rebuild has no routed top and no record beyond these counts.
+
+The slice was built once more from an empty folder on the next replacement machine, at commit 9ac69bd and eight threads, whose ECO stage finds its clock drivers by database name and makes the estimate again after edits outside the resizer. It took 2 h 11 min to its views, and its figures equal those of the table above where the table has them: the ECO stage split one leaf (``clkbuf_leaf_0_core_clk_regs``, 81.5 ps at TT), edited 382 instances and routed 813 nets again clean, the swap stage kept 139 swaps, the closing stage went from -2.1 ps to +3.3 ps of setup with 32 hold buffers, and the final stage reads -2.5 ps at SS and +4.0 ps at FF. Its sign-off run (``signoff run signoff/ulc_slice.toml -j 6``, 27 minutes) ended ``SIGNOFF PASS ulc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with setup +0.765 ps, hold +3.977 ps and 21.921 mW. The top was not built on this machine.
