@@ -3,7 +3,7 @@ Nassau-ULC integration notes
 
 ``nassau_ulc`` reaches the chip as one hardened block. It holds six placements of the hardened slice ``ulc_slice`` (``u_slice0`` to ``u_slice5``), each with two ``fakeram_256x64`` SRAMs, in two rows on either side of a horizontal spine. The top's own logic sits in the spine and in a column on the west side. The chip sees only the top's ports. The function is given in the specification (document "Nassau-ULC specification"), the ports and registers in the interface specification (document "Nassau-ULC interface"), and the floorplan, power grid and budgets in the physical design chapter (document "Nassau-ULC physical design").
 
-The views described here are those of top run 14 and of its slice, whose netlist and views are those of slice run 14 byte for byte. They are of the RTL before the change to the list-bank release rule (commits 3009438 and f522524), which gave the slice the inputs ``front_valid``, ``front_stream`` and ``front_symbol``, and before the clock phase tolerance and the ``scan_en`` settle bound below were constrained. The top's ports and their budgets did not change. What that means for the chip is stated under "Open items at hand-off". Views of the current RTL will come from top run 18 with slice run 15. The slice's views of slice run 15 are built; the top of run 18 was being routed again from an empty build folder when these notes were written (its first routing was lost with the former build machine), so no view of the current RTL's top exists. Both levels of run 14 pass their own sign-off runs. Flat timing across the two levels, one of the block's own checks, does not, so the block is not signed off, and the section "Open items at hand-off" lists what the chip team will meet. Every timing, IR and power figure measured on the block stands once, with the run that gave it, in the section "Measured figures".
+The views described here are those of top run 14 and of its slice, whose netlist and views are those of slice run 14 byte for byte. They are of the RTL before the change to the list-bank release rule (commits 3009438 and f522524), which gave the slice the inputs ``front_valid``, ``front_stream`` and ``front_symbol``, and before the clock phase tolerance and the ``scan_en`` settle bound below were constrained. The top's ports and their budgets did not change. What that means for the chip is stated under "Open items at hand-off". Views of the current RTL will come from top run 19 with slice run 15. The slice's views of slice run 15 are built; the top of run 19 was routed and in its ECO stage when these notes were written, so no view of the current RTL's top exists and the clock latency of such views is not known. Both levels of run 14 pass their own sign-off runs. Flat timing across the two levels, one of the block's own checks, does not, so the block is not signed off, and the section "Open items at hand-off" lists what the chip team will meet. Every timing, IR and power figure measured on the block stands once, with the run that gave it, in the section "Measured figures".
 
 Views
 -----

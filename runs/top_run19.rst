@@ -1,0 +1,60 @@
+Top run 19: the top of the current RTL from an empty build folder
+==================================================================
+
+Top run 19 is ``make signoff`` started in a clean checkout of commit a85dd9e, on the build machine of slice run 15's last rebuild (15 cores, 47 GB), with that rebuild's build folder in place: the slice built from an empty folder at commit 9ac69bd, whose stage inputs equal those of commit a85dd9e, so that ``make gds views LEVEL=ulc_slice`` found nothing to do and the slice's views of slice run 15 stood. ``make gds LEVEL=nassau_ulc`` then built the top from an empty folder at twelve threads, with top run 18's settings (``PLACE_RELIEF = 105 135 145 165 50``). Its stages up to detailed routing are those that built top run 18, so run 19 is top run 18's third build; it takes a number of its own because its ECO stage is the one changed at commit 9ac69bd, through which no top had gone.
+
+To global route
+---------------
+
+=====================  ==========================  ==========================  ========================
+Stage                  Setup at SS (WNS, TNS)      Hold (SS, FF)               Written at (elapsed)
+=====================  ==========================  ==========================  ========================
+synthesis              --                          --                          0 h 01 min
+floorplan and grid     --                          --                          0 h 03 min
+global placement       --                          --                          0 h 17 min
+placement              -0.5 ps, -0.5 ps            +21.6 ps, +5.0 ps           0 h 19 min
+clock tree             -29.6 ps, -85.7 ps          +8.6 ps, +5.0 ps            0 h 27 min
+global route           -27.4 ps, -189.7 ps         +5.2 ps, +3.9 ps            1 h 18 min
+=====================  ==========================  ==========================  ========================
+
+(figures of the stages' own summaries, build constraints; times from the make start at 22:34:55 to the database's date.) Synthesis gave 27,056 cells, 10,735 flops and 179 clock gates, and global route needed 30 extra iterations and ended with no overflow and a design area of 59,675 um2 (67%), as in top run 18 and its first rebuild.
+
+Detailed routing
+----------------
+
+Detailed routing started on the global route at twelve threads. Its counts after each optimization iteration, read from the stage's log, with the snapshot's date:
+
+=========  ==========  ==============  ==========  ==============
+Iteration  Top run 19  Written         Top run 18  Run 18 rebuild
+=========  ==========  ==============  ==========  ==============
+0          26,335      00:15           26,269      26,240
+1          6,055       00:44           6,162       6,420
+2          4,895       01:07           5,093       4,834
+3          877         01:24           875         963
+4          429         01:33           452         394
+5          307         01:39           311         213
+6          231         01:45           236         184
+7          148         01:51           175         77
+8          102         01:57           91          72
+9          76          02:04           58          --
+10         20          02:13           16          --
+11         13          02:20           12          --
+12         9           02:24           8           --
+13         9           02:28           8           --
+14         7           02:45           1           --
+15         7           02:49           1           --
+16         5           02:59           1           --
+17         5           03:06           1           --
+18         5           03:08           1           --
+19         4           03:15           1           --
+20         3           03:17           1           --
+21 to 41   1 to 3      03:19 to 03:51  0 at 21     --
+42         0           03:52           --          --
+=========  ==========  ==============  ==========  ==============
+
+The three builds of one global route differ from the first iteration on, so the routing does not repeat across builds in its wires, though its figures at global route do. The row of iterations 21 to 41 gives the range of their counts and of their snapshots' dates: the log prints a count line for most but not all of these iterations, so they are not listed one by one. Iteration 0 ended 23 minutes after the stage began (about one minute of it before the iteration, in pin access and the guides), the next three took 29, 22 and 17 minutes, iterations 4 to 9 6 to 9 minutes each, and the later ones under a minute to 17 minutes. After iteration 13 eight of the nine markers lay over the steering table's gated clocks (x = 104 to 131 um, y = 141 to 152 um: M2 to M4 spacing against the ``table_clk`` nets of ``u_ingress.g_table[8]``, ``[18]``, ``[20]`` and ``[25]``, and one V3 cut spacing), and one was an M2 spacing marker between ``net6411`` and the monitor keep-out's routing obstruction at its east edge (x = 43.0 um, y = 165.0 um), the edge on which top run 18's last marker stood. The keep-out's marker was gone by iteration 38; the last, M2 spacing between ``_11738_`` and ``u_ingress.g_table[18].table_clk`` at (121.7, 148.7) um, went in the last, iteration 42, whose snapshot is ``drt_iter42.odb``. The router reported 29 h 58 min of CPU time and 4 h 03 min elapsed, with a peak of 27.6 GB, and ``5_2_route.odb`` was written at 03:56, 4 h 04 min after the global route, clean.
+
+Stages after routing
+--------------------
+
+The ECO stage began at 03:56 with its extraction session. The stages that follow (ECO, swap, the two closing passes, final and GDS) and the sign-off runs that ``make signoff`` makes after them had not ended when this record was last written; their figures follow here when they have.
