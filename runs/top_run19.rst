@@ -59,7 +59,7 @@ Stages after routing
 
 The ECO stage began at 03:56 with its extraction session (37,534 nets) and its repair session at 03:58, which the routing of the touched nets followed. Read from its log while its routing ran:
 
-* The clock edits found 32 slow leaf drivers, all of them the steering table's clock gates ``u_ingress.g_table[0..31].u_table_gate.u_icg`` (``ICGx2_ASAP7_75t_L``), each driving its 13 registers directly over 72 to 83 um, with 99.2 to 130.5 ps of clock slew at TT against the limit of 60 ps. Each is 0.8 to 5.8 um from its sinks' centre, so before the repairs the stage only upsizes it, and the clock cells that it upsizes are buffers: it printed "has no larger step" for each gate and changed none. No later stage repairs clock slew, so sign-off will find these 416 register clock pins over the limit unless the flow is mended. The table's registers lie spread over that span because the partial placement blockage of top run 18 pushed the table's logic out of the spot; top run 14, placed without it, read 55.4 ps at sign-off.
+* The clock edits found 32 slow leaf drivers, all of them the steering table's clock gates ``u_ingress.g_table[0..31].u_table_gate.u_icg`` (``ICGx2_ASAP7_75t_L``), each driving its 13 registers directly over 72 to 83 um, with 99.2 to 130.5 ps of clock slew at TT against the limit of 60 ps. Each is 0.8 to 5.8 um from its sinks' centre, so before the repairs the stage only upsizes it, and the clock cells that it upsizes are buffers: it printed "has no larger step" for each gate and changed none. No later stage repairs clock slew, so sign-off will find these 416 register clock pins over the limit unless the flow is mended. The table's registers lie spread over that span because the partial placement blockage of top run 18 pushed the table's logic out of the spot; top run 14, placed without it, read 55.4 ps at sign-off. Scratch sessions (not part of the flow) read the routed database with the ECO's extracted wires at TT: with every table gate of one size the worst and best of the 32 leaves were 130.5 and 99.2 ps for ``ICGx2`` (the ECO's figures), 100.5 and 71.7 for ``ICGx3``, 86.7 and 58.6 for ``ICGx4``, 79.7 and 52.0 for ``ICGx5`` and 68.0 and 39.4 for ``ICGx8DC``; with a ``BUFx12f`` or ``BUFx16f`` put beside each gate to drive its leaf over the same extracted wires (as the group delays are), 64.0 and 62.4 ps at the worst. So no stronger driver at the gate meets 60 ps: the leaves' wires are too long, and the mend must split them or keep the table's registers together.
 * The group delays put a buffer after 14 leaf drivers clocked 37.8 to 48.6 ps before the mean (band 37.7 ps): eight leaves of ``u_ingress.g_queue[33].g_entry[0]`` and six of ``u_xbar.g_slice[3]``; a second round found none.
 * After the clock edits the extracted wires read setup -61.4 ps and hold -13.7 ps. The electrical repair found 11 slew violations and inserted one buffer. The setup repair, from -61.4 ps on 128 endpoints (``u_xbar.g_slice[4].select_data[24]_reg/D``), reached -33.3 ps after 13 iterations and then stopped on ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position``; repeated without buffering it stopped on the same error at -33.5 ps on 47 endpoints. The stage goes on after such a stop by design and leaves the rest to the swap and closing stages; the net behind the error was not looked for. The hold repair went from -13.7 ps (356 endpoints) to above its margin with 55 buffers, and no endpoint needed a buffer of its own after it.
 * 461 instances were edited, and 1,015 nets were routed again beside the standing wires.
