@@ -79,7 +79,7 @@ GLOBAL_STAMP := $(call stamp,global,flow/global_place.tcl flow/scan_stitch.tcl $
   PLACE_DENSITY=$(PLACE_DENSITY) PLACE_RELIEF="$(PLACE_RELIEF)" SCAN_CHAINS=$(SCAN_CHAINS) STATIC_PORTS=$(STATIC_PORTS))
 PLACE_STAMP := $(call stamp,place,flow/place.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) HOLD_MARGIN=$(HOLD_MARGIN) \
   REPAIR_TNS=$(REPAIR_TNS) STATIC_PORTS=$(STATIC_PORTS))
-CTS_STAMP := $(call stamp,cts,$(CTS_SCRIPT) flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) \
+CTS_STAMP := $(call stamp,cts,$(CTS_SCRIPT) flow/cts_small_gates.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) \
   HOLD_MARGIN=$(HOLD_MARGIN) REPAIR_TNS=$(REPAIR_TNS) STATIC_PORTS=$(STATIC_PORTS) \
   CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER))
 GRT_STAMP := $(call stamp,grt,flow/grt.tcl flow/tree_built.tcl flow/stage_reports.tcl flow/path_summary.tcl $(SESSION_FILES),$(SETTINGS) \

@@ -169,68 +169,9 @@ clock_tree_synthesis -sink_clustering_enable \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -repair_clock_nets -no_insertion_delay -dont_use_dummy_load
 
-# Small gated trees
-# A clock gate with at most 16 sinks drives them itself, without the tree
-# that the builder gives it (a BUFx12f root and two leaf buffers for the
-# steering table's 13 registers a gate), and an ICGx1 is taken to ICGx2.
-# The table's 32 gates stand together over their interleaved registers,
-# and in top run 15's diagnostic routing the markers there lay between the
-# gated roots' nets, the delay buffers' nets and the read multiplexer's.
-proc tree_below {net} {
-  set buffers {}
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match clkbuf_* [$inst getName]]} {
-      lappend buffers $inst
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lassign [tree_below [$output getNet]] more_buffers more_sinks
-          lappend buffers {*}$more_buffers
-          lappend sinks {*}$more_sinks
-        }
-      }
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return [list $buffers $sinks]
-}
-set small_gates 0
-set small_buffers 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match ICG* $master]} continue
-  set gclk [[$inst findITerm GCLK] getNet]
-  lassign [tree_below $gclk] buffers sinks
-  if {![llength $buffers] || [llength $sinks] > 16} continue
-  set nets {}
-  foreach buffer $buffers {
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend nets [$iterm getNet] }
-    }
-  }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $gclk
-  }
-  foreach buffer $buffers {
-    odb::dbInst_destroy $buffer
-    incr small_buffers
-  }
-  foreach net [lsort -unique $nets] {
-    if {$net ne $gclk && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
-    }
-  }
-  set larger [regsub {^ICGx1_} $master {ICGx2_}]
-  if {$larger ne $master} {
-    replace_cell [$inst getName] $larger
-  }
-  incr small_gates
-}
-puts "clock gates that drive their registers themselves: $small_gates, tree buffers removed: $small_buffers"
+# Small gated trees: a gate with few sinks close together drives them
+# itself (flow/cts_small_gates.tcl)
+source [file dirname [info script]]/cts_small_gates.tcl
 
 # Far leaf drivers
 # Right after the tree is built, a leaf driver goes to the centre of its

@@ -64,10 +64,15 @@ step floorplan-spoiled env OUT="$out/check_floorplan" PLACED=build/ulc_slice/3_1
 step eco_clock env OUT="$out/eco_clock" bash tests/eco_clock/run.sh
 step eco_clock-spoiled env OUT="$out/eco_clock_spoiled" bash tests/eco_clock/run_bad.sh
 
+# The tree stage's small gated trees: a gate whose registers lie far apart
+# keeps the builder's tree, and the same test on a copy without that bound
+step cts_small_gates env OUT="$out/cts_small_gates" bash tests/cts_small_gates/run.sh
+step cts_small_gates-spoiled env OUT="$out/cts_small_gates_spoiled" bash tests/cts_small_gates/run_bad.sh
+
 wait "$background"
 cat "$out/background.txt"
 
 passed=$(grep -c '^PASS' "$out/results")
 failed=$(grep -c '^FAIL' "$out/results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
