@@ -57,6 +57,7 @@ top run 17          global rt  -3.5      -3.5        +5.0       0         open  
 top run 18          global rt  -27.4     -189.7      +3.9       0         open  59,675 um2 (67%)
 top run 19          global rt  -27.4     -189.7      +3.9       0         open  59,675 um2 (67%)
 top run 19          routed     --        --          --         --        0     59,675 um2 (67%)
+top run 20          global rt  -26.2     -151.5      -160.5     0         open  --
 ==================  =========  ========  ==========  =========  ========  ====  ==================
 
 The overflow is that of global placement at its end. The area is the design area with SRAMs, slices and taps, and the share of the die it covers.
@@ -77,7 +78,7 @@ Records:
 - ``run15.rst``: slice run 15 and top run 15 on the RTL of commit 3009438 (the mended release rule) from an empty build folder, with the clock phase tolerance and the ``scan_en`` settle bound: the slice routed and signed off but for ``record``, the ECO stage's stops on RSZ-0074, the first ``scan_en`` bound that the slice missed, the slice's hand-off views and their timing check, and the top through its placement, the north port check of its tree stage, the long clock leaf of ``u_xbar.g_slice[5]``'s select registers at global route, and a detailed routing that stood above 1,100 violations from its seventh to its ninth iteration and was stopped, with a diagnostic routing that reports the markers of each iteration.
 - ``top_run16.rst``: top runs 16 and 17 from top run 15's placement: what moved the steering table's clock gates together, the tree stage's shared delay chains, its tree without dummy loads, its padded clock cells and its small gated trees driven by their gates, run 16's detailed routing (stopped in its third iteration), and run 17 at global route and in detailed routing.
 - ``top_run18.rst``: top run 18 and its trials from top run 15's floorplan: the steering table's spot measured by signal pins and global-route guides per tile, routability-driven placement, a lower density and partial placement blockages over the spot, and run 18 (a 50% blockage) at global route and through detailed routing, with the routing stage's snapshots and a resume tried on the slice, the timing of the routed snapshot, and both levels rebuilt from an empty folder on a replaced build machine (slice run 15 repeated at every stage and signed off again with its hand-off views; top run 18's figures repeated to global route, and routing again).
-- ``top_run19.rst``: top run 19, ``make signoff`` from a clean checkout of commit a85dd9e on the built slice: the top from an empty folder to global route (top run 18's figures) and a detailed routing that ended clean after 43 iterations, with the stages after it as far as they had run.
+- ``top_run19.rst``: top run 19, ``make signoff`` from a clean checkout of commit a85dd9e on the built slice: the top from an empty folder to global route (top run 18's figures) and a detailed routing that ended clean after 43 iterations, its ECO stage stopped, and top run 20, the same placement through the tree stage with the span bound for small gated trees, to global route (hold -160.5 ps at FF).
 - ``ir_hotspots.rst``: each IR hot spot found and cleared from the top's first grid on, with the drop and the sign-off timing on either side of each fix.
 - ``slice_eco.rst``: the ECO stage written on a rebuild of run 8 (run 9).
 - ``top_place.rst``: the top synthesized flat, with 11.988 um channels and repaired ``scan_en`` and ``test_mode`` trees (runs 3 and 4).

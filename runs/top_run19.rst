@@ -64,4 +64,24 @@ The ECO stage began at 03:56 with its extraction session (37,534 nets) and its r
 * After the clock edits the extracted wires read setup -61.4 ps and hold -13.7 ps. The electrical repair found 11 slew violations and inserted one buffer. The setup repair, from -61.4 ps on 128 endpoints (``u_xbar.g_slice[4].select_data[24]_reg/D``), reached -33.3 ps after 13 iterations and then stopped on ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position``; repeated without buffering it stopped on the same error at -33.5 ps on 47 endpoints. The stage goes on after such a stop by design and leaves the rest to the swap and closing stages; the net behind the error was not looked for. The hold repair went from -13.7 ps (356 endpoints) to above its margin with 55 buffers, and no endpoint needed a buffer of its own after it.
 * 461 instances were edited, and 1,015 nets were routed again beside the standing wires.
 
-The stages after the ECO (swap, the two closing passes, final and GDS) and the sign-off runs of ``make signoff`` had not ended when this record was last written.
+``make signoff`` was stopped at 04:44, 47 minutes into the ECO's repair session, in the second optimization iteration of its routing (7,007 violations over the whole top after the first), because the clock slew above needs the top built again from its tree stage. Top run 19 has no ECO database; the swap, closing, final and GDS stages and the sign-off runs did not run.
+
+Top run 20: the tree stage with the span bound
+----------------------------------------------
+
+The tree stage's small gated trees (``flow/cts_small_gates.tcl``, commit ab3e2da) now take the builder's buffers away only from a gate whose sinks span at most 40 um. Measured on run 19's tree database, the 16 register bank gates' sinks span 8.5 to 15.9 um and the 32 table gates' 72.0 to 82.6 um. Top run 20 is run 19's placement (its build folder up to ``3_place.odb`` copied with its stamps, which ``make`` found up to date) through the tree stage and global route of commit 7bb9715, at twelve threads, in a folder of its own (``make grt LEVEL=nassau_ulc BUILD=build/nassau_ulc_t20``), beside run 19's ECO stage and a CI run.
+
+=================================================  ===================  ===================
+Figure                                             Top run 19           Top run 20
+=================================================  ===================  ===================
+Gates that drive their registers, gates with tree  48, 0                16, 32
+Leaf drivers over 65 ps at SS after the tree       35, then 33          3, then 1
+Tree stage, setup at SS (WNS, TNS)                 -29.6 ps, -85.7 ps   -38.5 ps, -167.1 ps
+Tree stage, hold at SS and FF                      +8.6 ps, +5.0 ps     +9.5 ps, +4.9 ps
+Global route, extra iterations, overflow           30, none             29, none
+Global route, setup at SS (WNS, TNS)               -27.4 ps, -189.7 ps  -26.2 ps, -151.5 ps
+Global route, hold at SS and FF                    +5.2 ps, +3.9 ps     -11.8 ps, -160.5 ps
+Latest core_clk arrival at SS, global route        736.6 ps             949.4 ps
+=================================================  ===================  ===================
+
+The one leaf driver left over 65 ps in run 20 is ``clkbuf_4_4_0_axi_clk_root`` (BUFx16f, no larger step), as in run 19. The mend does what it is for at the tree stage, but run 20's global route fails hold: its hold repair began at -263.2 ps on 508 endpoints and ended at -167.6 ps (RSZ-0064) on ``u_xbar.g_slice[5].select_data[32]_reg/D``. The latest clock arrival is at ``u_xbar.g_slice[5]``'s select registers in both runs (the long select leaf named in the README's weaknesses), 949.4 ps at SS in run 20 against 736.6 ps in run 19, so their hold paths from registers clocked about 470 ps earlier cannot be padded. Where those 200 ps come from (the tree stage's last balance put every register group's mean between 460.3 and 506.9 ps in run 19 and between 460.3 and 507.8 ps in run 20, so the difference arises after the tree stage, in global route or its repairs) was not looked into, and run 20 was not routed.
