@@ -84,4 +84,4 @@ Global route, hold at SS and FF                    +5.2 ps, +3.9 ps     -11.8 ps
 Latest core_clk arrival at SS, global route        736.6 ps             949.4 ps
 =================================================  ===================  ===================
 
-The one leaf driver left over 65 ps in run 20 is ``clkbuf_4_4_0_axi_clk_root`` (BUFx16f, no larger step), as in run 19. The mend does what it is for at the tree stage, but run 20's global route fails hold: its hold repair began at -263.2 ps on 508 endpoints and ended at -167.6 ps (RSZ-0064) on ``u_xbar.g_slice[5].select_data[32]_reg/D``. The latest clock arrival is at ``u_xbar.g_slice[5]``'s select registers in both runs (the long select leaf named in the README's weaknesses), 949.4 ps at SS in run 20 against 736.6 ps in run 19, so their hold paths from registers clocked about 470 ps earlier cannot be padded. Where those 200 ps come from (the tree stage's last balance put every register group's mean between 460.3 and 506.9 ps in run 19 and between 460.3 and 507.8 ps in run 20, so the difference arises after the tree stage, in global route or its repairs) was not looked into, and run 20 was not routed.
+The one leaf driver left over 65 ps in run 20 is ``clkbuf_4_4_0_axi_clk_root`` (BUFx16f, no larger step), as in run 19. The mend does what it is for at the tree stage, but run 20's global route fails hold: its hold repair began at -263.2 ps on 508 endpoints and ended at -167.6 ps (RSZ-0064) on ``u_xbar.g_slice[5].select_data[32]_reg/D``. The latest clock arrival is at ``u_xbar.g_slice[5]``'s select registers in both runs (the long select leaf named in the README's weaknesses), 949.4 ps at SS in run 20 against 736.6 ps in run 19, so their hold paths from registers clocked about 470 ps earlier cannot be padded. Where those 200 ps come from (the tree stage's last balance put every register group's mean between 460.3 and 506.9 ps in run 19 and between 460.3 and 507.8 ps in run 20, so the difference arises after the tree stage, in global route or its repairs) was not found, and run 20 was not routed. A scratch session (global-route parasitics at SS, ``report_checks -path_delay min -format full_clock_expanded``) reads the same clock path in both runs: ``clkbuf_3_3_0_u_xbar.g_slice[5].select_clk`` at (140.1, 31.3) um drives only ``wire8567`` (BUFx16f) at (78.0, 119.3) um, about 150 um away, which the tree stage adds (it is in ``4_cts.odb`` and not in ``3_place.odb``) and which drives four ``select_data`` registers at (98, 118) um and a chain of three delay buffers from (37.3, 119.6) um. ``wire8567`` reads 159.8 ps of delay to its far sink in run 19 and 304.7 ps in run 20, on the same cells and places, so the wires of that net differ between the two global routes. The leaf from (140, 31) to (37, 120) um is the fault; its repair is open.
